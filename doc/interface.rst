@@ -1,0 +1,979 @@
+Slice compositor interface
+==========================
+
+The slice compositor receives camera rows, head pose samples and overlay rows on
+three valid/ready streams. It warps each band of four output rows with a pose and
+a lens distortion mesh, blends the overlay over the result and sends the band to
+the display controller. Software sets it up through a 32-bit AHB-Lite slave. The
+module is ``slice_compositor`` with one parameter, ``LANES`` (1 or 2, default 2),
+which is the number of pixels produced per cycle inside a band.
+
+Conventions
+-----------
+
+Times, stamps, deadlines and leads are counts of clk_core cycles on the block's
+timebase. Two times are compared by their signed 32-bit difference, and "a is
+before b" means that a - b, read as a signed 32-bit number, is negative. Row
+numbers are compared in the same way modulo their range, which is 2048 for luma
+rows and 1024 for chroma and overlay rows.
+
+In the formulas ``>>>`` is an arithmetic right shift, ``>>`` a right shift of a
+value that is never negative, ``floor`` rounds toward minus infinity,
+``clamp(v, lo, hi)`` limits v to the range lo to hi, and ``sat24`` limits a
+value to the signed 24-bit range. Products are exact.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 8 12 38
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Use
+   * - clk_core
+     - in
+     - 1
+     -
+     - core clock
+   * - rst_core_n
+     - in
+     - 1
+     -
+     - core reset, active low, asynchronous at the pin
+   * - hclk
+     - in
+     - 1
+     -
+     - bus clock
+   * - hresetn
+     - in
+     - 1
+     -
+     - bus reset, active low, asynchronous at the pin
+   * - cam_valid, cam_first, cam_last
+     - in
+     - 1
+     - clk_core
+     - camera stream
+   * - cam_data
+     - in
+     - 64
+     - clk_core
+     - camera stream
+   * - cam_ready
+     - out
+     - 1
+     - clk_core
+     - camera stream
+   * - pose_valid, pose_last
+     - in
+     - 1
+     - clk_core
+     - pose stream
+   * - pose_data
+     - in
+     - 64
+     - clk_core
+     - pose stream
+   * - pose_ready
+     - out
+     - 1
+     - clk_core
+     - pose stream
+   * - ovl_valid, ovl_first, ovl_last
+     - in
+     - 1
+     - clk_core
+     - overlay stream
+   * - ovl_data
+     - in
+     - 64
+     - clk_core
+     - overlay stream
+   * - ovl_ready
+     - out
+     - 1
+     - clk_core
+     - overlay stream
+   * - disp_valid, disp_first, disp_last
+     - out
+     - 1
+     - clk_core
+     - display stream
+   * - disp_data
+     - out
+     - 64
+     - clk_core
+     - display stream
+   * - disp_ready
+     - in
+     - 1
+     - clk_core
+     - display stream
+   * - ahb_hsel, ahb_hwrite, ahb_hready
+     - in
+     - 1
+     - hclk
+     - AHB-Lite slave
+   * - ahb_haddr
+     - in
+     - 12
+     - hclk
+     - AHB-Lite slave
+   * - ahb_htrans
+     - in
+     - 2
+     - hclk
+     - AHB-Lite slave
+   * - ahb_hsize
+     - in
+     - 3
+     - hclk
+     - AHB-Lite slave
+   * - ahb_hwdata
+     - in
+     - 32
+     - hclk
+     - AHB-Lite slave
+   * - ahb_hrdata
+     - out
+     - 32
+     - hclk
+     - AHB-Lite slave
+   * - ahb_hreadyout, ahb_hresp
+     - out
+     - 1
+     - hclk
+     - AHB-Lite slave
+   * - scan_en
+     - in
+     - 1
+     - both
+     - scan shift enable and clock gate test enable
+   * - scan_in
+     - in
+     - 8
+     - both
+     - scan chain inputs
+   * - scan_out
+     - out
+     - 8
+     - both
+     - scan chain outputs
+
+Every output except scan_out is driven straight from a flop with a synchronous
+reset. scan_out is tied to 0 in the RTL and is connected to the chains when they
+are stitched in layout. The three ready outputs are computed one cycle ahead and
+never depend combinationally on an input.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Period
+   * - clk_core
+     - 900 MHz
+     - 1.111 ns
+   * - hclk
+     - 300 MHz
+     - 3.333 ns
+
+The two clocks are asynchronous to each other.
+
+rst_core_n and hresetn each pass through a two-flop synchronizer in their own
+domain and then act as synchronous resets (rst_core and rst_h). Each synchronized
+reset is also passed through a two-flop synchronizer into the other domain
+(rst_h_in_core and rst_core_in_h). A reset therefore takes effect, and ends, two
+edges of its own clock after the pin changes.
+
+Each reset must be held low for at least 16 clk_core cycles and at least 6 hclk
+cycles, with both clocks running, which is 20 ns in functional mode. The resets
+may be asserted alone or together, in any order and any overlap.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Reset
+     - Effect
+   * - rst_core_n
+     - Every control flop of the clk_core domain returns to its reset value. The
+       registers take the reset values of the register map, the timebase and
+       the counters read 0, the deadline table and the pose table are empty, no
+       ring slot is resident, no band is in process, no camera or overlay row
+       is open, the written mask of the mesh is clear and no commit is pending.
+       The warp of the previous band becomes the identity. While rst_core is
+       asserted cam_ready, pose_ready, ovl_ready and disp_valid are 0, and a
+       band that was being sent is not completed. While rst_core_in_h is
+       asserted every AHB access is answered with ERROR. The mesh macros keep
+       their contents, but the active mesh is undefined until the first commit
+       after the reset takes effect.
+   * - hresetn
+     - The AHB slave and the hclk side of the crossing are reset, except that a
+       request already outstanding completes its handshake (see Register
+       crossing). The core keeps running with its configuration, and the
+       streams are not affected. ahb_hreadyout and ahb_hresp are 0 from the
+       time rst_h takes effect until rst_h has ended, so no transfer completes.
+   * - both
+     - Both effects. The crossing is idle when both resets have ended.
+
+The ready outputs and disp_valid are 0 at the latest from the third clk_core edge
+at which rst_core_n is sampled low. The end of the core reset is defined exactly.
+Let E1 be the first clk_core rising edge at which rst_core_n is sampled high, and
+E(m) the m-th such edge. rst_core is deasserted after E2. The ready outputs are 0
+up to E3 and can first be 1 after E3, so the first beat of any stream can be
+accepted at E4. An AHB access is handled normally once rst_core_in_h has ended,
+two or three hclk edges after E2. The end of the bus reset is defined in the same
+way with edges H1, H2 and H3 of hclk, and ahb_hreadyout can first be 1 after H3.
+
+Timebase
+--------
+
+The timebase is a 32-bit counter in the clk_core domain that adds 1 every cycle
+and wraps. It holds m - 2 after edge E(m) for m from 2 on (0 after E2, 1 after
+E3) until software loads it. A write to TIMEBASE loads the written value in the
+cycle in which the core side executes the write, and counting continues from that
+value. The cycle of the load cannot be observed through the crossing. A read
+returns the value of the cycle in which the core side executes the read.
+
+Streams
+-------
+
+A beat is transferred at a clk_core rising edge at which valid and ready are both
+1. A ready output can be 0 in any cycle, and a source must then hold its beat.
+
+Camera
+~~~~~~
+
+A camera row is a header beat marked by cam_first, then 256 Y beats, then on even
+rows 256 CbCr beats. cam_last marks the final beat of the row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Beat
+     - Bits
+     - Content
+   * - header
+     - [10:0]
+     - row number r (0 to 2047)
+   * -
+     - [63:32]
+     - capture stamp
+   * - Y beat i (0 to 255)
+     - [8k+7:8k]
+     - luma pixel 8i + k (k = 0 to 7)
+   * - CbCr beat i (0 to 255)
+     - [16k+7:16k]
+     - Cb of chroma pair 4i + k (k = 0 to 3)
+   * -
+     - [16k+15:16k+8]
+     - Cr of chroma pair 4i + k
+
+Other header bits are ignored. Chroma pair m of even row r covers luma columns 2m
+and 2m+1 of luma rows r and r+1. Its chroma row number is r/2 (0 to 1023).
+
+Luma row r is written to luma slot r mod 8, with Y beat i at word i. The chroma of
+even row r is written to chroma slot (r/2) mod 4, with CbCr beat i at word i.
+
+After a header is accepted, cam_ready is 0 for at least one cycle while the
+row's slots are checked against the hold rule. The row is let in, and cam_ready
+rises, only when the hold rule allows writing its luma slot and, for an even row,
+its chroma slot. The check is repeated every cycle while the row waits. The row
+that a slot held stays resident while the new row waits and stops being resident
+when the new row is let in. The slot becomes resident again, now holding row r,
+when the row's cam_last beat is accepted. The chroma slot of an even row becomes
+resident at the same beat.
+
+A beat with cam_first while a row is open abandons the open row, whose slots stay
+not resident, and starts a new row. Data beats beyond the 256th (odd row) or the
+512th (even row) before cam_last are dropped. A beat without cam_first while no row is
+open is dropped.
+
+For status, ingest records the row number and capture stamp of the last header
+accepted and the timebase in the cycle of its acceptance (its arrival).
+
+Pose
+~~~~
+
+A pose sample is three beats with pose_last on the third. The coefficients are
+24-bit two's complement numbers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Beat
+     - [23:0]
+     - [47:24]
+     - [63:48]
+   * - 0
+     - a
+     - b
+     - stamp[15:0]
+   * - 1
+     - c
+     - d
+     - stamp[31:16]
+   * - 2
+     - e
+     - f
+     - ignored
+
+a, b, d and e are Q3.20 numbers (1.0 is 0x100000). c and f are Q13.10 numbers in
+pixels (1.0 is 0x400). The sample maps output pixel (x, y) to the source position
+u = a*x + b*y + c, v = d*x + e*y + f, to which the mesh offset is added.
+
+A beat with pose_last ends a sample, and a sample of more or fewer than three
+beats is dropped. Outside reset pose_ready is 1, because the pose table always
+accepts. The table holds eight samples, and a new sample replaces the oldest
+entry by arrival. A sample
+whose last beat is accepted in the cycle with timebase t is in the table from the
+cycle with timebase t + 2 on.
+
+For status, ingest records the stamp of the last sample that entered the table
+and the timebase at its last beat (its arrival).
+
+Overlay
+~~~~~~~
+
+An overlay row is a header beat marked by ovl_first and 512 data beats, with
+ovl_last on the final beat. Overlay pixels are RGBA8 at half resolution.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Beat
+     - Bits
+     - Content
+   * - header
+     - [9:0]
+     - overlay row number q (0 to 1023)
+   * - data beat i (0 to 511)
+     - [31:0]
+     - overlay pixel 2i
+   * -
+     - [63:32]
+     - overlay pixel 2i + 1
+
+Within a pixel, R is in bits [7:0], G in [15:8], B in [23:16] and A in [31:24].
+Overlay row q goes to overlay slot q mod 4. Beats 0 to 255 are written to macro
+2(q mod 4) at word i, and beats 256 to 511 to macro 2(q mod 4) + 1 at word
+i - 256. Output pixel (x, y) uses overlay pixel x >> 1 of overlay row y >> 1.
+
+Residency, the wait after the header, abandoned rows and dropped beats follow the
+camera rules, with 512 data beats in every row. For status, ingest records the
+row number of the last header accepted and its arrival.
+
+Hold rule
+~~~~~~~~~
+
+The earliest unfinished band is the band in process, if there is one. Otherwise
+it is the valid entry of the deadline table with the earliest deadline, released
+or not. If there is no such band, nothing is held. For that band n the floors are
+as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Floor
+     - Value
+   * - luma floor F
+     - Llo of the band if it is in process and bound, else
+       (4n - ROW_MARGIN) mod 2048
+   * - chroma floor Fc
+     - F >> 1, with F taken in the range 0 to 2047
+   * - overlay floor Fo
+     - 2n mod 1024
+
+Camera row r may be written only when its luma slot is not resident or holds a
+row s for which (s - F) mod 2048, read as a signed 11-bit number, is negative.
+For an even row, its chroma slot must also be not resident or hold a chroma row
+sc for which (sc - Fc) mod 1024, read as a signed 10-bit number, is negative.
+Overlay row q may be written only when its slot is not resident or holds a row so
+for which (so - Fo) mod 1024, read as a signed 10-bit number, is negative.
+
+Display
+~~~~~~~
+
+A display beat carries pixels x and x + 1 of row y, with x even.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Content
+   * - [9:0], [19:10], [29:20]
+     - B, G and R of pixel x, 10 bits each
+   * - [39:30], [49:40], [59:50]
+     - B, G and R of pixel x + 1
+   * - [63:60]
+     - 0
+
+The beats of a band go out in raster order. disp_first is 1 on the band's first
+beat (x = 0, y = 4n) and disp_last on its last (x = 2046, y = 4n + 3). Once
+disp_valid is 1 it stays 1 with stable disp_data, disp_first and disp_last until
+the beat is accepted. disp_ready held low never loses or reorders a beat.
+
+Band timing
+-----------
+
+A frame is 512 bands. Band n covers output rows 4n to 4n + 3. Each band carries a
+deadline, and the lead registers place three points before it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 33 45
+
+   * - Point
+     - Time
+     - Meaning
+   * - release
+     - deadline - RELEASE_LEAD
+     - the entry may be picked
+   * - cutoff T
+     - deadline - CUTOFF_LEAD
+     - the band binds to a sample stamped at or before T
+   * - latest start S
+     - deadline - START_LEAD
+     - a bound band starts by S, even with rows missing
+   * - deadline
+     - deadline
+     - a band whose last beat is accepted at or after it is late
+
+Deadline table
+~~~~~~~~~~~~~~
+
+The deadline table has 16 entries, each holding a valid bit, a band number n
+(9 bits) and a deadline (32 bits). An entry is released when
+(timebase - (deadline - RELEASE_LEAD)) >= 0.
+
+The band generator runs while CTRL.GEN_ENABLE is 1. When enabled it starts at
+band 0 with frame base D0 = FRAME_BASE. It writes band b, with deadline
+D0 + floor(b * FRAME_PERIOD / 512), into the lowest-numbered invalid entry, at
+most one entry per cycle, for b from 0 to 511. After band 511 it continues with
+band 0 of the next frame, with D0 + FRAME_PERIOD as the new D0, or with
+FRAME_BASE if FRAME_BASE was written since the generator's last frame boundary.
+The start at enable counts as a frame boundary. The generator fills the table,
+so it runs ahead of the display by as many bands as the table has free entries,
+and a new FRAME_BASE applies to the next frame whose band 0 it writes. Clearing
+GEN_ENABLE stops the generator and leaves the entries already written. Setting it
+again restarts at band 0 from FRAME_BASE.
+
+Software writes an entry directly by writing BAND_DEADLINE and then BAND_ENTRY,
+whose index field selects the entry. The entry takes the band and valid fields
+of the BAND_ENTRY write and the deadline held in BAND_DEADLINE. Writing valid 0
+removes an entry.
+
+Pick and retire
+~~~~~~~~~~~~~~~
+
+When no band is in process, the pick-and-retire loop, which takes two cycles,
+selects the valid, released entry with the earliest deadline (on a tie, the lowest
+index), clears its valid bit and makes it the band in process. A band stays in
+process until its last tap read has been issued, and the next pick may follow at
+once. When the picked band has n = 0, a pending mesh commit takes effect at the
+pick, before the band uses the mesh.
+
+Binding
+~~~~~~~
+
+A band binds in the cycle in which the timebase equals its cutoff T. A band
+picked after that binds in the first cycle in which it is ready to, at most 40
+cycles after its pick. Binding looks at the pose table entries whose stamp is not
+after T, that is (stamp - T) <= 0 as a signed difference. Among them P1 is the
+entry with the newest stamp (t1) and P0 the next newest (t0). Of two equal stamps
+the later arrival counts as newer. The binding uses the table as it stands in the
+cycle in which the band binds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 26 20
+
+   * - Case
+     - Condition
+     - Warp
+     - Counted in
+   * - 1
+     - P1 exists and T - t1 <= POSE_MAX_AGE
+     - P1
+     -
+   * - 2a
+     - not case 1, P0 exists and 0 < t1 - t0 <= POSE_INTERVAL
+     - extrapolated from P0 and P1
+     - FALLBACK_COUNT
+   * - 2b
+     - not case 1, P1 exists and P0 does not
+     - P1 unchanged
+     - FALLBACK_COUNT
+   * - 2c
+     - no entry is eligible
+     - previous warp
+     - FALLBACK_COUNT, REUSE_COUNT
+   * - 2d
+     - not case 1, P0 exists and t1 - t0 is 0 or more than POSE_INTERVAL
+     - previous warp
+     - FALLBACK_COUNT, REUSE_COUNT
+
+Case 1 is a normal binding even when the band before used the same sample. The
+previous warp is the warp bound by the band that bound before this one, after any
+extrapolation. Until a band has bound after reset it is the identity
+(a = e = 0x100000, b = c = d = f = 0). A binding through cases 2a to 2d may take
+up to 40 cycles.
+
+The extrapolation of case 2a applies to each of the six coefficients, with k0 and
+k1 the coefficient of P0 and P1. T - t1 is positive in this case.
+
+::
+
+   h  = min(T - t1, HORIZON_MAX)
+   dt = t1 - t0
+   r  = min(floor(h * 4096 / dt), 65535)
+   k  = sat24(k1 + (((k1 - k0) * r) >>> 12))
+
+k1 - k0 is formed as a signed 25-bit number.
+
+Row range
+~~~~~~~~~
+
+After binding, the source rows of the band follow from the bound warp at the
+band's corners and the vertical extent of the mesh. The band uses mesh row
+j = n >> 5, and dy_min and dy_max are the smallest and largest dy among the 34
+nodes of mesh rows j and j + 1. All values below are exact, in units of 2^-20
+pixel, and d, e and f are the bound coefficients.
+
+::
+
+   base = e*(4n) + (f << 10)
+   corners: base, base + ((d << 11) - d), base + 3e, base + ((d << 11) - d) + 3e
+   vmin = min(corners) + (dy_min << 16)
+   vmax = max(corners) + (dy_max << 16)
+   Llo = clamp(vmin >>> 20, 0, 2047)
+   Lhi = clamp((vmax >>> 20) + 1, 0, 2047)
+   Clo = clamp(vmin >>> 21, 0, 1023)
+   Chi = clamp((vmax >>> 21) + 1, 0, 1023)
+
+The rings hold 8 luma rows and 4 chroma rows, and the range is capped to fit. If
+Lhi - Llo > 7, Lhi becomes Llo + 7. If Chi - Clo > 3, Chi becomes Clo + 3. If
+either cap applies, ENVELOPE_CLAMP_COUNT increments. A band whose computed span
+vmax - vmin is less than four luma rows is never capped, and one whose span is
+six rows or more is always capped unless the range meets the edge of the image.
+The band's own four rows span three, so about one row is left for roll, scale and
+mesh bow. Vertical translation does not count against the envelope.
+
+Start and residency
+~~~~~~~~~~~~~~~~~~~
+
+The band starts, which means that its first tap read may be issued, in the first
+cycle at or after binding and range calculation in which luma rows Llo to Lhi,
+chroma rows Clo to Chi and overlay rows 2n and 2n + 1 are all resident, or at its
+latest start S, whichever comes first. A band started at S with rows missing runs
+as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 60 20
+
+   * - Rows missing
+     - Band runs with
+     - Counted in
+   * - luma
+     - Lhi lowered to kL, the highest row such that rows Llo to kL are all
+       resident.
+       If Llo is not resident, luma is blank (Y10 = 0).
+     - RESIDENCY_CLAMP_COUNT
+   * - chroma
+     - Chi lowered in the same way from Clo. If Clo is not resident, chroma is
+       blank (Cb10 = Cr10 = 512).
+     - RESIDENCY_CLAMP_COUNT
+   * - overlay row 2n or 2n + 1
+     - the whole band camera only (alpha 0)
+     - CAMERA_ONLY_COUNT
+
+RESIDENCY_CLAMP_COUNT increments once for a band whose luma, chroma or both were
+cut. The bounds in force at the start hold for the whole band. Taps read only
+slots that were resident at the start, and the hold rule keeps those slots until
+the band's last tap read.
+
+Leaving and late
+~~~~~~~~~~~~~~~~
+
+A band has left when its disp_last beat is accepted. BANDS_DONE increments for
+every band that leaves. If the timebase in that cycle satisfies
+(timebase - deadline) >= 0, the band is late and LATE_COUNT increments. A late
+band still goes out complete.
+
+Pixel path
+----------
+
+The values below are bit exact. Output pixel (x, y) lies in band n with
+y = 4n + i. The band's warp is a to f, and mesh node N(k, j) = {dy, dx} has index
+17j + k, with dx and dy signed 16-bit Q11.4 numbers. The mesh fractions fx and
+fy of the coordinate step are not the tap fractions of the same names.
+
+Coordinates::
+
+   k = x >> 7    fx = x & 127    j = y >> 7    fy = y & 127
+   Mx = dx(k,j)*(128-fx)*(128-fy) + dx(k+1,j)*fx*(128-fy)
+      + dx(k,j+1)*(128-fx)*fy + dx(k+1,j+1)*fx*fy          (2^-18 pixel)
+   My = the same with dy
+   U = a*x + b*y + (c << 10) + (Mx << 2)                    (2^-20 pixel)
+   V = d*x + e*y + (f << 10) + (My << 2)
+   u4 = U >>> 16    v4 = V >>> 16                            (1/16 pixel)
+
+Luma taps::
+
+   uc = clamp(u4, 0, 2047*16)    col0 = uc >> 4    fx = uc & 15
+   col1 = (fx != 0) ? col0 + 1 : col0
+   vc = clamp(v4, Llo*16, Lhi*16)    row0 = vc >> 4    fy = vc & 15
+   row1 = (fy != 0) ? row0 + 1 : row0
+
+Chroma taps::
+
+   u2 = uc >> 1    ccol0 = u2 >> 4    fxc = u2 & 15
+   ccol1 = min((fxc != 0) ? ccol0 + 1 : ccol0, 1023)
+   v2 = clamp(v4 >>> 1, Clo*16, Chi*16)    crow0 = v2 >> 4    fyc = v2 & 15
+   crow1 = (fyc != 0) ? crow0 + 1 : crow0
+
+Pair 1023 is the last of a chroma row, so a column tap to its right repeats it.
+
+Bilinear interpolation, with P the luma bytes, and Cb10 and Cr10 formed in the
+same way from the Cb and Cr bytes with fxc and fyc::
+
+   h0 = P(row0,col0)*(16-fx) + P(row0,col1)*fx
+   h1 = P(row1,col0)*(16-fx) + P(row1,col1)*fx
+   Y10 = (h0*(16-fy) + h1*fy + 32) >> 6
+
+Conversion to RGB (BT.709, full range, 10 bits), with cb = Cb10 - 512 and
+cr = Cr10 - 512::
+
+   R = clamp(Y10 + ((1613*cr + 512) >>> 10), 0, 1023)
+   G = clamp(Y10 - ((192*cb + 479*cr + 512) >>> 10), 0, 1023)
+   B = clamp(Y10 + ((1900*cb + 512) >>> 10), 0, 1023)
+
+Blend with the overlay pixel (R8, G8, B8, A8), for each of R, G and B, with cam10
+the converted camera value and o8 the overlay value::
+
+   al  = A8 + (A8 >> 7)           (al = 0 in a camera-only band)
+   o10 = {o8, o8[7:6]}
+   out = (cam10*(256 - al) + o10*al + 128) >> 8
+
+Throughput and latency
+~~~~~~~~~~~~~~~~~~~~~~
+
+Inside a band the block produces LANES pixels per cycle. With disp_ready held at
+1 and the band's rows resident, a band takes band_cycles from its first to its
+last beat, and band_cycles * LANES / 8192 must not exceed 1.01.
+
+For a band that is picked, whose rows are resident and whose cutoff is T, the
+first disp_valid comes at most 24 cycles after the last beat of a sample accepted
+in the cycle with timebase T - 2.
+
+AHB-Lite slave
+--------------
+
+The slave is 32 bits wide and clocked by hclk. A transfer starts in an address
+phase with ahb_hsel, ahb_hready and htrans NONSEQ or SEQ. IDLE and BUSY transfers
+get a zero-wait OKAY. Only word transfers (hsize = 2) at word-aligned addresses
+are supported, and any other hsize gets ERROR. Every access to a register goes
+through the register crossing, and ahb_hreadyout stays 0 until the core side
+answers. ERROR is the usual two-cycle response (hreadyout 0 with hresp 1, then
+hreadyout 1 with hresp 1). Unmapped addresses read 0, ignore writes and answer
+OKAY.
+
+Registers
+~~~~~~~~~
+
+Bits outside the listed fields read 0 and are ignored on a write. Writes to
+read-only registers are ignored, and write-only registers read 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 8 10 48
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - CTRL
+     - RW
+     - 0
+     - [0] GEN_ENABLE
+   * - 0x004
+     - STATUS
+     - RO
+     -
+     - [0] MESH_COMPLETE, [1] MESH_PENDING, [2] MESH_REFUSED, [3] BAND_BUSY,
+       [4] MESH_ACTIVE
+   * - 0x008
+     - TIMEBASE
+     - RW
+     - 0
+     - [31:0] a write loads the timebase, a read returns it
+   * - 0x00C
+     - FRAME_PERIOD
+     - RW
+     - 10000000
+     - [31:0] cycles per frame
+   * - 0x010
+     - FRAME_BASE
+     - RW
+     - 0
+     - [31:0] deadline of band 0 of the next frame
+   * - 0x014
+     - RELEASE_LEAD
+     - RW
+     - 12000
+     - [19:0]
+   * - 0x018
+     - CUTOFF_LEAD
+     - RW
+     - 6000
+     - [19:0]
+   * - 0x01C
+     - START_LEAD
+     - RW
+     - 4400
+     - [19:0]
+   * - 0x020
+     - POSE_MAX_AGE
+     - RW
+     - 1000000
+     - [19:0]
+   * - 0x024
+     - POSE_INTERVAL
+     - RW
+     - 1000000
+     - [19:0]
+   * - 0x028
+     - HORIZON_MAX
+     - RW
+     - 100000
+     - [19:0]
+   * - 0x02C
+     - ROW_MARGIN
+     - RW
+     - 2
+     - [3:0]
+   * - 0x030
+     - MESH_COMMIT
+     - WO
+     -
+     - a write of any value commits the shadow mesh
+   * - 0x040
+     - BAND_DEADLINE
+     - RW
+     - 0
+     - [31:0] deadline for the next BAND_ENTRY write
+   * - 0x044
+     - BAND_ENTRY
+     - WO
+     -
+     - [8:0] band, [19:16] entry index, [31] valid
+   * - 0x060
+     - CAM_ROW
+     - RO
+     -
+     - [10:0] row of the last camera header
+   * - 0x064
+     - CAM_STAMP
+     - RO
+     -
+     - [31:0] its capture stamp
+   * - 0x068
+     - CAM_ARRIVAL
+     - RO
+     -
+     - [31:0] its arrival
+   * - 0x06C
+     - POSE_STAMP
+     - RO
+     -
+     - [31:0] stamp of the last pose sample
+   * - 0x070
+     - POSE_ARRIVAL
+     - RO
+     -
+     - [31:0] its arrival
+   * - 0x074
+     - OVL_ROW
+     - RO
+     -
+     - [9:0] row of the last overlay header
+   * - 0x078
+     - OVL_ARRIVAL
+     - RO
+     -
+     - [31:0] its arrival
+   * - 0x080
+     - BANDS_DONE
+     - RW1
+     - 0
+     - [31:0] bands that left
+   * - 0x084
+     - LATE_COUNT
+     - RW1
+     - 0
+     - [31:0] bands that left late
+   * - 0x088
+     - FALLBACK_COUNT
+     - RW1
+     - 0
+     - [31:0] bindings through cases 2a to 2d
+   * - 0x08C
+     - REUSE_COUNT
+     - RW1
+     - 0
+     - [31:0] bindings through cases 2c and 2d
+   * - 0x090
+     - ENVELOPE_CLAMP_COUNT
+     - RW1
+     - 0
+     - [31:0] bands with a capped row range
+   * - 0x094
+     - RESIDENCY_CLAMP_COUNT
+     - RW1
+     - 0
+     - [31:0] bands started with luma or chroma rows cut
+   * - 0x098
+     - CAMERA_ONLY_COUNT
+     - RW1
+     - 0
+     - [31:0] bands sent camera only
+   * - 0x400 + 4i
+     - MESH_NODE[i], i = 0 to 288
+     - WO
+     -
+     - [15:0] dx, [31:16] dy, both Q11.4
+
+The counters are 32 bits wide and wrap. A write of any value to a counter (RW1)
+clears it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - STATUS bit
+     - Meaning
+   * - MESH_COMPLETE
+     - all 145 shadow words have been written since the written mask was last
+       cleared
+   * - MESH_PENDING
+     - a commit was accepted and has not taken effect yet
+   * - MESH_REFUSED
+     - the last commit was refused, cleared by an accepted commit
+   * - BAND_BUSY
+     - a band is in process
+   * - MESH_ACTIVE
+     - which of the two mesh macros is active
+
+Mesh load and commit
+~~~~~~~~~~~~~~~~~~~~
+
+The mesh has 17 by 17 nodes. Node N(k, j) is MESH_NODE[17j + k] and sits at
+output pixel (128k, 128j). The block holds two meshes, the active one, which the
+pixel path reads, and the shadow one, which software writes. The shadow mesh is
+never read by the pixel path.
+
+The shadow mesh is 145 words of 64 bits, and word m holds nodes 2m (bits [31:0])
+and 2m + 1 (bits [63:32]). A write to an even node loads a 32-bit holding
+register. A write to odd node 2m + 1 writes word m with that node and the
+holding register. A write to node 288 writes word 144 with node 288 and zero in
+the upper half. Software must therefore write each even node just before its odd
+partner. A word counts as written when it is written to the macro.
+
+A write to MESH_COMMIT is accepted only when all 145 words have been written
+since the last accepted commit and no commit is pending. An accepted commit sets
+MESH_PENDING and clears MESH_REFUSED. Otherwise the commit is refused,
+MESH_REFUSED is set and nothing else changes. In both cases the write gets OKAY.
+The pending commit takes effect at the next pick of a band with n = 0, where the
+active and shadow macros swap, MESH_ACTIVE changes, MESH_PENDING clears and the
+written mask is cleared. From an accepted commit until that swap, every write to
+a MESH_NODE address gets ERROR and changes nothing.
+
+After reset the mesh macros hold unknown data, and the active mesh is undefined
+until the first commit has taken effect. Software must load and commit a mesh
+before it enables bands.
+
+Register crossing
+~~~~~~~~~~~~~~~~~
+
+Each register access crosses from hclk to clk_core with a four-phase handshake.
+The hclk side holds the address, write data, write flag and a request until it
+sees the acknowledge, then drops the request and waits for the acknowledge to
+fall. It clears these flops on rst_h only while no request is outstanding, so an
+outstanding request completes its handshake through a bus reset.
+
+The core side executes a request only if it has seen the request low since its
+own reset ended. It then raises the acknowledge with the read data, and with an
+error flag for a refused mesh write, and lowers the acknowledge when the request
+falls. A request that the core side sees while rst_h_in_core is asserted is
+acknowledged without being executed. When rst_core_in_h asserts, the hclk side
+withdraws an outstanding request and answers the access with ERROR. While
+rst_core_in_h stays asserted, every new access gets ERROR without a request.
+Read data returns with the acknowledge and stays stable until the next request.
+
+Each register therefore ends with its old or its new value, never a mixture, and
+no reset leaves the crossing busy.
+
+Concurrent requests
+-------------------
+
+Where two requests can meet on one register, table entry or memory, the outcome is
+fixed as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Requests
+     - Outcome
+   * - two register accesses
+     - they never meet, because the crossing serves one access at a time in bus
+       order
+   * - software entry write and generator write to the same entry in one cycle
+     - the software write takes effect, and the generator writes its band in a
+       later cycle into the lowest-numbered invalid entry at that time
+   * - software entry write and retire of the same entry
+     - the software write takes effect and the entry keeps the written valid
+       bit, so a valid written entry stays valid, while the picked band goes on
+       with the contents it was picked with
+   * - counter clear and counter increment in one cycle
+     - the clear wins and the increment is lost
+   * - TIMEBASE load and the running count
+     - the load wins in its cycle and the count continues from the loaded value
+   * - MESH_NODE write while a commit is pending
+     - ERROR, and nothing changes
+   * - MESH_COMMIT while a commit is pending or the load is incomplete
+     - refused with OKAY and MESH_REFUSED set
+   * - mesh swap and mesh reads of band 0
+     - the swap comes first
+   * - camera or overlay write and a ring read of the same macro
+     - they never meet, because the hold rule keeps every slot that a band
+       reads (the top level checks this with an assertion)
+   * - pose sample and binding
+     - a sample whose last beat is accepted at timebase t can be bound by a
+       band that binds at t + 2 or later
+   * - FRAME_BASE write and a generator frame boundary
+     - the new value is used at the first boundary after the core side executes
+       the write
+   * - reads of related status registers (for example CAM_ROW, CAM_STAMP and
+       CAM_ARRIVAL)
+     - they are separate accesses and can report different rows if a header is
+       accepted between them
+
+A TIMEBASE load moves the count under every release, cutoff and start point
+already in the table. Software loads it before it writes entries or enables the
+generator.
