@@ -59,7 +59,8 @@
       "+test=backpressure +seed=3",
       "+test=reset_core",
       "+test=reset_host",
-      "+test=reset_both +seed=7"
+      "+test=reset_both +seed=7",
+      "+test=entries"
     ]
   },
   "spec": "doc/interface.rst",

@@ -5,7 +5,7 @@ The slice compositor receives camera rows, head pose samples and overlay rows on
 three valid/ready streams. It warps each band of four output rows with a pose and
 a lens distortion mesh, blends the overlay over the result and sends the band to
 the display controller. Software sets it up through a 32-bit AHB-Lite slave. The
-module is ``slice_compositor`` with one parameter, ``LANES`` (1 or 2, default 2),
+module is ``slice_compositor`` with one parameter, ``LANES`` (1 or 2, default 1),
 which is the number of pixels produced per cycle inside a band.
 
 Conventions
@@ -228,8 +228,10 @@ may be asserted alone or together, in any order and any overlap.
 The ready outputs and disp_valid are 0 at the latest from the third clk_core edge
 at which rst_core_n is sampled low. The end of the core reset is defined exactly.
 Let E1 be the first clk_core rising edge at which rst_core_n is sampled high, and
-E(m) the m-th such edge. rst_core is deasserted after E2. The ready outputs are 0
-up to E3 and can first be 1 after E3, so the first beat of any stream can be
+E(m) the m-th such edge. The flops that drive the ready outputs and disp_valid
+leave reset after E2 and the rest of the core after E3, one cycle later, so that
+no transfer is offered while the logic behind a port is in reset. The ready
+outputs are 0 up to E3 and can first be 1 after E3, so the first beat of any stream can be
 accepted at E4. An AHB access is handled normally once rst_core_in_h has ended,
 two or three hclk edges after E2. The end of the bus reset is defined in the same
 way with edges H1, H2 and H3 of hclk, and ahb_hreadyout can first be 1 after H3.
@@ -238,8 +240,8 @@ Timebase
 --------
 
 The timebase is a 32-bit counter in the clk_core domain that adds 1 every cycle
-and wraps. It holds m - 2 after edge E(m) for m from 2 on (0 after E2, 1 after
-E3) until software loads it. A write to TIMEBASE loads the written value in the
+and wraps. It holds m - 3 after edge E(m) for m from 3 on (0 after E3, 1 after
+E4) until software loads it. A write to TIMEBASE loads the written value in the
 cycle in which the core side executes the write, and counting continues from that
 value. The cycle of the load cannot be observed through the crossing. A read
 returns the value of the cycle in which the core side executes the read.
@@ -735,17 +737,17 @@ read-only registers are ignored, and write-only registers read 0.
    * - 0x014
      - RELEASE_LEAD
      - RW
-     - 12000
+     - 16000
      - [19:0]
    * - 0x018
      - CUTOFF_LEAD
      - RW
-     - 6000
+     - 10000
      - [19:0]
    * - 0x01C
      - START_LEAD
      - RW
-     - 4400
+     - 8600
      - [19:0]
    * - 0x020
      - POSE_MAX_AGE

@@ -53,9 +53,9 @@ RESET_VALUES = {
     "TIMEBASE": 0,
     "FRAME_PERIOD": 10_000_000,
     "FRAME_BASE": 0,
-    "RELEASE_LEAD": 12000,
-    "CUTOFF_LEAD": 6000,
-    "START_LEAD": 4400,
+    "RELEASE_LEAD": 16000,
+    "CUTOFF_LEAD": 10000,
+    "START_LEAD": 8600,
     "POSE_MAX_AGE": 1_000_000,
     "POSE_INTERVAL": 1_000_000,
     "HORIZON_MAX": 100_000,
@@ -458,11 +458,6 @@ def bilinear(p00, p01, p10, p11, fx, fy):
     return (h0 * (16 - fy) + h1 * fy + 32) >> 6
 
 
-# chroma pair 1024 does not exist, so a column tap past the last pair is taken from
-# pair 1023; the bench cases keep every tap left of that edge.
-CHROMA_EDGE_CLAMP = True
-
-
 def band_pixels(seed, band, warp, mesh, bounds):
     """RGB (10 bit each) of every pixel of a band, shape (4, 2048, 3)."""
     u4, v4 = band_coordinates(warp, mesh, band)
@@ -484,9 +479,8 @@ def band_pixels(seed, band, warp, mesh, bounds):
     u2 = uc >> 1
     ccol0 = u2 >> 4
     fxc = u2 & 15
-    ccol1 = np.where(fxc != 0, ccol0 + 1, ccol0)
-    if CHROMA_EDGE_CLAMP:
-        ccol1 = np.minimum(ccol1, 1023)
+    # pair 1023 is the last of a row, so a tap to its right repeats it
+    ccol1 = np.minimum(np.where(fxc != 0, ccol0 + 1, ccol0), 1023)
     v2 = clamp(v4 >> 1, bounds.chroma_low * 16, bounds.chroma_high * 16)
     crow0 = v2 >> 4
     fyc = v2 & 15

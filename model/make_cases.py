@@ -40,6 +40,8 @@ OP_IDLE = 16
 OP_SIZE = 17
 OP_MONITOR = 18
 OP_FIGURES = 19
+OP_ARRIVAL = 20
+OP_PAIR = 21
 OP_END = 0xFF
 
 # estimated clk_core cycles of one register access through the crossing
@@ -60,14 +62,11 @@ def q10(value):
 
 
 def standard_mesh():
-    """Small smooth distortion. The right column pulls in by 2 pixels, so that no
-    tap reaches the last chroma pair (see CHROMA_EDGE_CLAMP in the model)."""
+    """Small smooth distortion, within a quarter pixel."""
     mesh = []
     for j in range(17):
         for k in range(17):
             dx = ((k * 7 + j * 3) % 9) - 4
-            if k == 16:
-                dx = -32
             dy = ((k * 5 + j * 11) % 7) - 3
             mesh.append((dy, dx))
     return mesh
@@ -78,19 +77,17 @@ def second_mesh():
     for j in range(17):
         for k in range(17):
             dx = ((k * 3 + j * 5) % 11) - 6
-            if k == 16:
-                dx = -40
             dy = ((k * 2 + j * 7) % 5) - 2
             mesh.append((dy, dx))
     return mesh
 
 
-def check_chroma_edge(warp, mesh, band):
+def reaches_chroma_edge(warp, mesh, band):
+    """True when some pixel of the band has its right chroma tap past pair 1023."""
     u4, _ = model.band_coordinates(warp, mesh, band)
     uc = np.clip(u4, 0, 2047 * 16)
     u2 = uc >> 1
-    if np.any(((u2 >> 4) == 1023) & ((u2 & 15) != 0)):
-        raise ScenarioError(f"band {band}: a chroma tap reaches past pair 1023")
+    return bool(np.any(((u2 >> 4) == 1023) & ((u2 & 15) != 0)))
 
 
 class BeatStore:
@@ -166,14 +163,31 @@ class Run:
         for name, value in values.items():
             self.write(name, value)
 
+    def pair(self, first, second):
+        """Two pipelined transfers, each (write, register, data, response, size)."""
+        control = 0
+        words = []
+        responses = 0
+        for index, (write, register, data, resp, size) in enumerate((first, second)):
+            address = R[register] if isinstance(register, str) else register
+            control |= (address | size << 12 | int(write) << 15) << (16 * index)
+            words.append(data)
+            responses |= resp << (2 * index)
+            if write and isinstance(register, str) and register in model.FIELD_MASKS and resp == OKAY:
+                self.registers[register] = data & model.FIELD_MASKS[register]
+        self.op(OP_PAIR, control, words[0], words[1], responses, cost=2 * ACCESS_CYCLES)
+
+    def read_arrival(self, register, stream):
+        self.op(OP_ARRIVAL, R[register], stream, cost=ACCESS_CYCLES)
+
     def read_counters(self, expected):
         for name in model.COUNTERS:
             self.read(name, expected.values[name])
 
     # streams
 
-    def pose(self, time, stamp, warp, beats=3, probe=False):
-        sample = PoseSend(time & model.MASK32, stamp & model.MASK32, tuple(warp), beats, probe)
+    def pose(self, time, stamp, warp, beats=3, probe=False, gap=False):
+        sample = PoseSend(time & model.MASK32, stamp & model.MASK32, tuple(warp), beats, probe, gap)
         sample.epoch = self.epoch
         self.poses.append(sample)
         return sample
@@ -218,7 +232,6 @@ class Run:
 
     def expect(self, plan, mesh, probe=False):
         result = plan.result
-        check_chroma_edge(result.binding.warp, mesh, plan.band)
         beats = model.band_beats(self.seed, plan.band, result.binding.warp, mesh, result.bounds)
         index = self.store.add(beats)
         probe_time = (plan.cutoff - 2) & model.MASK32 if probe else 0
@@ -234,7 +247,7 @@ class Run:
         text["script.hex"] = [f"{c:08x}{a:08x}{b:08x}{cc:08x}{d:08x}" for c, a, b, cc, d in self.script]
         lines = []
         for p in self.poses:
-            flags = p.beats | (16 if p.probe else 0)
+            flags = p.beats | (16 if p.probe else 0) | (32 if p.gap else 0)
             coefficients = 0
             for i, k in enumerate(p.warp):
                 coefficients |= (k & 0xFFFFFF) << (24 * i)
@@ -287,7 +300,7 @@ def normal_warp(band, column_offset=-2.25, row_offset=0.3, scale=1.0):
     return band_warp(scale, band, column_offset, row_offset)
 
 
-def start_generator(run, frame_period, mesh, enable, lead=9000, **registers):
+def start_generator(run, frame_period, mesh, enable, lead=13000, **registers):
     setup(run, frame_period, mesh, **registers)
     frame_base = enable + lead
     run.write("FRAME_BASE", frame_base)
@@ -308,7 +321,7 @@ def finish(run, plans, mesh_of, probe=False):
 
 def workload(store):
     run = Run("workload", 0x1234ABCD, store)
-    frame_period = 512 * 5000 + 189
+    frame_period = 512 * 9000 + 189
     mesh = standard_mesh()
     enable = 12000
     entries = start_generator(run, frame_period, mesh, enable)
@@ -320,7 +333,7 @@ def workload(store):
         scale = 0.95 + 0.0007 * ((n * 5) % 3 - 1)
         warp = band_warp(scale, n, 40.3 + 0.13 * n, 0.3 + 0.011 * n, shear=0.004)
         run.pose(cutoff - 2, cutoff - 37 - n, warp, probe=True)
-    plans = run.timeline(lambda plan: mesh, entries).run(enable, enable + 80000, bands)
+    plans = run.timeline(lambda plan: mesh, entries).run(enable, enable + 120000, bands)
     finish(run, plans, lambda plan: mesh, probe=True)
     run.wait_time(cutoff_of(run, entries[3]) + 1000, check=False)
     run.read("STATUS", 0b1000, mask=0b1000)
@@ -334,11 +347,11 @@ def workload(store):
 
 def fallback(store):
     run = Run("fallback", 0x2345BCDE, store)
-    frame_period = 512 * 5000 + 189
+    frame_period = 512 * 9000 + 189
     mesh = standard_mesh()
     enable = 12000
-    entries = start_generator(run, frame_period, mesh, enable, POSE_MAX_AGE=7000, POSE_INTERVAL=4000,
-                              HORIZON_MAX=6000)
+    entries = start_generator(run, frame_period, mesh, enable, POSE_MAX_AGE=12000, POSE_INTERVAL=4000,
+                              HORIZON_MAX=12500)
     bands = 8
     run.camera_rows(range(0, 4 * bands + 10), enable + 60)
     run.overlay_rows(range(0, 2 * bands + 4), enable + 60)
@@ -358,21 +371,22 @@ def fallback(store):
     # band 4: equal stamps, the later arrival is newer, no step: previous warp
     run.pose(cut[4] - 900, stamp_a, warp(4, -6.0))
     # band 5: stamps decreasing by arrival, extrapolated over a clamped horizon
-    run.pose(cut[5] - 900, cut[5] - 9000, warp(5, -12.0))
-    run.pose(cut[5] - 800, cut[5] - 10500, warp(5, -11.5, 1.0 - 0.001))
-    # band 6: widely spaced stamps: previous warp; a four-beat sample is dropped
-    run.pose(cut[6] - 900, cut[6] - 8000, warp(6, -4.0))
-    run.pose(cut[6] - 800, cut[6] - 20000, warp(6, -5.0))
-    run.pose(cut[6] - 700, cut[6] - 10, warp(6, -25.0), beats=4)
+    run.pose(cut[5] - 900, cut[5] - 13000, warp(5, -12.0))
+    run.pose(cut[5] - 800, cut[5] - 14500, warp(5, -11.5, 1.0 - 0.002))
+    # band 6: widely spaced stamps: previous warp; a four-beat sample with an
+    # idle cycle after its second beat is dropped
+    run.pose(cut[6] - 900, cut[6] - 13000, warp(6, -4.0))
+    run.pose(cut[6] - 800, cut[6] - 25000, warp(6, -5.0))
+    run.pose(cut[6] - 700, cut[6] - 10, warp(6, -25.0), beats=4, gap=True)
     # band 7: one cycle apart, ratio and coefficients saturate
     base = warp(7, -5.0)
     newest = (0, 0x7FFFFF, q10(-5.0)) + base[3:]
     older = (q20(1.0), -0x800000, q10(-5.5)) + base[3:]
-    run.pose(cut[7] - 1000, cut[7] - 7100, newest)
-    run.pose(cut[7] - 900, cut[7] - 7101, older)
+    run.pose(cut[7] - 1000, cut[7] - 12100, newest)
+    run.pose(cut[7] - 900, cut[7] - 12101, older)
     last = run.pose(cut[7] - 800, cut[7] + 1, warp(7, -40.0))
     run.pose(cut[7] - 600, cut[7] - 5, warp(7, -41.0), beats=2)
-    plans = run.timeline(lambda plan: mesh, entries).run(enable, enable + 80000, bands)
+    plans = run.timeline(lambda plan: mesh, entries).run(enable, enable + 120000, bands)
     cases = [p.result.binding.case for p in plans]
     if cases != ["c", "normal", "normal", "b", "d", "a", "d", "a"]:
         raise ScenarioError(f"fallback cases {cases}")
@@ -386,7 +400,7 @@ def fallback(store):
 
 def frame(store):
     run = Run("frame", 0x3456CDEF, store)
-    frame_period = 512 * 4800 + 171
+    frame_period = 512 * 9000 + 171
     mesh_a = standard_mesh()
     mesh_b = second_mesh()
     run.program(FRAME_PERIOD=frame_period)
@@ -406,7 +420,7 @@ def frame(store):
     run.read("STATUS", 0b111, mask=0x7)
 
     # one band written by software makes mesh A active
-    deadline = 30000
+    deadline = 34000
     run.write("BAND_DEADLINE", deadline)
     run.read("BAND_DEADLINE", deadline)
     run.write("BAND_ENTRY", 1 << 31 | 5 << 16 | 0)
@@ -453,7 +467,7 @@ def frame(store):
 
     if run.now < deadline + 300 + 8 * 520:
         raise ScenarioError("frame run: generator enabled before the ring was refilled")
-    load = (table[0][1] - 16000) & model.MASK32
+    load = (table[0][1] - run.registers["RELEASE_LEAD"] - 4000) & model.MASK32
     run.op(OP_TIMEBASE_LOAD, load)
     run.now = load
     rows_from = load + 300
@@ -473,7 +487,7 @@ def frame(store):
         return mesh_b if plan.band < 2 else mesh_a
 
     plans = run.timeline(mesh_of, entries, poses, camera_from, overlay_from).run(
-        load, load + 60000, 5, resident=list(range(2026, 2034)))
+        load, load + 80000, 5, resident=list(range(2026, 2034)))
     for plan in plans:
         if plan.result.binding.case != "normal" or plan.result.binding.warp[2] == q10(-9.0):
             raise ScenarioError("frame run binding")
@@ -488,10 +502,10 @@ def frame(store):
 
 def overlay_gap(store):
     run = Run("overlay", 0x4567DEF0, store)
-    frame_period = 512 * 5000 + 189
+    frame_period = 512 * 9000 + 189
     mesh = standard_mesh()
     enable = 12000
-    entries = start_generator(run, frame_period, mesh, enable, START_LEAD=5000)
+    entries = start_generator(run, frame_period, mesh, enable, START_LEAD=9600)
     bands = 6
     run.camera_rows(range(0, 4 * bands + 6), enable + 60)
     run.overlay_rows(range(0, 4), enable + 60)
@@ -500,7 +514,7 @@ def overlay_gap(store):
     run.overlay_rows(range(8, 12), cut[3] + 1200)
     for n in range(bands):
         run.pose(cut[n] - 500, cut[n] - 50, normal_warp(n, -2.25 - 0.25 * n))
-    plans = run.timeline(lambda plan: mesh, entries).run(enable, enable + 80000, bands)
+    plans = run.timeline(lambda plan: mesh, entries).run(enable, enable + 120000, bands)
     only = [p.result.bounds.camera_only for p in plans]
     if only != [False, False, True, True, False, False]:
         raise ScenarioError(f"camera-only bands {only}")
@@ -508,12 +522,13 @@ def overlay_gap(store):
     run.wait_bands(bands)
     run.read_counters(run.counters)
     run.read("OVL_ROW", 11)
+    run.read_arrival("OVL_ARRIVAL", 1)
     return run, plans
 
 
 def rows(store):
     run = Run("rows", 0x5678EF01, store)
-    frame_period = 512 * 5500 + 189
+    frame_period = 512 * 9500 + 189
     mesh = standard_mesh()
     enable = 12000
     entries = start_generator(run, frame_period, mesh, enable)
@@ -521,32 +536,37 @@ def rows(store):
     cut = [cutoff_of(run, entries[n]) for n in range(bands)]
     latest = [(entries[n].deadline - run.registers["START_LEAD"]) for n in range(bands)]
     # also a row with beats past its end, beats outside a row, and an abandoned row
-    run.camera_rows(range(0, 9), enable + 60, orphans={6: 4}, extras={3: 5})
+    run.camera_rows(range(0, 9), enable + 60, orphans={6: 4}, extras={3: 5, 4: 3})
     run.camera_rows([9], enable + 60, partial={9: 50})
-    run.camera_rows(range(9, 26), enable + 60, last_not_before={16: latest[3] + 400})
+    run.camera_rows(range(9, 26), enable + 60, last_not_before={16: latest[3] + 400, 21: latest[5] + 400})
     run.overlay_rows(range(0, 2 * bands + 2), enable + 60, orphans={3: 2}, extras={2: 3})
     warps = [
         normal_warp(0),
         normal_warp(1, row_offset=1.6),
         (q20(1.0), 0, q10(-2.25), 0, q20(2.2), q10(8.3 - 2.2 * 8)),
         normal_warp(3),
-        normal_warp(4, row_offset=40.0),
-        normal_warp(5),
+        normal_warp(4, row_offset=2100.0),
+        normal_warp(5, column_offset=5.3),
     ]
     for n in range(bands):
         run.pose(cut[n] - 400, cut[n] - 20, warps[n])
-    plans = run.timeline(lambda plan: mesh, entries).run(enable, enable + 80000, bands)
+    plans = run.timeline(lambda plan: mesh, entries).run(enable, enable + 120000, bands)
     summary = [(p.result.rows.envelope_clamp, p.result.bounds.residency_clamp, p.result.bounds.luma_blank,
                 p.result.bounds.luma_high - p.result.bounds.luma_low) for p in plans]
     expected = [(False, False, False, 4), (False, False, False, 4), (True, False, False, 7),
-                (False, True, False, 3), (False, True, True, 5), (False, False, False, 4)]
+                (False, True, False, 3), (False, True, True, 0), (False, True, False, 0)]
     if summary != expected or plans[1].result.rows.luma_low != 5:
         raise ScenarioError(f"rows run outcome {summary}")
+
+    # band 5 runs past the right edge, where the last chroma pair is its own right tap
+    if not reaches_chroma_edge(plans[5].result.binding.warp, mesh, plans[5].band):
+        raise ScenarioError("rows run: band 5 does not reach chroma pair 1023")
     finish(run, plans, lambda plan: mesh)
     run.wait_bands(bands)
     run.read_counters(run.counters)
     run.read("CAM_ROW", 25)
     run.read("CAM_STAMP", run.camera[-1].stamp)
+    run.read_arrival("CAM_ARRIVAL", 0)
     return run, plans
 
 
@@ -556,18 +576,18 @@ def outcome(plans):
 
 def backpressure(store):
     run = Run("backpressure", 0x6789F012, store)
-    frame_period = 512 * 14000 + 189
+    frame_period = 512 * 28000 + 189
     mesh = standard_mesh()
     enable = 12000
-    entries = start_generator(run, frame_period, mesh, enable, lead=17000, RELEASE_LEAD=20000,
-                              CUTOFF_LEAD=15000, START_LEAD=14000)
+    entries = start_generator(run, frame_period, mesh, enable, lead=34000, RELEASE_LEAD=40000,
+                              CUTOFF_LEAD=30000, START_LEAD=28000)
     bands = 4
     run.camera_rows(range(0, 4 * bands + 6), enable + 60)
     run.overlay_rows(range(0, 2 * bands + 2), enable + 60)
     cut = [cutoff_of(run, entries[n]) for n in range(bands)]
     for n in range(bands):
         run.pose(cut[n] - 300, cut[n] - 20, normal_warp(n, -2.5 - 0.3 * n))
-    ready = {0: ReadyMode(0, 12), 1: ReadyMode(0, 9), 2: ReadyMode(1500, 12), 3: ReadyMode(21000, 16)}
+    ready = {0: ReadyMode(0, 12), 1: ReadyMode(0, 9), 2: ReadyMode(3000, 12), 3: ReadyMode(42000, 16)}
 
     # the rate under random disp_ready depends on the design's credit loop, so the
     # outcome must not change between the nominal rate and a much slower one
@@ -575,7 +595,7 @@ def backpressure(store):
     for slow in (1.0, 1.8):
         line = run.timeline(lambda plan: mesh, entries)
         line.ready = ready
-        plans = line.run(enable, enable + 120000, bands, slow=slow)
+        plans = line.run(enable, enable + 200000, bands, slow=slow)
         results.append(outcome(plans))
     if results[0] != results[1]:
         raise ScenarioError("backpressure outcome depends on the display rate")
@@ -621,7 +641,7 @@ def reset_core(store):
         run.read("FRAME_PERIOD", 10_000_000)
 
     # traffic, then the reset in the middle of a band
-    frame_period = 512 * 5000 + 189
+    frame_period = 512 * 9000 + 189
     mesh = standard_mesh()
     enable = run.now + 12000
     entries = start_generator(run, frame_period, mesh, enable)
@@ -646,7 +666,8 @@ def reset_core(store):
     run.camera_rows(range(0, 12), enable + 60)
     run.overlay_rows(range(0, 6), enable + 60)
     cut = cutoff_of(run, entries[0])
-    run.pose(cut - 300, cut - 20, normal_warp(0, -3.0))
+    # vertically flipped, so that e is negative
+    run.pose(cut - 300, cut - 20, (q20(1.0), 0, q10(-3.0), 0, -q20(1.0), q10(3.2)))
     plans2 = run.timeline(lambda plan: mesh, entries).run(enable, enable + 40000, 1)
     finish(run, plans2, lambda plan: mesh)
     run.wait_bands(2)
@@ -656,7 +677,7 @@ def reset_core(store):
 
 def reset_host(store):
     run = Run("reset_host", 0x89AB1234, store)
-    frame_period = 512 * 5000 + 189
+    frame_period = 512 * 9000 + 189
     mesh = standard_mesh()
     enable = 12000
     entries = start_generator(run, frame_period, mesh, enable)
@@ -666,7 +687,7 @@ def reset_host(store):
     cut = [cutoff_of(run, entries[n]) for n in range(bands)]
     for n in range(bands):
         run.pose(cut[n] - 300, cut[n] - 20, normal_warp(n, -2.25 - 0.5 * n))
-    plans = run.timeline(lambda plan: mesh, entries).run(enable, enable + 60000, bands)
+    plans = run.timeline(lambda plan: mesh, entries).run(enable, enable + 80000, bands)
     finish(run, plans, lambda plan: mesh)
 
     # bus reset alone while a band is sent, then an access at once
@@ -697,6 +718,11 @@ def reset_both(store):
     for size in (0, 1, 3):
         run.op(OP_SIZE, R["CTRL"], 1, size, 1)
         run.op(OP_SIZE, R["FRAME_PERIOD"], 0, size, 0)
+    run.pair((0, "CTRL", 0, ERROR, 1), (0, "CTRL", 0, ERROR, 0))
+    run.pair((1, "FRAME_PERIOD", 5, ERROR, 3), (0, "FRAME_PERIOD", 10_000_000, OKAY, 2))
+    run.pair((1, "FRAME_BASE", 0x13579, OKAY, 2), (0, "FRAME_BASE", 0x13579, OKAY, 2))
+    run.pair((0, "ROW_MARGIN", 2, OKAY, 2), (1, "ROW_MARGIN", 9, ERROR, 0))
+    run.write("FRAME_BASE", 0)
     run.read("CTRL", 0)
     for name, value in model.RESET_VALUES.items():
         if name != "TIMEBASE":
@@ -721,14 +747,16 @@ def reset_both(store):
     run.load_mesh(mesh)
     run.write("MESH_COMMIT", 1)
     begin = run.now + 3000
-    deadline = begin + 9000
+    deadline = begin + 13000
     run.write("BAND_DEADLINE", deadline)
     run.write("BAND_ENTRY", 1 << 31 | 15 << 16 | 0)
     run.wait_time(begin)
     run.camera_rows(range(0, 8), begin)
     run.overlay_rows(range(0, 4), begin)
     cutoff = deadline - run.registers["CUTOFF_LEAD"]
-    run.pose(cutoff - 300, cutoff - 20, normal_warp(0, -2.0))
+    # rolled and lifted above the first row, so that d is negative and the row
+    # range is clamped to row 0
+    run.pose(cutoff - 300, cutoff - 20, (q20(1.0), 0, q10(-2.0), -q20(0.0004), q20(1.0), q10(-10.0)))
     plans = run.timeline(lambda plan: mesh, [Entry(begin, 0, deadline)]).run(begin, begin + 30000, 1)
     finish(run, plans, lambda plan: mesh)
     run.wait_bands(1)
@@ -738,9 +766,84 @@ def reset_both(store):
     run.read("STATUS", 0b000, mask=0xF)
     return run, plans
 
+def entries(store):
+    run = Run("entries", 0x0ABC3456, store)
+    mesh = standard_mesh()
+    cutoff_lead = run.registers["CUTOFF_LEAD"]
+
+    # release just before the cutoff and start just after it, so that a row held
+    # back until the pick cannot be resident by the latest start
+    run.program(RELEASE_LEAD=cutoff_lead + 150, START_LEAD=cutoff_lead - 150)
+    run.load_mesh(mesh)
+    run.write("MESH_COMMIT", 1)
+
+    def entry(index, band, deadline, valid=True):
+        run.write("BAND_DEADLINE", deadline)
+        run.write("BAND_ENTRY", int(valid) << 31 | index << 16 | band)
+
+    def plan(table, bands):
+        return run.timeline(lambda plan: mesh, table).run(begin, begin + 80000, bands)
+
+    def pose(deadline, band, column_offset):
+        cutoff = deadline - cutoff_lead
+        run.pose(cutoff - 300, cutoff - 20, normal_warp(band, column_offset))
+
+    # band 0 three times, so that every later pick finds its rows resident
+    begin = run.now + 300
+    table = [Entry(begin, 0, begin + cutoff_lead + 4000)]
+    entry(0, 0, table[0].deadline)
+    pose(table[0].deadline, 0, -2.25)
+    run.camera_rows(list(range(0, 8)) + list(range(256, 261)), begin)
+    run.overlay_rows(list(range(0, 4)) + [128, 129], begin)
+
+    # entries 8 and 5 are both released when the first band ends, and entry 8 is
+    # due first
+    first_pick = plan(table, 1)[0].reads_done
+    run.wait_time(table[0].deadline - cutoff_lead + 1000)
+    deadline = first_pick + cutoff_lead + 60
+    table.append(Entry(run.now, 0, deadline))
+    entry(8, 0, deadline)
+    table.append(Entry(run.now, 7, deadline + 30))
+    entry(5, 7, deadline + 30)
+    pose(deadline, 0, -3.0)
+
+    # entries 3 and 9 likewise at the next pick, with entry 3 due first
+    second_pick = plan(table, 2)[1].reads_done
+    run.wait_time(first_pick + 1000)
+    table[2].removed = run.now
+    entry(5, 7, 0, valid=False)
+    deadline = second_pick + cutoff_lead + 60
+    table.append(Entry(run.now, 0, deadline))
+    entry(3, 0, deadline)
+    table.append(Entry(run.now, 8, deadline + 30))
+    entry(9, 8, deadline + 30)
+    pose(deadline, 0, -3.75)
+
+    # entry 15, whose band number has bit 6 set, holds the ring while no band is
+    # in process
+    third_pick = plan(table, 3)[2].reads_done
+    run.wait_time(second_pick + 1000)
+    table[4].removed = run.now
+    entry(9, 8, 0, valid=False)
+    deadline = third_pick + cutoff_lead + 4000
+    table.append(Entry(run.now, 64, deadline))
+    entry(15, 64, deadline)
+    pose(deadline, 64, -2.25)
+
+    plans = plan(table, 4)
+    if [p.band for p in plans] != [0, 0, 0, 64] or any(p.started_by_latest for p in plans):
+        raise ScenarioError(f"entries run bands {[(p.band, p.started_by_latest) for p in plans]}")
+    finish(run, plans, lambda plan: mesh)
+    run.wait_bands(4)
+    run.read_counters(run.counters)
+    run.read("STATUS", 0b000, mask=0xF)
+    return run, plans
+
+
 def main():
     store = BeatStore()
-    builders = [workload, fallback, frame, overlay_gap, rows, backpressure, reset_core, reset_host, reset_both]
+    builders = [workload, fallback, frame, overlay_gap, rows, backpressure, reset_core, reset_host, reset_both,
+                entries]
     runs = []
     for builder in builders:
         run, plans = builder(store)

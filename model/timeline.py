@@ -12,6 +12,10 @@ RANGE_CYCLES = 34
 PIPELINE = 30
 FIFO_SLACK = 24
 
+# the configuration under test, LANES pixels a cycle inside a band
+LANES = 1
+BAND_CYCLES = 4 * 2048 // LANES
+
 
 class ScenarioError(Exception):
     pass
@@ -22,6 +26,10 @@ class Entry:
     available: int
     band: int
     deadline: int
+    removed: int = None
+
+    def present(self, t):
+        return self.available <= t and (self.removed is None or t < self.removed)
 
 
 @dataclass
@@ -41,6 +49,7 @@ class PoseSend:
     warp: tuple
     beats: int = 3
     probe: bool = False
+    gap: bool = False
 
 
 @dataclass
@@ -49,7 +58,7 @@ class ReadyMode:
     probability16: int = 16
 
     def band_cycles(self, slow=1.0):
-        cycles = 4096 * 16 // self.probability16
+        cycles = BAND_CYCLES * 16 // self.probability16
         if self.probability16 < 16:
             cycles = int(cycles * slow)
         return self.hold + cycles
@@ -145,7 +154,7 @@ class Timeline:
                 else:
                     luma = (4 * n - registers["ROW_MARGIN"]) % 2048
                 return luma, luma >> 1, (2 * n) % 1024
-            waiting = [e for e in pending if e.available <= t]
+            waiting = [e for e in pending if e.present(t)]
             if not waiting:
                 return None
             first = waiting[0]
@@ -196,7 +205,7 @@ class Timeline:
             overlay.step(t, overlay_writable, overlay_admit, overlay_complete)
 
             if current is None:
-                released = [e for e in pending if e.available <= t
+                released = [e for e in pending if e.present(t)
                             and model.released(t, e.deadline, registers["RELEASE_LEAD"])]
                 if released:
                     chosen = released[0]

@@ -278,8 +278,11 @@ module band_scheduler (
   end
 
   // row range
-  wire         range_fire  = ((state == ST_BIND) & bind_done & extent_have) | ((state == ST_EXTENT) & extent_have);
-  wire [71:0]  warp_source = ((state == ST_BIND) & ~bind_reuse) ? bind_warp[143:72] : band_warp[143:72];
+  // A reused binding starts its range one cycle later from band_warp, which
+  // keeps bind_reuse out of the select of this wide multiplexer.
+  reg          binding;
+  wire         range_fire  = (binding & bind_done & ~bind_reuse & extent_have) | ((state == ST_EXTENT) & extent_have);
+  wire [71:0]  warp_source = binding ? bind_warp[143:72] : band_warp[143:72];
   wire [23:0]  coef_d      = warp_source[23:0];
   wire [23:0]  coef_e      = warp_source[47:24];
   wire [23:0]  coef_f      = warp_source[71:48];
@@ -469,6 +472,7 @@ module band_scheduler (
       extent_req <= 1'b0;
       band_bind <= 1'b0;
       band_start <= 1'b0;
+      binding <= 1'b0;
       extent_have <= 1'b0;
       range_known <= 1'b0;
       pick_q <= 16'd0;
@@ -512,14 +516,16 @@ module band_scheduler (
         ST_CUTOFF:
           if (cutoff_soon) begin
             bind_req <= 1'b1;
+            binding <= 1'b1;
             state <= ST_BIND;
           end
         ST_BIND:
           if (bind_done) begin
             band_bind <= 1'b1;
+            binding <= 1'b0;
             cnt_fallback <= bind_fallback;
             cnt_reuse <= bind_reuse;
-            state <= extent_have ? ST_RANGE2 : ST_EXTENT;
+            state <= (extent_have & ~bind_reuse) ? ST_RANGE2 : ST_EXTENT;
           end
         ST_EXTENT:
           if (extent_have)

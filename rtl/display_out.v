@@ -3,6 +3,7 @@ module display_out #(
 ) (
   input  wire                clk,
   input  wire                rst,
+  input  wire                rst_early,
   input  wire                scan_en,
   input  wire [31:0]         timebase,
   input  wire [31:0]         band_deadline,
@@ -146,7 +147,7 @@ module display_out #(
   assign out_beat = fifo_empty ? in_beat : fifo_head;
 
   always @(posedge clk) begin
-    if (rst)
+    if (rst_early)
       disp_valid <= 1'b0;
     else if (out_open)
       disp_valid <= in_valid | ~fifo_empty;

@@ -1,6 +1,7 @@
 module ingest (
   input  wire         clk,
   input  wire         rst,
+  input  wire         rst_early,
   input  wire         scan_en,
   input  wire [31:0]  timebase,
   input  wire         cam_valid,
@@ -115,7 +116,7 @@ module ingest (
   // Ready drops in the cycle after a header handshake, through one gate from
   // the port, so no payload beat is taken before the hold check.
   always @(posedge clk)
-    cam_ready <= ~rst & ~(cam_valid & cam_first & cam_ready) & ~cam_header & ((cam_state != ROW_CHECK) | cam_admit);
+    cam_ready <= ~rst_early & ~(cam_valid & cam_first & cam_ready) & ~cam_header & ((cam_state != ROW_CHECK) | cam_admit);
 
   always @(posedge clk) begin
     if (rst) begin
@@ -239,7 +240,7 @@ module ingest (
   wire        ovl_end     = ovl_payload & ovl_beat_last;
 
   always @(posedge clk)
-    ovl_ready <= ~rst & ~(ovl_valid & ovl_first & ovl_ready) & ~ovl_header & ((ovl_state != ROW_CHECK) | ovl_admit);
+    ovl_ready <= ~rst_early & ~(ovl_valid & ovl_first & ovl_ready) & ~ovl_header & ((ovl_state != ROW_CHECK) | ovl_admit);
 
   always @(posedge clk) begin
     if (rst) begin
@@ -330,7 +331,7 @@ module ingest (
   reg  [63:0] pose_word1;
 
   always @(posedge clk)
-    pose_ready <= ~rst;
+    pose_ready <= ~rst_early;
 
   always @(posedge clk)
     if (rst)

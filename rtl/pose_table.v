@@ -308,6 +308,7 @@ module pose_table (
   end
 
   // bound warp, not used by the scheduler when bind_reuse is set
+  integer slot;
   wire warp_load = bind_start | scale_write;
   wire warp_clk;
 
@@ -322,6 +323,8 @@ module pose_table (
     if (bind_start)
       bind_warp <= newest_coef;
     else
-      bind_warp[24*write_slot +: 24] <= scaled_sat;
+      for (slot = 0; slot < 6; slot = slot + 1)
+        if (write_slot == slot[2:0])
+          bind_warp[24*slot +: 24] <= scaled_sat;
 
 endmodule

@@ -188,9 +188,9 @@ module register_file (
       gen_enable     <= 1'b0;
       frame_period   <= 32'd10000000;
       frame_base     <= 32'd0;
-      release_lead   <= 20'd12000;
-      cutoff_lead    <= 20'd6000;
-      start_lead     <= 20'd4400;
+      release_lead   <= 20'd16000;
+      cutoff_lead    <= 20'd10000;
+      start_lead     <= 20'd8600;
       pose_max_age   <= 20'd1000000;
       pose_interval  <= 20'd1000000;
       horizon_max    <= 20'd100000;

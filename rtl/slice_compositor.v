@@ -1,5 +1,5 @@
 module slice_compositor #(
-  parameter LANES = 2
+  parameter LANES = 1
 ) (
   input  wire        clk_core,
   input  wire        rst_core_n,
@@ -80,7 +80,15 @@ module slice_compositor #(
     .q   (h_reset_n_in_core)
   );
 
-  wire rst_core      = ~core_reset_n_sync;
+  // port flops reset one cycle ahead of the units, so no ready or valid is
+  // offered in any cycle in which the logic behind the port is in reset
+  wire rst_core_early = ~core_reset_n_sync;
+  reg  rst_core;
+
+  always @(posedge clk_core) begin
+    rst_core <= rst_core_early;
+  end
+
   wire rst_h         = ~h_reset_n_sync;
   wire rst_core_in_h = ~core_reset_n_in_h;
   wire rst_h_in_core = ~h_reset_n_in_core;
@@ -313,6 +321,7 @@ module slice_compositor #(
   ingest u_ingest (
     .clk             (clk_core),
     .rst             (rst_core),
+    .rst_early       (rst_core_early),
     .scan_en         (scan_en),
     .timebase        (timebase),
     .cam_valid       (cam_valid),
@@ -576,6 +585,7 @@ module slice_compositor #(
   ) u_display_out (
     .clk           (clk_core),
     .rst           (rst_core),
+    .rst_early     (rst_core_early),
     .scan_en       (scan_en),
     .timebase      (timebase),
     .band_deadline (band_deadline),

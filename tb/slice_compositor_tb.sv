@@ -107,11 +107,16 @@ module slice_compositor_tb;
   localparam int OP_SIZE = 17;
   localparam int OP_MONITOR = 18;
   localparam int OP_FIGURES = 19;
+  localparam int OP_ARRIVAL = 20;
+  localparam int OP_PAIR = 21;
   localparam int OP_END = 255;
 
   localparam int RESP_OKAY = 0;
   localparam int RESP_ERROR = 1;
   localparam int RESP_ANY = 2;
+
+  // LANES of the build under test, which the bench cannot read from the design
+  localparam int LANES = 1;
 
   localparam int SCRIPT_SIZE = 8192;
   localparam int STREAM_SIZE = 1024;
@@ -131,7 +136,7 @@ module slice_compositor_tb;
   logic [127:0] band_mem [0:BAND_LIST_SIZE-1];
   logic [63:0]  expected_beats [0:4095];
 
-  // timebase as the design counts it: m - 2 after the m-th edge that samples rst_core_n high
+  // timebase as the design counts it: m - 3 after the m-th edge that samples rst_core_n high
 
   int unsigned core_cycle = 0;
   int unsigned edges_high = 0;
@@ -155,8 +160,8 @@ module slice_compositor_tb;
     end else begin
       edges_low = 0;
       edges_high = edges_high + 1;
-      if (edges_high >= 2) begin
-        tb_now = edges_high - 2 + tb_offset;
+      if (edges_high >= 3) begin
+        tb_now = edges_high - 3 + tb_offset;
         tb_valid = 1'b1;
       end
     end
@@ -327,6 +332,71 @@ module slice_compositor_tb;
                address, waits, ahb_last_error);
   endtask
 
+  // two transfers back to back: the second address phase is driven during the
+  // first data phase and is taken at the edge that ends it
+  task automatic ahb_pair(input logic [31:0] control, input logic [31:0] first_data,
+                          input logic [31:0] second_data, input logic [3:0] responses);
+    logic [11:0] address [0:1];
+    logic [2:0]  size [0:1];
+    bit          write [0:1];
+    logic [31:0] data [0:1];
+    bit          ready;
+    bit          error_seen;
+    int          waits;
+    address[0] = control[11:0];
+    size[0] = control[14:12];
+    write[0] = control[15];
+    address[1] = control[27:16];
+    size[1] = control[30:28];
+    write[1] = control[31];
+    data[0] = first_data;
+    data[1] = second_data;
+    if ($realtime != host_step_time)
+      host_step();
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_haddr = address[0];
+    ahb_hwrite = write[0];
+    ahb_hsize = size[0];
+    waits = 0;
+    do begin
+      @(negedge hclk);
+      ready = ahb_hreadyout;
+      if (++waits > 4000)
+        fail("AHB address phase of a transfer pair never completes");
+      host_step();
+    end while (!ready);
+    for (int t = 0; t < 2; t++) begin
+      if (t == 0) begin
+        ahb_haddr = address[1];
+        ahb_hwrite = write[1];
+        ahb_hsize = size[1];
+      end else begin
+        ahb_hsel = 1'b0;
+        ahb_htrans = 2'b00;
+      end
+      ahb_hwdata = data[t];
+      waits = 0;
+      error_seen = 1'b0;
+      do begin
+        @(negedge hclk);
+        ready = ahb_hreadyout;
+        ahb_last_rdata = ahb_hrdata;
+        ahb_last_error = ahb_hresp;
+        if (ready && ahb_hresp && !error_seen)
+          fail($sformatf("AHB ERROR to 0x%03x without its first cycle", address[t]));
+        error_seen = !ready && ahb_hresp;
+        if (++waits > 4000)
+          fail($sformatf("AHB data phase to 0x%03x never completes", address[t]));
+        host_step();
+      end while (!ready);
+      check_response(responses[2*t +: 2], address[t]);
+      if (!write[t] && !ahb_last_error && ahb_last_rdata !== data[t])
+        fail($sformatf("read 0x%03x of a transfer pair returned 0x%08x, expected 0x%08x",
+                       address[t], ahb_last_rdata, data[t]));
+    end
+  endtask
+
   task automatic check_response(input int expected, input logic [11:0] address);
     if (expected == RESP_OKAY && ahb_last_error)
       fail($sformatf("ERROR response from 0x%03x, OKAY expected", address));
@@ -365,7 +435,7 @@ module slice_compositor_tb;
         fail("unknown value on a stream control output");
       if (disp_valid === 1'b1 && $isunknown({disp_first, disp_last, disp_data}))
         fail("unknown value on disp_first, disp_last or disp_data");
-      if (rst_core_n && edges_high > 3 && pose_ready !== 1'b1)
+      if (rst_core_n && edges_high >= 3 && pose_ready !== 1'b1)
         fail("pose_ready is 0 outside reset");
     end
   end
@@ -525,7 +595,8 @@ module slice_compositor_tb;
 
   // stream sources
 
-  bit stream_aborted [0:2];
+  bit          stream_aborted [0:2];
+  int unsigned header_arrival [0:1];
 
   task automatic send_beat_core(input int stream, input logic [63:0] data, input bit first, input bit last,
                                 input int epoch);
@@ -596,6 +667,8 @@ module slice_compositor_tb;
         send_beat_core(0, {entry[95:64], 21'b0, row[10:0]}, 1'b1, 1'b0, epoch);
       else
         send_beat_core(1, {54'b0, row[9:0]}, 1'b1, 1'b0, epoch);
+      if (!stream_aborted[stream])
+        header_arrival[stream] = tb_now - 1;
       if (trace)
         $display("trace: stream %0d row %0d header at timebase %0d", stream, row, tb_now - 1);
       beats = (stream == 1 || row % 2 == 0) ? 512 : 256;
@@ -624,10 +697,12 @@ module slice_compositor_tb;
       int unsigned stamp;
       logic [143:0] coefficients;
       logic [63:0] data [0:3];
+      bit gap;
       entry = pose_mem[i];
       if (entry[287:256] == 32'hffffffff)
         return;
       beats = entry[227:224];
+      gap = entry[229];
       target = entry[223:192];
       stamp = entry[191:160];
       coefficients = entry[143:0];
@@ -638,13 +713,21 @@ module slice_compositor_tb;
       if (entry[287:256] < core_epoch)
         continue;
       wait_epoch(entry[287:256]);
-      if (time_reached(target - (beats - 1) + 1))
+      if (time_reached(target - (beats - 1) - gap + 1))
         fail($sformatf("pose for timebase %0d is overdue", target));
-      wait_time(target - (beats - 1));
+      wait_time(target - (beats - 1) - gap);
       for (int b = 0; b < beats; b++) begin
         send_beat_core(2, data[b], 1'b0, b == beats - 1, entry[287:256]);
         if (stream_aborted[2])
           break;
+        // an idle cycle after the second beat, with pose_last and pose_data
+        // driven while pose_valid is low
+        if (gap && b == 1) begin
+          pose_last = 1'b1;
+          pose_data = {$urandom, $urandom};
+          core_step();
+          pose_last = 1'b0;
+        end
         if (b == beats - 1 && tb_now != target + 1)
           fail($sformatf("pose last beat accepted late (wanted timebase %0d)", target));
       end
@@ -808,7 +891,7 @@ module slice_compositor_tb;
           before_edges = edges_high;
           ahb_read(12'h008, 32'h0, 32'h0, RESP_OKAY);
           after_edges = edges_high;
-          tb_offset = ahb_last_rdata - ((before_edges + after_edges) / 2 - 2);
+          tb_offset = ahb_last_rdata - ((before_edges + after_edges) / 2 - 3);
         end
         OP_CORE_RESET: begin
           if (b[0]) begin
@@ -853,15 +936,18 @@ module slice_compositor_tb;
           check_response(RESP_ERROR, a[11:0]);
         end
         OP_MONITOR: monitor_realign(a);
+        OP_ARRIVAL: ahb_read(a[11:0], header_arrival[b], 32'hffffffff, RESP_OKAY);
+        OP_PAIR: ahb_pair(a, b, c, d[3:0]);
         OP_FIGURES: begin
           int unsigned band_cycles;
           if (band_cycles_count == 0 || pose_to_pixel_count == 0)
             fail("no band measured for the figures");
           band_cycles = (band_cycles_sum + band_cycles_count / 2) / band_cycles_count;
           $display("FIGURE band_cycles %0d", band_cycles);
-          // lanes follow from the measured rate, because the bench cannot read the parameter
-          $display("FIGURE lanes %0d", (band_cycles < 6144) ? 2 : 1);
+          $display("FIGURE lanes %0d", LANES);
           $display("FIGURE pose_to_pixel_cycles %0d", pose_to_pixel_max);
+          if (band_cycles * LANES * 100 > 8192 * 101)
+            fail($sformatf("band of %0d cycles at %0d lanes is below the specified rate", band_cycles, LANES));
           if (pose_to_pixel_max > 24)
             fail($sformatf("pose to pixel latency %0d cycles exceeds 24", pose_to_pixel_max));
         end

@@ -272,6 +272,18 @@ def test_vector_pixel_path_matches_scalar_formulas(case):
         assert list(pixels[i, x]) == scalar_pixel(seed, band, warp, mesh, bounds, x, i)
 
 
+def test_right_chroma_tap_stays_on_the_last_pair():
+    mesh = model.zero_mesh()
+    warp = warp_with(c=int(5.3 * 1024))
+    bounds = model.full_bounds(model.row_range(warp, 9, mesh))
+    pixels = model.band_pixels(11, 9, warp, mesh, bounds)
+    for x in (2040, 2042, 2047):
+        assert list(pixels[1, x]) == scalar_pixel(11, 9, warp, mesh, bounds, x, 1)
+    u4, _ = model.band_coordinates(warp, mesh, 9)
+    u2 = min(int(u4[1, 2042]), 2047 * 16) >> 1
+    assert u2 >> 4 == 1023 and u2 & 15 != 0
+
+
 def test_identity_warp_reproduces_the_source_grey_level():
     seed = 5
     mesh = model.zero_mesh()

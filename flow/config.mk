@@ -1,0 +1,73 @@
+# design
+export DESIGN          = slice_compositor
+export FUNC_SDC        = constraints/func.sdc
+export SHIFT_SDC       = constraints/shift.sdc
+
+# platform
+export PLATFORM_DIR   ?= /opt/orfs/flow/platforms/asap7
+export REMOVED_LAYERS  = V7 M8 V8 M9 V9 Pad
+export VT_TAGS         = L SL
+export MACRO_NAMES     = fakeram_256x64
+export LIB_CORNERS     = SS TT FF
+
+# synthesis
+# Flops and clock cells are LVT. Logic is mapped to LVT only and repair may
+# swap a path to SLVT later, within the specification's 25% share.
+export SYNTH_CORNER    = SS
+export SYNTH_VT        = L
+export SYNTH_PERIOD_PS = 1111
+export SYNTH_DRIVER    = BUFx4_ASAP7_75t_L
+export SYNTH_LOAD_FF   = 4
+export WRAPPER_MODULES = sram_256x64 clock_gate sync_2ff
+export FLOP_CELL       = DFFHQNx1_ASAP7_75t_L
+export TIEHI_CELL      = TIEHIx1_ASAP7_75t_L H
+export TIELO_CELL      = TIELOx1_ASAP7_75t_L L
+export DONT_USE_CELLS  = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFHQNx2* DFFHQNx3* \
+                         DFFL* DFFASRHQNx1* DHL* DLL*
+
+# floorplan
+export CORE_UTILIZATION = 50
+export DIE_ASPECT       = 1.6
+export DIE_MARGIN       = 2.0
+export SCAN_FLOP_CELL   = SDFHx1_ASAP7_75t_L
+export MACRO_CHANNEL    = 5.168
+export MACRO_ROW_HALO   = 1.0
+export NORTH_MACROS     = ovl_ring_0 ovl_ring_1 PINS ovl_ring_2 ovl_ring_3 ovl_ring_4 \
+                          luma_ring_0 luma_ring_1 luma_ring_2 luma_ring_3 luma_ring_4 luma_ring_5
+export SOUTH_MACROS     = mesh_0 mesh_1 PINS ovl_ring_5 ovl_ring_6 ovl_ring_7 \
+                          luma_ring_6 luma_ring_7 chroma_ring_0 chroma_ring_1 chroma_ring_2 chroma_ring_3
+export NORTH_ORIENT     = R0
+export SOUTH_ORIENT     = MX
+export PIN_LAYER_HORIZONTAL = M4
+export PIN_LAYER_VERTICAL   = M5
+export PIN_PITCH_TRACKS = 4
+export TAP_CELL         = TAPCELL_ASAP7_75t_L
+export TAP_DISTANCE     = 25
+export CHECK_UTILIZATION_TOLERANCE = 3
+
+# power grid
+export GRID_M5_WIDTH    = 0.12
+export GRID_M5_SPACING  = 0.072
+export GRID_M5_PER_MACRO = 4
+export GRID_M6_WIDTH    = 0.288
+export GRID_M6_SPACING  = 0.096
+export GRID_M6_PITCH    = 5.4
+export GRID_M7_WIDTH    = 0.544
+export GRID_M7_SPACING  = 0.2
+export GRID_M7_PITCH    = 6.0
+export GRID_CUT_PITCH   = 0.078
+export GRID_M6_MAX_SHARE = 20
+export GRID_M7_MAX_SHARE = 30
+
+# scan
+export SCAN_CHAINS      = 8
+export LOCKUP_CELL      = DLLx1_ASAP7_75t_L
+export SCAN_BUFFER_CELL = BUFx2_ASAP7_75t_L
+export SCAN_BAND_HEIGHT = 10.0
+export SCAN_PORT_CLOCK  = clk_core
+
+# placement
+export PLACE_DENSITY    = 0.60
+export ROUTING_LAYERS   = M2-M7
+export CLOCK_LAYERS     = M4-M7
+export CLOCK_WIRE_LAYER = M5
