@@ -32,7 +32,8 @@ reviewed in the same way and added to this table.
      - bench runs asserting each reset alone, at its minimum length, in every
        cycle of a register write and of a register read, each followed by an
        access in the first cycle after the reset, with every register ending
-       old or new
+       old or new.
+       Runs test=reset_core and test=reset_host.
    * - L2
      - A whole band interval cannot hold 90 Hz. The exact interval is
        19,531.25 cycles, so 19,530 slips a band every 0.34 s and 19,531 every
@@ -41,7 +42,8 @@ reviewed in the same way and added to this table.
      - The frame period is programmed, and the deadline of band n is the frame
        base plus floor(n * FRAME_PERIOD / 512), re-anchored on each frame base.
      - model test of every deadline of a frame against exact arithmetic, and a
-       bench run across a frame boundary with a fractional band interval
+       bench run across a frame boundary with a fractional band interval.
+       tests/test_model.py and run test=frame.
    * - L3
      - A missing overlay frame stopped the passthrough, because the pick waited
        for overlay rows. Overlay rows carried no row number, so ingest could
@@ -52,7 +54,8 @@ reviewed in the same way and added to this table.
        with the row number.
      - bench run with the overlay stream stopped for part of a frame and
        resumed, checking that bands leave on time, that CAMERA_ONLY_COUNT
-       matches and that the overlay realigns
+       matches and that the overlay realigns.
+       Run test=overlay.
    * - L4
      - Clock gates enabled only by unit activity kept the synchronous reset
        from idle flops after a random start, so counters and FIFO pointers kept
@@ -60,7 +63,8 @@ reviewed in the same way and added to this table.
      - high
      - Every clock gate's enable is the unit's activity OR its domain's reset.
      - gate-level simulation from random start states in sign-off, and a reset
-       test from a random start in each unit
+       test from a random start in each unit.
+       Open: gate-level simulation has not been run. Runs test=reset_both (random stimulus before both resets) on the RTL.
    * - L5
      - Fallback extrapolation divided by zero on equal pose stamps, ran
        backwards on decreasing stamps and multiplied the step by 50 on a long
@@ -70,7 +74,8 @@ reviewed in the same way and added to this table.
        clamped, the ratio capped and every coefficient saturated. Otherwise the
        previous warp is reused. Each case is counted.
      - bench run with equal, decreasing and widely spaced stamps, checked
-       against the reference model and the counters
+       against the reference model and the counters.
+       Run test=fallback.
    * - B1
      - The SRAM clock pins (25 fF each, about 44 um from the band), joined to
        the tree after CTS, put 65 ps on their leaves. That broke the 350 ps
@@ -81,14 +86,16 @@ reviewed in the same way and added to this table.
        the register tree from the start. SRAM input hold (55 ps) is budgeted
        and met by hold cells in the channels.
      - CTS run record with insertion delay and skew from the project's own
-       script, and FF hold at the SRAM inputs from sign-off timing
+       script, and FF hold at the SRAM inputs from sign-off timing.
+       Open: no clock tree has been built yet.
    * - B2
      - About 1,000 ps of logic per stage does not fit. After uncertainty, clock
        to output, setup, OCV and local skew a stage holds about 880 ps at SS.
      - high
      - Stage budget of 880 ps, derived in the specification.
      - placed timing at SS within about 5% of the period, with scan flops,
-       clock gates, OCV and uncertainty
+       clock gates, OCV and uncertainty.
+       Run records r03 and r04.
    * - B3
      - Root to sink was 35 ps over its 200 ps budget, with the root at the
        east centroid and two clock gates in series.
@@ -96,14 +103,16 @@ reviewed in the same way and added to this table.
      - Root at the geometric centre of the band and one clock gate in series.
        Trunk 100 ps, tree 220 ps.
      - CTS run record with insertion delay and skew from the project's own
-       script
+       script.
+       Open: no clock tree has been built yet.
    * - B4
      - The ready outputs had no room. pose_ready must arrive by 468 ps, and one
        gate after the flop left zero slack at the insertion target.
      - medium
      - Every ready comes straight from a flop, computed a cycle ahead and never
        from valid.
-     - sign-off timing of the ready ports in func at SS and FF
+     - sign-off timing of the ready ports in func at SS and FF.
+       Open: needs the routed database. Ready outputs come straight from flops (checked by reading the RTL).
    * - B5
      - The cell total left out what layout adds (about 3,500 cells), the
        display FIFO was underestimated, the outline was sized with DFFHQNx1
@@ -112,7 +121,8 @@ reviewed in the same way and added to this table.
      - Estimates corrected, outline sized with SDFHx1 area and the ratio taken
        on the die.
      - cell count per unit from the first synthesis and the placed count, in
-       the run records
+       the run records.
+       Run records r01 and r02.
    * - O1
      - Rows were checked at the pick, before the bound pose decided which rows
        the band needs. A pose that moved the source 1.3 rows down clamped a
@@ -122,7 +132,8 @@ reviewed in the same way and added to this table.
        extent, and hold the first tap read until the rows are resident. The
        warp envelope is specified.
      - bench run with a pose that moves the source by more than one row,
-       checked against the reference model with no clamp counted
+       checked against the reference model with no clamp counted.
+       Run test=rows.
    * - O2
      - Ring rows were held only for released bands, so a camera leading by
        more than a band interval overwrote rows of a band not yet released,
@@ -131,7 +142,8 @@ reviewed in the same way and added to this table.
      - Ingest holds a row while its slot holds a row that the earliest
        unfinished band needs, released or not, until that band's last tap read.
      - bench run with the camera leading the display by more than one band
-       interval, with no band lost
+       interval, with no band lost.
+       Run test=rows.
    * - O3
      - A row turn inside a band needed two reads of one bank in one cycle, so
        each turn stalled a cycle (4,099 cycles a band).
@@ -139,7 +151,8 @@ reviewed in the same way and added to this table.
      - Three-word windows, the third word loaded with the next row's first
        word in an idle read slot.
      - workload run figure band_cycles with a 0.95 scale and a fractional
-       offset, against the throughput goal
+       offset, against the throughput goal.
+       Run test=workload (band_cycles 8192 at one lane).
    * - O4
      - Mesh nodes could not be written as planned. The SRAM has no write mask
        and the bus writes 32 bits, so writing one node destroyed its partner,
@@ -148,7 +161,8 @@ reviewed in the same way and added to this table.
      - Full 145-word loads in node pairs through a holding register. A commit
        is refused, with a status bit, until every word has been written.
      - bench run with a partial mesh load and a commit that must be refused,
-       then a full load that commits at band 0
+       then a full load that commits at band 0.
+       Run test=frame.
    * - C1
      - With the L1 fix a bus reset keeps an outstanding request, while the core
        side ignored any request seen during the bus reset. A request raised as
@@ -159,7 +173,8 @@ reviewed in the same way and added to this table.
        while the bus reset is asserted in its domain.
      - bench run asserting hresetn in every cycle around the start of a
        register access, checking that the crossing returns to idle, that the
-       register ends old or new and that the next access completes
+       register ends old or new and that the next access completes.
+       Runs test=reset_host and test=reset_both.
    * - C2
      - The band bound at the first new pose after release, else at the cutoff,
        and took the newest pose by arrival. A pose that arrived late with an
@@ -170,7 +185,8 @@ reviewed in the same way and added to this table.
      - Binding at the fixed cutoff T = deadline - CUTOFF_LEAD, choosing the
        newest stamp not after T, with the later arrival breaking ties.
      - bench run with samples arriving out of stamp order and stamped after
-       the cutoff, checked against the reference model's binding
+       the cutoff, checked against the reference model's binding.
+       Run test=fallback.
    * - C3
      - A band whose pose was already used by the band before fell back. With
        the predictor slower than the band rate (46,080 bands a second) nearly
@@ -181,7 +197,8 @@ reviewed in the same way and added to this table.
        Fallback applies only when no eligible sample is that fresh.
      - workload run with fresh samples slower than the band rate and no
        fallback counted, and a run with the predictor stalled in which every
-       band after the age limit is counted
+       band after the age limit is counted.
+       Run test=fallback.
    * - C4
      - After an accepted commit and before the swap at band 0, software could
        start the next mesh load. The writes went to the shadow macro, which
@@ -192,7 +209,8 @@ reviewed in the same way and added to this table.
        and changes nothing.
      - bench run writing mesh nodes between an accepted commit and band 0,
        checking ERROR on each write and the committed mesh active after the
-       swap
+       swap.
+       Run test=frame.
    * - C5
      - A band started at its latest start with rows missing had its bounds
        widened as rows arrived during the band. Taps then read slots that
@@ -204,7 +222,8 @@ reviewed in the same way and added to this table.
        band's last tap read.
      - bench run with camera rows arriving after the latest start and during
        the band, checked against the reference model, with the ring port
-       assertion enabled
+       assertion enabled.
+       Run test=rows.
    * - C6
      - During a bus reset alone the slave still signalled ready, so a master
        that kept running could complete an address phase that the slave in
@@ -215,4 +234,5 @@ reviewed in the same way and added to this table.
        bus hready.
      - bench run issuing accesses during hresetn alone, checking that no
        address phase completes, and an access in the first cycle after the
-       reset
+       reset.
+       Runs test=reset_host and test=reset_both.

@@ -73,7 +73,10 @@ gates and synchronizers sit behind the wrappers ``sram_256x64``, ``clock_gate``
 
 The table sums to about 56,500 cells at two lanes against the 52,000 estimate.
 LANES (1 or 2) is set from the first synthesis to come nearest the estimate.
-The lanes are over 40% of the cells.
+That synthesis gave 141,586 cells at two lanes and 106,669 at one (run records
+r01 and r02), so LANES is 1 and the planned size is corrected to about 107,000
+cells after synthesis. The control units and the crossbar are two to three times
+their estimates, and the one lane is 22% of the cells.
 
 Clocks, resets and modes
 ------------------------
@@ -367,15 +370,14 @@ arithmetic gives intervals of 19,531 and 19,532 cycles and keeps every frame
 exact. A band is 8,192 pixels, so it takes 4,096 cycles (4.55 us) at two lanes
 and 8,192 at one.
 
-With the reset values of the leads a band is released 12,000 cycles before its
-deadline, binds 6,000 cycles before it and starts 4,400 cycles before it at the
-latest. The 1,600 cycles from cutoff to latest start are the time for the rows of
+With the reset values of the leads a band is released 16,000 cycles before its
+deadline, binds 10,000 cycles before it and starts 8,600 cycles before it at the
+latest. The 1,400 cycles from cutoff to latest start are the time for the rows of
 the bound range to arrive, against a camera row period of 10,000,000 / 2048 =
-4,883 cycles. The 4,400 cycles from latest start to deadline cover 4,096 cycles
-of beats, 41 cycles of bubbles at the 1% throughput goal and under 24 cycles of
-latency, which leaves about 240 cycles. At one lane the reset values do not fit,
-and software raises START_LEAD above 8,192 plus the same margin and the other two
-leads with it.
+4,883 cycles. The 8,600 cycles from latest start to deadline cover 8,192 cycles
+of beats at one lane, 82 cycles of bubbles at the 1% throughput goal and under
+24 cycles of latency, which leaves about 300 cycles. A band takes 8,192 cycles
+(9.1 us) of its 21.7 us interval.
 
 Signed 32-bit time comparisons hold while all times lie within 2^31 cycles
 (2.39 s) of each other. The 20-bit lead registers reach 1,048,575 cycles
@@ -407,32 +409,39 @@ Floorplan
 
 The die is a rectangle 1.6 times as wide as high. Its core comes from the first
 synthesis at 50% starting utilization, counting standard cells, with scan flops
-at SDFHx1 area, and macros. The figures below are the starting estimates.
+at SDFHx1 area, and macros. The plan's estimate and the outline sized from the
+first synthesis at one lane (run record r03) are given below.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Value
+     - Estimate
+     - From the first synthesis
    * - standard cells
      - about 8,200 um2
+     - 14,000 um2
    * - macros (22 of 702.24 um2)
+     - 15,449 um2
      - 15,449 um2
    * - core area at 50%
      - about 47,300 um2
+     - 58,838 um2
    * - core
      - about 276 by 171 um
+     - 308.2 by 190.9 um
    * - die, with 2 um of pin margin on each side
      - about 280 by 175 um (1.6:1)
+     - 312.3 by 195.2 um (1.6:1)
 
 The macros stand upright in a north row and a south row of eleven each, flush
 with the core edge, with a channel of about 5 um on the pin side of each. North
 row macros are placed R0 or MY and south row macros MX or R180, so that the read
 data pins of every macro face the band between the rows. Each channel holds the
 macro's clock leaf buffer next to its clock pin and room for one hold cell on
-each input. Eleven macros and channels take 238.9 um of the 276 um core width,
-which leaves about 37 um for the pin groups between the macro groups, and the
-two rows take 84 um of the height, which leaves a band of about 87 um.
+each input. Eleven macros and channels take 240.8 um of the 308.2 um core
+width, which leaves 65.7 um for the pin group between the macro groups, and the
+two rows take 84 um of the height, which leaves a band of about 107 um.
 
 ::
 
@@ -616,7 +625,7 @@ Targets
    * - removed layers
      - no shape on M8, M9, V7 or V8
    * - cells
-     - about 52,000 placed (estimate)
+     - about 52,000 placed (estimate), corrected to about 107,000 after the first synthesis
    * - throughput
      - band_cycles * LANES / 8192 at most 1.01
    * - pose to first pixel
@@ -630,6 +639,5 @@ the README.
 RTL freeze
 ----------
 
-The RTL is not frozen yet. The cell count, LANES and the outline above are
-starting estimates until the first synthesis, and the outline joins the locked
-targets at RTL freeze.
+The RTL is not frozen yet. LANES and the outline follow from the first
+synthesis, and the outline joins the locked targets at RTL freeze.

@@ -17,7 +17,31 @@ signoff/pending and runs/).
 
 ## Targets and results
 
-FIGURES_TABLE
+Figures come from the runs named, all on the RTL of commit 485f110 (runs/ has the
+records). Placement timing is with ideal clocks, since no clock tree has been built.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| clk_core setup at SS with OCV | 1.111 ns (900 MHz) | WNS -0.1 ps, TNS -0.1 ps after placement | r04 |
+| hclk | 3.333 ns (300 MHz) | met after placement | r04 |
+| hold at SS and FF | 8 ps uncertainty | -7.6 ps at input ports, ideal clocks, not yet repaired | r04 |
+| clk_core insertion delay, skew | at most 350 ps, 80 ps | not measured (no clock tree) | |
+| SLVT share | at most 25% of cells | 0.3% (312 of 108,184) | r04 |
+| outline | 1.6:1, 50% starting utilization | die 312.3 x 195.2 um, 50.1% | r03 |
+| M6, M7 grid track share | at most 20%, 30% | 15.9%, 24.3% (power grid database, not yet routed) | r03 |
+| static IR drop | at most 2.5% per rail | not measured | |
+| removed layers M8, M9, V7, V8 | no shape in the GDS | not checked (no GDS yet) | |
+| cells | about 52,000 placed (estimate) | 106,669 synthesized, 108,184 placed at LANES = 1 | r02, r04 |
+| scan | 8 balanced chains | 8 chains of 1,762 or 1,763 flops | r04 |
+| throughput | band_cycles x LANES / 8192 at most 1.01 | 8192 x 1 / 8192 = 1.00 | bench workload |
+| pose to first pixel | at most 24 cycles | 21 cycles | bench workload |
+| bench, mutants | every run passes; 85% and 70% of mutants | 10 runs pass; 28 of 30 and 19 of 20 caught | signoff function run |
+| coverage | 90% lines and branches | 98.9% lines, 99.0% branches | signoff coverage run |
+| sign-off | SIGNOFF PASS | not run past placement | |
+
+LANES is 1: the first synthesis gave 141,586 cells at two lanes and 106,669 at
+one, and one lane comes nearest the planned size, which is corrected to the
+synthesized figure (run record r01 and r02).
 
 ## Layout of the repository
 
@@ -54,3 +78,19 @@ on their spoiled inputs. `.ci/run` installs pytest and calls it.
 
 Other targets: `make synth`, `make floorplan`, `make place` (checkpoints under
 build/flow/), `make test-checks`.
+
+## Notes
+
+- The pose table writes an extrapolated coefficient through an explicit loop
+  over its six slots. The indexed part-select that it replaced was read
+  correctly by synthesis, but after the mutants check's own front end had
+  rewritten it, Verilator simulated it wrongly and the fallback run failed with
+  no mutant on. The loop is equivalent and both readings now agree.
+- Three mutants survive (7, 19 and 106 of the signoff draw). Each changes no
+  output that the bench could see: an overlay read enable stuck at 1 only adds
+  reads whose data nothing uses, bit 2 of a stamp difference stuck at 1 never
+  moves its sign bit, and the chroma start bound following the row range every
+  cycle only differs after the band's last read. No test has been written for
+  them, and no proof has been run.
+- CI takes about 70 minutes, over the 20 minutes it aims at: the
+  timing-driven global placement of 107,000 cells takes about 32 of them.
