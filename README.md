@@ -36,7 +36,7 @@ records). Placement timing is with ideal clocks, since no clock tree has been bu
 | throughput | band_cycles x LANES / 8192 at most 1.01 | 8192 x 1 / 8192 = 1.00 | bench workload |
 | pose to first pixel | at most 24 cycles | 21 cycles | bench workload |
 | bench, mutants | every run passes; 85% and 70% of mutants | 10 runs pass; 28 of 30 and 19 of 20 caught | signoff function run |
-| coverage | 90% lines and branches | 98.9% lines, 99.0% branches | signoff coverage run |
+| coverage | 90% lines and branches | 98.9% lines, 99.0% branches | signoff coverage run on commit 30626e2 |
 | sign-off | SIGNOFF PASS | not run past placement | |
 
 LANES is 1: the first synthesis gave 141,586 cells at two lanes and 106,669 at
@@ -71,7 +71,7 @@ signoff/slice_compositor.toml` counts as signed off.
 
     make test
 
-runs the model unit tests, `signoff run --only lock,design,bench,mutants`, the flow
+runs the model unit tests, `signoff run --only lock,design,bench,mutants,coverage`, the flow
 through global placement and scan stitching with its constraint, macro, supply and
 floorplan checks, `signoff run --early` on the placed database, and the own checks
 on their spoiled inputs. `.ci/run` installs pytest and calls it.
