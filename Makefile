@@ -123,9 +123,9 @@ FORCE:
 SIGNOFF_CONFIG = signoff/slice_compositor.toml
 SIGNOFF_OUT   ?= build/signoff
 
-.PHONY: test test-model test-signoff test-early
+.PHONY: test test-model test-signoff test-early reset-x test-reset-x
 
-test: test-model test-signoff ci-place test-early test-checks
+test: test-model test-signoff test-reset-x ci-place test-early test-checks
 
 test-model:
 	python3 -m pytest -q tests
@@ -135,3 +135,24 @@ test-signoff:
 
 test-early: $(FLOW_DIR)/4_2_scan_stitch.odb
 	signoff run $(SIGNOFF_CONFIG) --early $< --out $(SIGNOFF_OUT)/early
+
+# four-state reset simulation
+# Icarus from unknown flops and memories: no control output may be unknown
+# after both resets at their minimum length. The spoiled run resets disp_first
+# to x and must fail.
+RESET_X_DIR = $(FLOW_DIR)/reset_x
+
+reset-x:
+	@mkdir -p $(RESET_X_DIR)
+	iverilog -g2012 -o $(RESET_X_DIR)/sim -s reset_x_tb tests/reset_x/*.v $(RTL_FILES)
+	vvp -n $(RESET_X_DIR)/sim | tee $(RESET_X_DIR)/reset_x.log
+	grep -q '^RESET X PASS' $(RESET_X_DIR)/reset_x.log
+
+test-reset-x: reset-x
+	@mkdir -p $(RESET_X_DIR)/spoiled
+	cp $(RTL_FILES) $(RESET_X_DIR)/spoiled/
+	sed -i "s/disp_first <= 1'b0;/disp_first <= 1'bx;/" $(RESET_X_DIR)/spoiled/display_out.v
+	iverilog -g2012 -o $(RESET_X_DIR)/spoiled/sim -s reset_x_tb tests/reset_x/*.v $(RESET_X_DIR)/spoiled/*.v
+	vvp -n $(RESET_X_DIR)/spoiled/sim > $(RESET_X_DIR)/spoiled/reset_x.log
+	grep -q '^RESET X FAIL' $(RESET_X_DIR)/spoiled/reset_x.log
+	@echo "the reset simulation failed on its spoiled input"

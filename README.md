@@ -71,7 +71,8 @@ signoff/slice_compositor.toml` counts as signed off.
 
     make test
 
-runs the model unit tests, `signoff run --only lock,design,bench,mutants,coverage`, the flow
+runs the model unit tests, `signoff run --only lock,design,bench,mutants,coverage`, the
+four-state reset simulation (Icarus, tests/reset_x), the flow
 through global placement and scan stitching with its constraint, macro, supply and
 floorplan checks, `signoff run --early` on the placed database, and the own checks
 on their spoiled inputs. `.ci/run` installs pytest and calls it.
