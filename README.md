@@ -93,5 +93,7 @@ build/flow/), `make test-checks`.
   moves its sign bit, and the chroma start bound following the row range every
   cycle only differs after the band's last read. No test has been written for
   them, and no proof has been run.
-- CI takes about 70 minutes, over the 20 minutes it aims at: the
+- CI took 53 minutes in a clean clone (commit 485f110, before coverage and the
+  reset simulation joined it, which add about one minute), over the 20 minutes it
+  aims at: the
   timing-driven global placement of 107,000 cells takes about 32 of them.
