@@ -95,5 +95,5 @@ build/flow/), `make test-checks`.
   them, and no proof has been run.
 - CI took 53 minutes in a clean clone (commit 485f110, before coverage and the
   reset simulation joined it, which add about one minute), over the 20 minutes it
-  aims at: the
-  timing-driven global placement of 107,000 cells takes about 32 of them.
+  aims at. The timing-driven global placement of 107,000 cells takes about
+  32 of them.
