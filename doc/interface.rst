@@ -476,22 +476,23 @@ The deadline table has 16 entries, each holding a valid bit, a band number n
 (timebase - (deadline - RELEASE_LEAD)) >= 0.
 
 The band generator runs while CTRL.GEN_ENABLE is 1. When enabled it starts at
-band 0 with frame base D0 = FRAME_BASE. It writes band b, with deadline
-D0 + floor(b * FRAME_PERIOD / 512), into the lowest-numbered invalid entry, at
-most one entry per cycle, for b from 0 to 511. After band 511 it continues with
-band 0 of the next frame, with D0 + FRAME_PERIOD as the new D0, or with
-FRAME_BASE if FRAME_BASE was written since the generator's last frame boundary.
+band 0 with frame base D0 = FRAME_BASE. In the cycle in which it writes band 0
+of a frame it takes the frame period P from FRAME_PERIOD, and it keeps P until
+it writes the next band 0. It writes band b, with deadline
+D0 + floor(b * P / 512), into the lowest-numbered invalid entry, at most one
+entry per cycle, for b from 0 to 511. After band 511 it continues with band 0 of
+the next frame, with D0 + P as the new D0, or with FRAME_BASE if FRAME_BASE was
+written since the generator's last frame boundary.
 The start at enable counts as a frame boundary. The generator fills the table,
 so it runs ahead of the display by as many bands as the table has free entries,
 and a new FRAME_BASE applies to the next frame whose band 0 it writes. Clearing
 GEN_ENABLE stops the generator and leaves the entries already written. Setting it
 again restarts at band 0 from FRAME_BASE.
 
-The generator reads FRAME_PERIOD at every band it writes and carries the
-fraction of floor(b * FRAME_PERIOD / 512) from band to band, across frame
-boundaries. FRAME_PERIOD must therefore be written only while GEN_ENABLE is 0.
-After a write while the generator runs, the deadlines follow neither period
-exactly until the generator is stopped and started again.
+FRAME_PERIOD may be written while the generator runs. The frame in progress
+keeps its period up to and including the next band 0, and the new period applies
+from band 1 of the first frame whose band 0 is written after the write. No part
+of floor(b * P / 512) carries from one frame into the next.
 
 Software writes an entry directly by writing BAND_DEADLINE and then BAND_ENTRY,
 whose index field selects the entry. The entry takes the band and valid fields
@@ -650,6 +651,13 @@ The values below are bit exact. Output pixel (x, y) lies in band n with
 y = 4n + i. The band's warp is a to f, and mesh node N(k, j) = {dy, dx} has index
 17j + k, with dx and dy signed 16-bit Q11.4 numbers. The mesh fractions fx and
 fy of the coordinate step are not the tap fractions of the same names.
+
+Every pixel of a band uses the band's own nodes, read from the active mesh after
+its pick and after any mesh swap that the pick causes, whatever the order of the
+bands and the time of the pick relative to the cutoff. The band's first pixel is
+computed only after the band has read the nodes of mesh rows j and j + 1 for its
+row range. This adds no cycle to the band, because its start waits for the same
+read.
 
 Coordinates::
 
@@ -1031,8 +1039,12 @@ outcomes given is correct.
    * - FRAME_BASE write and a generator frame boundary
      - the new value is used at every boundary that the generator reaches two
        or more cycles after the core side executes the write, while a boundary
-       in the cycle just after the write can instead continue from
-       D0 + FRAME_PERIOD and leave the new value to the next boundary
+       in the cycle just after the write can instead continue from D0 + P
+       and leave the new value to the next boundary
+   * - FRAME_PERIOD write and a generator write of band 0
+     - a band 0 that the generator writes in a cycle after the one in which the
+       core side executes the write takes the new period, and a band 0 written
+       in that cycle or earlier keeps the old one for its frame
    * - GEN_ENABLE cleared and a generator write
      - the generator writes no entry after the cycle in which the core side
        executes the write

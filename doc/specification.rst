@@ -702,13 +702,24 @@ the README.
 RTL freeze
 ----------
 
-The RTL is that of commit 485f110 with one change. ahb_hreadyout and ahb_hresp
-are gated with the hresetn pin, so they are 0 from the fall of hresetn rather
-than from the edge at which rst_h takes effect. The reasons are review item C6
-and the bench case of an access in each cycle around the assertion of hresetn,
-in which the slave could otherwise complete a transfer in the two hclk cycles
-before rst_h asserts. The clock tree, routing and sign-off runs have not called
-for an RTL change. The outline is fixed with the RTL.
+The RTL is that of commit 485f110 with two changes. The first (commit 267f045)
+gates ahb_hreadyout and ahb_hresp with the hresetn pin, so they are 0 from the
+fall of hresetn rather than from the edge at which rst_h takes effect. The
+reasons are review item C6 and the bench case of an access in each cycle around
+the assertion of hresetn, in which the slave could otherwise complete a transfer
+in the two hclk cycles before rst_h asserts.
+
+The second change is in the band scheduler. A band's first pixel job now waits
+for the band's mesh extent scan, and the band generator holds FRAME_PERIOD from
+each band 0 to the next, so no deadline fraction carries into a later frame. The
+reasons are items I1 and I2 of *Slice compositor design review*, section
+Interface review, and the bench runs test=late and test=frame, which fail on the
+earlier RTL.
+
+Both changes were made before any layout was signed off, so the layout is
+rebuilt from synthesis with them (run r12 and later) inside the same outline.
+The clock tree, routing and sign-off runs have not called for an RTL change.
+The outline is fixed with the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -716,8 +727,8 @@ for an RTL change. The outline is fixed with the RTL.
    * - Item
      - Value
    * - frozen RTL
-     - commit 485f110 with the hresetn gate on ahb_hreadyout and ahb_hresp,
-       LANES = 1
+     - commit 485f110 with the hresetn gate on ahb_hreadyout and ahb_hresp
+       and the band scheduler change for I1 and I2, LANES = 1
    * - die
      - 312.336 x 195.210 um (1.600:1)
    * - core
@@ -726,4 +737,5 @@ for an RTL change. The outline is fixed with the RTL.
      - 50.1% (cells at scan flop area and macros)
 
 A later change to the RTL needs a reason from a report, a review or a failing
-test, and is made as an ECO where the layout is kept.
+test. Once a layout is signed off, such a change is made as an ECO in which the
+layout is kept.

@@ -93,6 +93,7 @@ module band_scheduler (
   reg  [8:0]   gen_band;
   reg  [31:0]  gen_deadline;
   reg  [8:0]   gen_fraction;
+  reg  [31:0]  gen_period;
   reg          base_pending;
   reg  [3:0]   gen_index;
   integer      k;
@@ -105,11 +106,13 @@ module band_scheduler (
   end
 
   wire        gen_write       = gen_running & gen_enable & ~entry_we & ~(&valid);
-  wire        gen_frame_start = base_pending & (gen_band == 9'd0);
+  wire        gen_band_zero   = gen_band == 9'd0;
+  wire        gen_frame_start = base_pending & gen_band_zero;
   wire [31:0] gen_value       = gen_frame_start ? frame_base : gen_deadline;
-  wire [9:0]  fraction_sum    = {1'b0, gen_fraction} + {1'b0, frame_period[8:0]};
-  wire [31:0] base_step       = frame_base + {9'd0, frame_period[31:9]} + {31'd0, fraction_sum[9]};
-  wire [31:0] running_step    = gen_deadline + {9'd0, frame_period[31:9]} + {31'd0, fraction_sum[9]};
+  wire [31:0] step_period     = gen_band_zero ? frame_period : gen_period;
+  wire [9:0]  fraction_sum    = {1'b0, gen_fraction} + {1'b0, step_period[8:0]};
+  wire [31:0] base_step       = frame_base + {9'd0, step_period[31:9]} + {31'd0, fraction_sum[9]};
+  wire [31:0] running_step    = gen_deadline + {9'd0, step_period[31:9]} + {31'd0, fraction_sum[9]};
   wire [31:0] gen_step        = gen_frame_start ? base_step : running_step;
 
   // The frame boundary is the write of band 0, so a FRAME_BASE written while
@@ -139,9 +142,14 @@ module band_scheduler (
     end
   end
 
-  always @(posedge clk)
+  // A frame takes FRAME_PERIOD as band 0 is written and keeps it up to the
+  // next band 0, so the fraction is 0 again at every band 0.
+  always @(posedge clk) begin
     if (gen_write)
       gen_deadline <= gen_step;
+    if (gen_write & gen_band_zero)
+      gen_period <= frame_period;
+  end
 
   // table write port, software first
   wire [3:0]  write_index    = entry_we ? entry_index : gen_index;
@@ -521,15 +529,19 @@ module band_scheduler (
           end
         ST_BIND:
           if (bind_done) begin
-            band_bind <= 1'b1;
+            band_bind <= extent_have & ~bind_reuse;
             binding <= 1'b0;
             cnt_fallback <= bind_fallback;
             cnt_reuse <= bind_reuse;
             state <= (extent_have & ~bind_reuse) ? ST_RANGE2 : ST_EXTENT;
           end
+        // The first job loads the start nodes that the extent scan captures,
+        // so band_bind waits for the scan.
         ST_EXTENT:
-          if (extent_have)
+          if (extent_have) begin
+            band_bind <= 1'b1;
             state <= ST_RANGE2;
+          end
         ST_RANGE2:
           state <= ST_RANGE3;
         ST_RANGE3: begin
