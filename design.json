@@ -61,7 +61,8 @@
       "+test=reset_host",
       "+test=reset_bus",
       "+test=reset_both +seed=7",
-      "+test=entries"
+      "+test=entries",
+      "+test=late"
     ]
   },
   "spec": "doc/interface.rst",

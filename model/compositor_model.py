@@ -268,11 +268,14 @@ def band_deadline(frame_base, frame_period, band):
 
 class DeadlineGenerator:
     """Band generator. Enabling starts a frame, which also clears the record of a
-    FRAME_BASE write, so only a write after the enable re-anchors a later frame."""
+    FRAME_BASE write, so only a write after the enable re-anchors a later frame.
+    FRAME_PERIOD is sampled as band 0 is written and holds for that frame and for
+    the next frame's band 0."""
 
     def __init__(self, frame_base, frame_period):
         self.frame_base_register = frame_base & MASK32
-        self.frame_period = frame_period
+        self.frame_period_register = frame_period & MASK32
+        self.frame_period = self.frame_period_register
         self.frame_start = frame_base & MASK32
         self.band = 0
         self.base_written = False
@@ -281,7 +284,12 @@ class DeadlineGenerator:
         self.frame_base_register = value & MASK32
         self.base_written = True
 
+    def write_frame_period(self, value):
+        self.frame_period_register = value & MASK32
+
     def next(self):
+        if self.band == 0:
+            self.frame_period = self.frame_period_register
         entry = (self.band, band_deadline(self.frame_start, self.frame_period, self.band))
         self.band += 1
         if self.band == BANDS_PER_FRAME:

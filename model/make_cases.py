@@ -42,6 +42,8 @@ OP_MONITOR = 18
 OP_FIGURES = 19
 OP_ARRIVAL = 20
 OP_PAIR = 21
+OP_DEADLINE = 22
+OP_SHORT_ROW = 23
 OP_END = 0xFF
 
 # estimated clk_core cycles of one register access through the crossing
@@ -80,6 +82,33 @@ def second_mesh():
             dy = ((k * 2 + j * 7) % 5) - 2
             mesh.append((dy, dx))
     return mesh
+
+
+def strong_mesh():
+    """Horizontal offsets of up to 2.5 pixels that change from node to node, so
+    that a node of another mesh row moves most pixels of a cell."""
+    mesh = []
+    for j in range(17):
+        for k in range(17):
+            dx = ((k * 13 + j * 7) % 17 - 8) * 5
+            dy = ((k * 3 + j * 5) % 7) - 3
+            mesh.append((dy, dx))
+    return mesh
+
+
+def first_cell_changes(seed, result, mesh, previous_band, nodes):
+    """Beats of the first 128 pixels of a band's first row that change when the
+    given first-cell nodes, (k, dj) with k and dj 0 or 1, hold the nodes of the
+    previous band's first cell instead."""
+    band = result.band
+    j = band >> 5
+    previous = previous_band >> 5
+    stale = list(mesh)
+    for k, dj in nodes:
+        stale[17 * (j + dj) + k] = mesh[17 * (previous + dj) + k]
+    beats = model.band_beats(seed, band, result.binding.warp, mesh, result.bounds)
+    wrong = model.band_beats(seed, band, result.binding.warp, stale, result.bounds)
+    return int(np.count_nonzero(beats[:64] != wrong[:64]))
 
 
 def reaches_chroma_edge(warp, mesh, band):
@@ -269,6 +298,84 @@ class Run:
         return text
 
 
+def row_in_slot(slot, centre):
+    """The row of a luma slot nearest to a row, modulo 2048."""
+    rows = [(centre - centre % 8 + slot + 8 * i) % 2048 for i in (-1, 0, 1)]
+    return min(rows, key=lambda r: abs(model.sign_extend(r - centre, 11)))
+
+
+class DeadlineDrain:
+    """Drains the generator through the software entry port and checks every
+    deadline that it writes against the earliest entry of the table, which the
+    hold floor shows. Entry 15 is the probe entry, so the generator writes only
+    entries 0 to 14, and its band g goes to entry g mod 15. Short odd rows in
+    luma slots 1 and 3 show the floor: slot 1 holds a row ahead of the band's
+    floor and behind the probe's, slot 3 a row behind the band's floor and ahead
+    of the probe's."""
+
+    PROBE_ENTRY = 15
+    SLOTS = (1, 3)
+    COST = 5 * ACCESS_CYCLES + 40
+
+    def __init__(self, run, frame_base, frame_period):
+        self.run = run
+        self.generator = model.DeadlineGenerator(frame_base, frame_period)
+        self.produced = []
+        self.checked = 0
+        self.margin = run.registers["ROW_MARGIN"]
+        # the table is empty, so nothing is held
+        first = self.floor(0)
+        self.held = {1: row_in_slot(1, first + 512), 3: row_in_slot(3, first - 512)}
+        for slot in self.SLOTS:
+            run.op(OP_SHORT_ROW, self.held[slot], cost=20)
+        run.write("BAND_DEADLINE", frame_base)
+        run.write("BAND_ENTRY", 1 << 31 | self.PROBE_ENTRY << 16 | 256)
+
+    def floor(self, band):
+        return model.hold_floor(band, self.margin)[0]
+
+    def start(self):
+        self.produced = [self.generator.next() for _ in range(self.PROBE_ENTRY)]
+
+    def write(self, register, value):
+        self.run.write(register, value)
+        if register == "FRAME_PERIOD":
+            self.generator.write_frame_period(value)
+        else:
+            self.generator.write_frame_base(value)
+
+    def check(self, last=False, restore=(2033, 2027)):
+        g = self.checked
+        band, deadline = self.produced[g]
+        probe_band = (band + 256) % 512
+        following = self.floor(self.produced[g + 1][0])
+        rows = (row_in_slot(1, following + 512), row_in_slot(3, following - 512))
+        if last:
+            rows = restore
+        slots = [None] * 8
+        for slot in self.SLOTS:
+            slots[slot] = self.held[slot]
+        chroma = [None] * 4
+        band_floors = model.hold_floor(band, self.margin)
+        probe_floors = model.hold_floor(probe_band, self.margin)
+        if (not model.camera_row_writable(rows[0], slots, chroma, probe_floors)
+                or model.camera_row_writable(rows[0], slots, chroma, band_floors)
+                or model.camera_row_writable(rows[1], slots, chroma, probe_floors)
+                or not model.camera_row_writable(rows[1], slots, chroma, band_floors)):
+            raise ScenarioError(f"deadline check of band {g}: rows {rows} do not tell the floors apart")
+        index = g % self.PROBE_ENTRY
+        self.run.op(OP_DEADLINE, deadline, index | self.PROBE_ENTRY << 4 | probe_band << 8 | band << 23,
+                    rows[0] | rows[1] << 16, g, cost=self.COST)
+        self.held = {1: rows[0], 3: rows[1]}
+        self.produced.append(self.generator.next())
+        self.checked += 1
+
+    def finish(self):
+        self.run.write("BAND_ENTRY", self.PROBE_ENTRY << 16)
+        self.produced.append(self.generator.next())
+        return self.produced
+
+
 def generator_entries(frame_base, frame_period, count, available):
     generator = model.DeadlineGenerator(frame_base, frame_period)
     entries = []
@@ -447,26 +554,38 @@ def frame(store):
     run.write("MESH_COMMIT", 1)
     run.read("STATUS", 0b011, mask=0x7)
 
-    # drain the generator through two frame boundaries; frame 3 is re-anchored
+    # drain the generator through two frame boundaries and check every deadline
+    # that it writes on the way; FRAME_PERIOD is written in frames 0 and 1, and
+    # frame 2 is re-anchored
+    if run.now < deadline + 300 + 8 * 520:
+        raise ScenarioError("frame run: generator enabled before the ring was refilled")
     frame_base = 3_000_000
     run.write("FRAME_BASE", frame_base)
+    drain = DeadlineDrain(run, frame_base, frame_period)
     run.write("CTRL", 1)
-    generator = model.DeadlineGenerator(frame_base, frame_period)
+    drain.start()
     drained = 1021
-    new_base = frame_base + 2 * frame_period + 1234
-    produced = [generator.next() for _ in range(16)]
+    period_1 = 512 * 9100 + 317
+    period_2 = 512 * 9050 + 93
+    new_base = frame_base + frame_period + period_1 + 1234
+    # frame 0 is unaffected by both writes, and frame 1 takes the second
+    writes = {200: ("FRAME_PERIOD", 512 * 4000 + 3), 260: ("FRAME_PERIOD", period_1),
+              # band 0 of frame 1 is written, so frame 2 takes this one from band 1
+              500: ("FRAME_PERIOD", period_2),
+              600: ("FRAME_BASE", new_base)}
     for k in range(drained):
-        if k == 600:
-            run.write("FRAME_BASE", new_base)
-            generator.write_frame_base(new_base)
-        run.write("BAND_ENTRY", (k % 16) << 16)
-        produced.append(generator.next())
+        drain.check(last=(k == drained - 1))
+        if k in writes:
+            drain.write(*writes[k])
+    produced = drain.finish()
     table = produced[drained:drained + 16]
     if [b for b, _ in table[:5]] != [509, 510, 511, 0, 1]:
         raise ScenarioError(f"drain left bands {[b for b, _ in table]}")
+    if produced[512] != (0, frame_base + frame_period) or table[3] != (0, new_base):
+        raise ScenarioError("frame run: frame boundaries")
+    if table[4][1] != new_base + period_2 // 512:
+        raise ScenarioError("frame run: frame 2 does not take the second period")
 
-    if run.now < deadline + 300 + 8 * 520:
-        raise ScenarioError("frame run: generator enabled before the ring was refilled")
     load = (table[0][1] - run.registers["RELEASE_LEAD"] - 4000) & model.MASK32
     run.op(OP_TIMEBASE_LOAD, load)
     run.now = load
@@ -840,10 +959,67 @@ def entries(store):
     return run, plans
 
 
+def late(store):
+    run = Run("late", 0x1B2C3D4E, store)
+    mesh = strong_mesh()
+    cutoff_lead = run.registers["CUTOFF_LEAD"]
+
+    # the latest start 6000 cycles after the cutoff, so that a band picked after
+    # its cutoff still waits for the rows that the band before holds
+    run.program(START_LEAD=4000)
+    run.load_mesh(mesh)
+    run.write("MESH_COMMIT", 1)
+
+    # band 0 makes the mesh active; 32 and 96 start odd mesh rows, and 96 and 170
+    # are taken out of order from other mesh rows; each is picked when the band
+    # before ends, 1500 cycles after its cutoff
+    bands = [0, 32, 96, 170]
+    begin = run.now + 8 * ACCESS_CYCLES + 300
+    rows = {0: range(0, 8), 32: range(128, 134), 96: range(384, 390), 170: range(680, 686)}
+    for band in bands:
+        run.camera_rows(rows[band], begin)
+        run.overlay_rows([2 * band, 2 * band + 1], begin)
+    table = []
+
+    def add(band, deadline):
+        table.append(Entry(begin, band, deadline))
+        cutoff = deadline - cutoff_lead
+        run.pose(cutoff - 300, cutoff - 20, normal_warp(band, -3.0 + 0.5 * len(table)))
+
+    add(0, begin + run.registers["RELEASE_LEAD"] + 500)
+    for band in bands[1:]:
+        picked = run.timeline(lambda plan: mesh, table).run(begin, begin + 200000, len(table))[-1].reads_done
+        add(band, picked - 1500 + cutoff_lead)
+    for index, entry in enumerate(table):
+        run.write("BAND_DEADLINE", entry.deadline)
+        run.write("BAND_ENTRY", 1 << 31 | (2 * index + 3) << 16 | entry.band)
+    run.wait_time(begin)
+
+    plans = run.timeline(lambda plan: mesh, table).run(begin, begin + 200000, len(bands))
+    late_picks = [p.late_pick for p in plans]
+    if [p.band for p in plans] != bands or late_picks != [False, True, True, True]:
+        raise ScenarioError(f"late run bands {[(p.band, p.late_pick) for p in plans]}")
+    if any(p.started_by_latest for p in plans):
+        raise ScenarioError("late run: a band starts with rows missing")
+
+    # each late band must show a stale first-cell node in its first row
+    for previous, plan in zip(plans, plans[1:]):
+        for nodes in (((1, 0),), ((0, 0), (1, 0), (0, 1), (1, 1))):
+            if plan.band % 32 and nodes == ((1, 0),):
+                continue
+            if first_cell_changes(run.seed, plan.result, mesh, previous.band, nodes) < 32:
+                raise ScenarioError(f"late run: stale nodes {nodes} hardly change band {plan.band}")
+    finish(run, plans, lambda plan: mesh)
+    run.wait_bands(len(bands))
+    run.read_counters(run.counters)
+    run.read("STATUS", 0b000, mask=0xF)
+    return run, plans
+
+
 def main():
     store = BeatStore()
     builders = [workload, fallback, frame, overlay_gap, rows, backpressure, reset_core, reset_host, reset_both,
-                entries]
+                entries, late]
     runs = []
     for builder in builders:
         run, plans = builder(store)

@@ -109,6 +109,8 @@ module slice_compositor_tb;
   localparam int OP_FIGURES = 19;
   localparam int OP_ARRIVAL = 20;
   localparam int OP_PAIR = 21;
+  localparam int OP_DEADLINE = 22;
+  localparam int OP_SHORT_ROW = 23;
   localparam int OP_END = 255;
 
   localparam int RESP_OKAY = 0;
@@ -597,6 +599,8 @@ module slice_compositor_tb;
   // stream sources
 
   bit          stream_aborted [0:2];
+  bit          camera_busy = 1'b0;
+  bit          camera_probe = 1'b0;
   int unsigned header_arrival [0:1];
 
   task automatic send_beat_core(input int stream, input logic [63:0] data, input bit first, input bit last,
@@ -662,6 +666,11 @@ module slice_compositor_tb;
         continue;
       wait_epoch(epoch);
       wait_time(entry[63:32]);
+      if (stream == 0) begin
+        while (camera_probe)
+          core_step();
+        camera_busy = 1'b1;
+      end
       for (int b = 0; b < entry[151:144]; b++)
         send_beat_core(stream, {$urandom, $urandom}, 1'b0, 1'b0, epoch);
       if (stream == 0)
@@ -687,6 +696,8 @@ module slice_compositor_tb;
       end
       if (trace)
         $display("trace: stream %0d row %0d done at timebase %0d", stream, row, tb_now - 1);
+      if (stream == 0)
+        camera_busy = 1'b0;
     end
   endtask
 
@@ -733,6 +744,85 @@ module slice_compositor_tb;
           fail($sformatf("pose last beat accepted late (wanted timebase %0d)", target));
       end
     end
+  endtask
+
+  // short camera rows that test the hold floor: a header and one last beat
+  // The script takes the camera port between the rows of the stream source.
+
+  localparam int PROBE_TIMEOUT = 64;
+  localparam int PROBE_HELD = 16;
+
+  bit probe_request = 1'b0;
+  int probe_row;
+
+  initial forever begin
+    wait (probe_request);
+    send_beat_core(0, {32'h0, 21'b0, probe_row[10:0]}, 1'b1, 1'b0, core_epoch);
+    send_beat_core(0, luma_beat(probe_row, 0), 1'b0, 1'b1, core_epoch);
+    if (trace)
+      $display("trace: short row %0d done at timebase %0d", probe_row, tb_now - 1);
+    probe_request = 1'b0;
+  end
+
+  task automatic probe_begin(input int row);
+    while (camera_busy)
+      core_step();
+    camera_probe = 1'b1;
+    probe_row = row;
+    probe_request = 1'b1;
+  endtask
+
+  task automatic probe_end(output bit done);
+    for (int c = 0; c < PROBE_TIMEOUT && probe_request; c++)
+      core_step();
+    done = !probe_request;
+    if (done)
+      camera_probe = 1'b0;
+  endtask
+
+  // Every deadline that the generator writes is checked against the table's
+  // earliest entry, which sets the hold floor. The probe entry sits at a higher
+  // index than every generator entry, so it loses a tie. Due one cycle before
+  // the band, it must be the earliest entry; due with the band, it must not be.
+  // Each case lets in exactly one of the two short rows, whose slots hold rows
+  // on either side of the two floors.
+  task automatic deadline_check(input int unsigned deadline, input logic [31:0] entries, input logic [31:0] rows,
+                                input int unsigned count);
+    int unsigned generator_index;
+    int unsigned probe_index;
+    int unsigned probe_band;
+    int unsigned band;
+    bit          done;
+    string       which;
+    generator_index = entries[3:0];
+    probe_index = entries[7:4];
+    probe_band = entries[16:8];
+    band = entries[31:23];
+    which = $sformatf("band %0d written %0d bands after the enable (entry %0d)", band, count, generator_index);
+
+    ahb_write(12'h040, deadline - 1, RESP_OKAY);
+    ahb_write(12'h044, 32'h80000000 | (probe_index << 16) | probe_band, RESP_OKAY);
+    probe_begin(rows[10:0]);
+    probe_end(done);
+    if (!done)
+      fail($sformatf("%s is due before %0d: camera row %0d is held as if the band were earliest", which, deadline,
+                     rows[10:0]));
+
+    ahb_write(12'h040, deadline, RESP_OKAY);
+    probe_begin(rows[26:16]);
+    repeat (PROBE_HELD)
+      core_step();
+    if (!probe_request)
+      fail($sformatf("camera row %0d let in while the probe entry is earliest, before %s", rows[26:16], which));
+    ahb_write(12'h044, 32'h80000000 | (probe_index << 16) | probe_band, RESP_OKAY);
+    probe_end(done);
+    if (!done)
+      fail($sformatf("%s is due after %0d: camera row %0d is held as if the probe entry were earliest", which,
+                     deadline, rows[26:16]));
+
+    ahb_write(12'h044, generator_index << 16, RESP_OKAY);
+    if (trace)
+      $display("trace: %s is due at %0d", which, deadline);
   endtask
 
   // random stimulus before the first reset
@@ -1114,6 +1204,14 @@ module slice_compositor_tb;
         OP_MONITOR: monitor_realign(a);
         OP_ARRIVAL: ahb_read(a[11:0], header_arrival[b], 32'hffffffff, RESP_OKAY);
         OP_PAIR: ahb_pair(a, b, c, d[3:0]);
+        OP_DEADLINE: deadline_check(a, b, c, d);
+        OP_SHORT_ROW: begin
+          bit done;
+          probe_begin(a);
+          probe_end(done);
+          if (!done)
+            fail($sformatf("short camera row %0d is not let in", a));
+        end
         OP_FIGURES: begin
           int unsigned band_cycles;
           if (band_cycles_count == 0 || pose_to_pixel_count == 0)

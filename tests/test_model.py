@@ -47,6 +47,65 @@ def test_frame_base_written_during_a_frame_anchors_the_next_frame():
     assert generator.next() == (0, 77_000_000 + period)
 
 
+def exact_frame(base, period):
+    return [(band, (base + floor(Fraction(band * period, 512))) & model.MASK32) for band in range(512)]
+
+
+def test_frame_period_write_takes_effect_from_band_1_of_the_next_frame():
+    old = 512 * 9000 + 171
+    new = 512 * 9100 + 317
+    base = 3_000_000
+    generator = model.DeadlineGenerator(base, old)
+    bands = [generator.next() for _ in range(200)]
+    generator.write_frame_period(new)
+    bands += [generator.next() for _ in range(512 + 512 + 1 - 200)]
+    assert bands[:512] == exact_frame(base, old)
+    assert bands[512] == (0, base + old)
+    assert bands[512:1024] == exact_frame(base + old, new)
+    assert bands[1024] == (0, base + old + new)
+
+
+def test_frame_period_write_after_band_0_waits_for_the_frame_after():
+    periods = [512 * 4000 + 1, 512 * 5000 + 511, 512 * 4500 + 256]
+    base = 0xFFFF_F000
+    generator = model.DeadlineGenerator(base, periods[0])
+    bands = [generator.next() for _ in range(515)]
+    generator.write_frame_period(periods[1])
+    generator.write_frame_period(periods[2])
+    bands += [generator.next() for _ in range(3 * 512 - 515)]
+    assert bands[:512] == exact_frame(base, periods[0])
+    assert bands[512:1024] == exact_frame(base + periods[0], periods[0])
+    assert bands[1024:] == exact_frame(base + 2 * periods[0], periods[2])
+
+
+def test_no_residue_across_frames_after_period_writes():
+    base = 1000
+    period = 512 * 777 + 333
+    generator = model.DeadlineGenerator(base, period)
+    start = base
+    rng = random.Random(3)
+    for _ in range(4):
+        bands = [generator.next() for _ in range(300)]
+        written = 512 * rng.randint(700, 900) + rng.randint(0, 511)
+        generator.write_frame_period(written)
+        bands += [generator.next() for _ in range(212)]
+        assert bands == exact_frame(start, period)
+        start += period
+        period = written
+
+
+def test_frame_base_and_frame_period_written_in_one_frame():
+    generator = model.DeadlineGenerator(0, 512 * 100)
+    for _ in range(10):
+        generator.next()
+    generator.write_frame_base(5_000_000)
+    generator.write_frame_period(512 * 100 + 7)
+    bands = [generator.next() for _ in range(502 + 513)]
+    assert bands[502] == (0, 5_000_000)
+    assert bands[503:1014] == exact_frame(5_000_000, 512 * 100 + 7)[1:]
+    assert bands[1014] == (0, 5_000_000 + 512 * 100 + 7)
+
+
 def test_pick_takes_earliest_released_deadline_across_wrap():
     entries = [None] * 16
     entries[3] = (1, 0x0000_0010)
