@@ -48,6 +48,10 @@ $(FLOW_DIR)/stamps/place: $(FLOW_DIR)/4_2_scan_stitch.odb FORCE
 	@$(STAMP) $@ "design platform synthesis placement" flow/common.tcl flow/place.tcl $(FUNC_SDC) $<
 $(FLOW_DIR)/stamps/cts: $(FLOW_DIR)/4_place.odb FORCE
 	@$(STAMP) $@ "design platform synthesis floorplan placement clock_tree" flow/common.tcl flow/clock_estimate.tcl flow/cts.tcl $(FUNC_SDC) $<
+$(FLOW_DIR)/stamps/scan_order: $(FLOW_DIR)/5_0_tree.odb FORCE
+	@$(STAMP) $@ "design platform scan clock_tree" flow/common.tcl flow/clock_estimate.tcl flow/scan_order.tcl $<
+$(FLOW_DIR)/stamps/cts_repair: $(FLOW_DIR)/5_0_scan.odb FORCE
+	@$(STAMP) $@ "design platform placement clock_tree" flow/common.tcl flow/clock_estimate.tcl flow/cts_repair.tcl $(FUNC_SDC) $<
 $(FLOW_DIR)/stamps/cts_shift: $(FLOW_DIR)/5_cts.odb FORCE
 	@$(STAMP) $@ "design platform placement clock_tree" flow/common.tcl flow/cts_shift.tcl $(SHIFT_SDC) $<
 $(FLOW_DIR)/stamps/global_route: $(FLOW_DIR)/5_cts_shift.odb FORCE
@@ -94,9 +98,15 @@ $(FLOW_DIR)/4_place.odb: $(FLOW_DIR)/stamps/place
 	$(OPENROAD) flow/place.tcl $(RUN_LOG)
 
 # clock tree
+# The tree is built first, the scan chains are then stitched again in the
+# order of the clock leaves, and timing is repaired on the new chains.
 cts: $(FLOW_DIR)/5_cts.odb
-$(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/stamps/cts
+$(FLOW_DIR)/5_0_tree.odb: $(FLOW_DIR)/stamps/cts
 	$(OPENROAD) flow/cts.tcl $(RUN_LOG)
+$(FLOW_DIR)/5_0_scan.odb: $(FLOW_DIR)/stamps/scan_order
+	$(OPENROAD) flow/scan_order.tcl $(RUN_LOG)
+$(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/stamps/cts_repair
+	$(OPENROAD) flow/cts_repair.tcl $(RUN_LOG)
 $(FLOW_DIR)/5_cts_shift.odb: $(FLOW_DIR)/stamps/cts_shift
 	$(OPENROAD) flow/cts_shift.tcl $(RUN_LOG)
 

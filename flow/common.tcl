@@ -172,3 +172,39 @@ proc unrouted_nets {} {
   }
   return $count
 }
+
+# hold repair on the routed database
+# repair_timing -hold sets its buffer count back to zero whenever it backs out
+# a buffer that raised a slew or cost setup, so such a pass looks like no
+# progress and the command stops with RSZ-0064 after one pass. It is called
+# again while it still adds cells. Endpoints it leaves below the margin get a
+# delay cell right before their pin by insert_buffer, and the next call
+# estimates the new nets and times them.
+proc repair_hold_rounds {delay_cell prefix} {
+  set block [ord::get_db_block]
+  set inserted 0
+  for {set round 0} {$round < 6} {incr round} {
+    set cells [llength [$block getInsts]]
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization 75
+    if {[llength [$block getInsts]] > $cells} {
+      continue
+    }
+    set pins {}
+    foreach end [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 \
+                   -slack_max $::env(HOLD_MARGIN)] {
+      set name [get_full_name [$end pin]]
+      if {[llength [get_ports -quiet $name]] == 0} {
+        dict set pins $name 1
+      }
+    }
+    if {[dict size $pins] == 0 || $round == 5} {
+      break
+    }
+    foreach name [dict keys $pins] {
+      insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $name] \
+        -buffer_name ${prefix}_$inserted -net_name ${prefix}_net_$inserted
+      incr inserted
+    }
+  }
+  return $inserted
+}

@@ -70,6 +70,10 @@ export LOCKUP_CELL      = DLLx1_ASAP7_75t_L
 export SCAN_BUFFER_CELL = BUFx2_ASAP7_75t_L
 export SCAN_BAND_HEIGHT = 10.0
 export SCAN_PORT_CLOCK  = clk_core
+# After the tree a chain link may go to a leaf at most this many ps later at
+# SS, about 8 ps at FF, which the scan flop's clock-to-QN delay covers with
+# the hold uncertainty and margin.
+export SCAN_LEAF_STEP   = 15
 
 # placement
 export PLACE_DENSITY    = 0.60
@@ -85,6 +89,13 @@ export TRUNK_BUFFER      = BUFx24_ASAP7_75t_L
 export TRUNK_SEGMENT     = 250
 export TRUNK_WIDTH       = 0.16
 export TRUNK_SPACING     = 0.072
+export TOP_LEVEL_BUFFER  = BUFx24_ASAP7_75t_L
+export CLOCK_FREE_BUFFER = BUFx12f_ASAP7_75t_L
+export CLOCK_FREE_GROUP  = 100
+export CLOCK_PAD_BUFFER  = BUFx4f_ASAP7_75t_L
+export CLOCK_PAD_DELAY   = 20
+export CLOCK_SKEW_GOAL   = 60
+export CLOCK_PORT_WINDOW = 40
 export CTS_ROOT_BUFFER   = BUFx16f_ASAP7_75t_L
 export CTS_BUFFERS       = BUFx12f_ASAP7_75t_L
 export CTS_ARGS          = -sink_clustering_enable -apply_ndr none
@@ -97,6 +108,9 @@ export HOLD_MARGIN       = 5
 export TRUNK_LAYERS     = M6-M7
 export LAYER_ADJUSTMENT = 0.25
 export ROUTE_ITERATIONS = 64
+# The kit's HB delay cells match *xp* in DONT_USE_CELLS, so the ECO delays an
+# endpoint that hold repair leaves with the smallest free buffer.
+export HOLD_DELAY_CELL  = BUFx2_ASAP7_75t_L
 
 # finishing
 export FILL_CELLS       = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL

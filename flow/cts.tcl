@@ -22,6 +22,12 @@ proc add_buffer {master name input output location} {
   return $inst
 }
 
+proc clock_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  return $net
+}
+
 # sram clock pins
 # The tree builder would give the macros a tree of their own, clocked ahead of
 # the registers. Their clock pins leave the net here and are driven after the
@@ -32,7 +38,7 @@ foreach inst [$block getInsts] {
     continue
   }
   set pin [$inst findITerm clk]
-  lappend srams [list $inst [$pin getNet]]
+  lappend srams $inst
   $pin disconnect
 }
 puts "[llength $srams] sram clock pins taken off the tree"
@@ -43,17 +49,21 @@ puts "[llength $srams] sram clock pins taken off the tree"
 # moved to the centre of its registers, where the tree builder puts the root
 # of its gated tree, so the gate does not drive a long wire with a slow edge.
 set gate_master [$db findMaster $env(CLOCK_GATE_CELL)]
-set gates 0
+set gated_nets {}
+set hclk_gated {}
 set moved 0
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} {
     continue
   }
   $inst swapMaster $gate_master
-  incr gates
   set net [[$inst findITerm GCLK] getNet]
   if {$net eq "NULL"} {
     continue
+  }
+  lappend gated_nets $net
+  if {[[$inst findITerm CLK] getNet] eq [[$block findBTerm hclk] getNet]} {
+    lappend hclk_gated [$net getName]
   }
   set sum_x 0
   set sum_y 0
@@ -75,8 +85,45 @@ foreach inst [$block getInsts] {
   set moved [expr {$moved + abs($centre_x - $x) + abs($centre_y - $y)}]
   $inst setLocation [expr {$centre_x - [$gate_master getWidth] / 2}] [expr {$centre_y - [$gate_master getHeight] / 2}]
 }
-puts [format "%d clock gates sized to %s, moved %.1f um on average" $gates [$gate_master getName] \
-  [expr {[microns $moved] / max($gates, 1)}]]
+puts [format "%d clock gates sized to %s, moved %.1f um on average" [llength $gated_nets] [$gate_master getName] \
+  [expr {[microns $moved] / max([llength $gated_nets], 1)}]]
+
+# band
+# The logic band lies between the north and the south macro rows. The tree
+# root stands at its centre and the taps of the top level on a 4 by 4 grid
+# over it, each tap also serving the macro row beside its cell.
+set core [core_box]
+set core_middle [expr {([$core yMin] + [$core yMax]) / 2}]
+set band_bottom [$core yMin]
+set band_top [$core yMax]
+foreach inst $srams {
+  set box [$inst getBBox]
+  if {[$box yMin] + [$box yMax] < 2 * $core_middle} {
+    set band_bottom [expr {max($band_bottom, [$box yMax])}]
+  } else {
+    set band_top [expr {min($band_top, [$box yMin])}]
+  }
+}
+set band_middle [expr {($band_bottom + $band_top) / 2}]
+set band_center [expr {([$core xMin] + [$core xMax]) / 2}]
+
+# wide rule
+# The deck bars widths at even multiples of the minimum (M4.W.3 to M7.W.3) and
+# the width table of M6 and M7 allows 0.032, 0.16, 0.288 um and up, so the
+# trunk and the top level take 0.16 um, five minimum widths, with the 0.072 um
+# that the spacing table asks beside a wire that wide. The rule covers those
+# layers only, and the pin access on the layers below keeps the default.
+set tech [$db getTech]
+set wide_rule [odb::dbTechNonDefaultRule_create $block trunk_wide]
+lassign [split $env(TRUNK_LAYERS) -] bottom_layer top_layer
+set bottom_level [[$tech findLayer $bottom_layer] getRoutingLevel]
+set top_level [[$tech findLayer $top_layer] getRoutingLevel]
+for {set level $bottom_level} {$level <= $top_level} {incr level} {
+  set layer [$tech findRoutingLayer $level]
+  set rule [odb::dbTechLayerRule_create $wide_rule $layer]
+  $rule setWidth [database_units $env(TRUNK_WIDTH)]
+  $rule setSpacing [database_units $env(TRUNK_SPACING)]
+}
 
 # trunk
 # Buffers stand at even steps along the path from the pin at the southwest
@@ -85,43 +132,20 @@ puts [format "%d clock gates sized to %s, moved %.1f um on average" $gates [$gat
 # wide M6 and M7 wire the buffer delay dominates, so the trunk has only a
 # buffer at the pin and the root, and the first drives the whole run.
 set port_net [[$block findBTerm clk_core] getNet]
-set loads {}
-foreach iterm [$port_net getITerms] {
-  lappend loads $iterm
-}
-set core [core_box]
+set sinks [$port_net getITerms]
 set pin_box [lindex [[lindex [[$block findBTerm clk_core] getBPins] 0] getBoxes] 0]
 set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
 set trunk_bottom [expr {[$core yMin] + [database_units 1.0]}]
-set macro_height [[$db findMaster [lindex $env(MACRO_NAMES) 0]] getHeight]
-set band_middle [expr {([$core yMin] + [$core yMax]) / 2}]
-set band_center [expr {([$core xMin] + [$core xMax]) / 2}]
 set rise [expr {$band_middle - $trunk_bottom}]
 set run [expr {$band_center - $pin_x}]
 set length [expr {$rise + $run}]
 set steps [expr {int(ceil(double($length) / [database_units $env(TRUNK_SEGMENT)]))}]
 set trunk_master [$db findMaster $env(TRUNK_BUFFER)]
-
-# trunk rule
-# The deck bars widths at even multiples of the minimum (M4.W.3 to M7.W.3) and
-# the width table of M6 and M7 allows 0.032, 0.16, 0.288 um and up, so the
-# trunk takes 0.16 um, five minimum widths, with the 0.072 um that the spacing
-# table asks beside a wire that wide. The rule covers the trunk layers only,
-# and the pin access on the layers below keeps the default.
-set tech [$db getTech]
-set trunk_ndr [odb::dbTechNonDefaultRule_create $block trunk_wide]
-lassign [split $env(TRUNK_LAYERS) -] bottom_layer top_layer
-set bottom_level [[$tech findLayer $bottom_layer] getRoutingLevel]
-set top_level [[$tech findLayer $top_layer] getRoutingLevel]
-for {set level $bottom_level} {$level <= $top_level} {incr level} {
-  set layer [$tech findRoutingLayer $level]
-  set rule [odb::dbTechLayerRule_create $trunk_ndr $layer]
-  $rule setWidth [database_units $env(TRUNK_WIDTH)]
-  $rule setSpacing [database_units $env(TRUNK_SPACING)]
+foreach iterm $sinks {
+  $iterm disconnect
 }
-
 set input $port_net
-set trunk_nets {}
+set wide_nets [list $port_net]
 for {set step 0} {$step <= $steps} {incr step} {
   set along [expr {$length * $step / $steps}]
   if {$along <= $rise} {
@@ -130,36 +154,121 @@ for {set step 0} {$step <= $steps} {incr step} {
     set location [list [expr {$pin_x + $along - $rise}] $band_middle]
   }
   set name [expr {$step == $steps ? "clk_core_root" : "clk_core_trunk_$step"}]
-  set output [odb::dbNet_create $block $name]
-  $output setSigType CLOCK
+  set output [clock_net $name]
   add_buffer $trunk_master ${name}_buffer $input $output $location
-  lappend trunk_nets $output
+  lappend wide_nets $output
   set input $output
 }
-foreach iterm $loads {
-  $iterm disconnect
-  $iterm connect $input
-}
-foreach net [lrange $trunk_nets 0 end-1] {
-  $net setNonDefaultRule $trunk_ndr
-}
-$port_net setNonDefaultRule $trunk_ndr
-$port_net setSigType CLOCK
+set root_net $input
 puts [format "trunk: %d buffers over %.1f um, root at (%.1f, %.1f) um" [expr {$steps + 1}] \
   [microns $length] [microns $band_center] [microns $band_middle]]
-detailed_placement
-foreach net $trunk_nets {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      [$iterm getInst] setPlacementStatus FIRM
+
+# top level
+# From the root, four branch buffers at the centres of the band's quarters
+# each drive four tap buffers at the centres of their own quarters, so every
+# tap sees two equal buffers and the same length of wide wire from the root.
+set top_master [$db findMaster $env(TOP_LEVEL_BUFFER)]
+set quarter_x [expr {([$core xMax] - [$core xMin]) / 4}]
+set quarter_y [expr {($band_top - $band_bottom) / 4}]
+set taps {}
+set branch 0
+foreach step_y {-1 1} {
+  foreach step_x {-1 1} {
+    set branch_x [expr {$band_center + $step_x * $quarter_x}]
+    set branch_y [expr {$band_middle + $step_y * $quarter_y}]
+    set branch_net [clock_net clk_core_branch_$branch]
+    add_buffer $top_master clk_core_branch_${branch}_buffer $root_net $branch_net [list $branch_x $branch_y]
+    lappend wide_nets $branch_net
+    foreach tap_y {-1 1} {
+      foreach tap_x {-1 1} {
+        set x [expr {$branch_x + $tap_x * $quarter_x / 2}]
+        set y [expr {$branch_y + $tap_y * $quarter_y / 2}]
+        set column [expr {int(($x - [$core xMin]) / $quarter_x)}]
+        set row [expr {int(($y - $band_bottom) / $quarter_y)}]
+        set halves {}
+        foreach side {west east} {
+          set tap_net [clock_net clk_core_tap_${column}_${row}_$side]
+          add_buffer $top_master [$tap_net getName]_buffer $branch_net $tap_net [list $x $y]
+          lappend halves $tap_net
+        }
+        lappend taps [list $x $y {*}$halves]
+      }
     }
+    incr branch
   }
 }
+foreach net $wide_nets {
+  $net setNonDefaultRule $wide_rule
+}
+$port_net setSigType CLOCK
 
-# tree
-clock_tree_synthesis -root_buf $env(CTS_ROOT_BUFFER) -buf_list $env(CTS_BUFFERS) {*}$env(CTS_ARGS)
+# sinks onto the taps
+# Every clock gate of the port net hangs on its nearest tap. The ungated
+# registers of a tap are split by x into groups of at most CLOCK_FREE_GROUP,
+# and each group gets a buffer at its centre on the tap, so that gated and
+# ungated registers see the same number of stages below the root.
+set tap_registers {}
+foreach iterm $sinks {
+  lassign [pin_center $iterm] x y
+  set best ""
+  foreach tap $taps {
+    lassign $tap tap_x tap_y west east
+    set distance [expr {abs($x - $tap_x) + abs($y - $tap_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best [expr {$x < $tap_x ? $west : $east}]
+      set best_distance $distance
+    }
+  }
+  if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+    $iterm connect $best
+  } else {
+    dict lappend tap_registers [$best getName] [list $iterm $x $y]
+  }
+}
+set tap_nets [join [lmap tap $taps {lrange $tap 2 3}]]
+set free_master [$db findMaster $env(CLOCK_FREE_BUFFER)]
+set free_nets {}
+foreach tap_net $tap_nets {
+  set tap_name [$tap_net getName]
+  set registers [expr {[dict exists $tap_registers $tap_name] ? [lsort -integer -index 1 [dict get $tap_registers $tap_name]] : {}}]
+  set groups [expr {int(ceil([llength $registers] / double($env(CLOCK_FREE_GROUP))))}]
+  for {set group 0} {$group < $groups} {incr group} {
+    set first [expr {$group * [llength $registers] / $groups}]
+    set last [expr {($group + 1) * [llength $registers] / $groups - 1}]
+    set members [lrange $registers $first $last]
+    set free_net [clock_net [string map {tap free} $tap_name]_$group]
+    set sum_x 0
+    set sum_y 0
+    foreach member $members {
+      lassign $member iterm x y
+      $iterm connect $free_net
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set location [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
+    add_buffer $free_master [$free_net getName]_buffer $tap_net $free_net $location
+    lappend free_nets $free_net
+  }
+}
+set loads [lmap net $tap_nets {expr {[llength [$net getITerms]] - 1}}]
+puts [format "top level: %d branch buffers, %d taps at a pitch of %.1f x %.1f um, %d to %d loads a tap" \
+  $branch [llength $taps] [microns [expr {$quarter_x / 2}]] [microns [expr {$quarter_y / 2}]] \
+  [tcl::mathfunc::min {*}$loads] [tcl::mathfunc::max {*}$loads]]
+puts "[llength $free_nets] buffers for [llength [join [dict values $tap_registers]]] ungated registers"
+detailed_placement
+foreach net [concat [lrange $wide_nets 1 end] $tap_nets] {
+  [[$net getFirstOutput] getInst] setPlacementStatus FIRM
+}
+
+# tree below the taps
+# With a list of nets the builder leaves the trunk, the top level and the tap
+# nets as they are, and builds the tree below each gate and each ungated
+# buffer. A gated net gets a tree only when it is listed. hclk is listed with
+# its gated net.
+set tree_nets [concat $free_nets $gated_nets [[$block findBTerm hclk] getNet]]
+clock_tree_synthesis -root_buf $env(CTS_ROOT_BUFFER) -buf_list $env(CTS_BUFFERS) \
+  -clk_nets [join [lmap net $tree_nets {$net getName}]] {*}$env(CTS_ARGS)
 set_propagated_clock [all_clocks]
-
 
 proc late_arrival {pin} {
   sta::find_timing
@@ -188,68 +297,77 @@ proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
+proc output_arrival {net} {
+  return [late_arrival [sta_pin [$net getFirstOutput]]]
+}
+
+# top level arrivals
+estimate_parasitics -placement
+estimate_rule_nets
+set tap_arrivals [lmap net $tap_nets {output_arrival $net}]
+puts [format "root output %.1f ps, tap outputs %.1f to %.1f ps" [output_arrival $root_net] \
+  [tcl::mathfunc::min {*}$tap_arrivals] [tcl::mathfunc::max {*}$tap_arrivals]]
 
 # sram leaf buffers
 # Each leaf buffer stands in its macro's channel beside the clock pin and
-# hangs on the ungated register tree, on the net whose arrival plus the
-# buffer and its run comes closest to the tenth percentile of the register
-# arrivals. Macros clocked early have shorter input hold paths, and the
-# latest sink is a register. The buffer and its run are taken as 40 ps plus
-# 0.35 ps/um, which is what a BUFx12f with a 25 fF pin showed at SS. Drivers
-# over 100 um away are left out, because a longer run on a tree net slows the
-# registers on that net too.
-estimate_parasitics -placement
-estimate_rule_nets
+# hangs on an ungated net of the register tree below a tap, one leaf to a
+# net. The net is the one whose predicted arrival at the macro comes closest
+# to the tenth percentile of the register arrivals, since macros clocked early
+# have shorter input hold paths. The prediction adds the leaf's own load on
+# its driver (drive resistance times pin and wire), and 40 ps plus 0.35 ps/um
+# for the leaf and its run, as a BUFx12f with a 25 fF pin showed at SS.
+# Drivers over 100 um away are left out, because a longer run on a tree net
+# slows the registers on that net too.
 set arrivals [lsort -real [register_arrivals clk_core]]
 set sram_target [lindex $arrivals [expr {[llength $arrivals] / 10}]]
+set leaf_master [$db findMaster $env(SRAM_LEAF_BUFFER)]
+set leaf_cap [get_property [lindex [get_lib_pins */[$leaf_master getName]/A] 0] capacitance]
+set wire_cap [lindex [dict get [platform_layer_rc] $env(CLOCK_WIRE_LAYER)] 1]
 set candidates {}
-set nets [list [$block findNet clk_core_root]]
+set nets $tap_nets
 while {[llength $nets]} {
   set next {}
   foreach net $nets {
     set driver [$net getFirstOutput]
-    lappend candidates [list $net {*}[pin_center $driver] [late_arrival [sta_pin $driver]]]
+    set drive [get_property [get_lib_pins [get_full_name [get_lib_cells -of_objects [get_cells -of_objects [sta_pin $driver]]]]/Y] drive_resistance]
+    lappend candidates [list $net {*}[pin_center $driver] [late_arrival [sta_pin $driver]] $drive]
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
         continue
       }
       set output [$inst getFirstOutput]
-      if {$output ne "NULL" && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} {
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
         lappend next [$output getNet]
       }
     }
   }
   set nets $next
 }
-set leaf_master [$db findMaster $env(SRAM_LEAF_BUFFER)]
 set channel [database_units $env(MACRO_CHANNEL)]
+set used {}
 set index 0
-foreach sram $srams {
-  lassign $sram inst net
+foreach inst $srams {
   lassign [pin_center [$inst findITerm clk]] pin_x pin_y
   set location [list [expr {[[$inst getBBox] xMin] - $channel / 2}] $pin_y]
-  set best [$block findNet clk_core_root]
-  set best_error ""
-  set best_distance 0
-  set best_predicted 0
+  set best ""
   foreach candidate $candidates {
-    lassign $candidate net x y arrival
+    lassign $candidate net x y arrival drive
     set distance [microns [expr {abs($x - [lindex $location 0]) + abs($y - $pin_y)}]]
-    if {$arrival eq "" || $distance > 100} {
+    if {$arrival eq "" || $distance > 100 || [dict exists $used $net]} {
       continue
     }
-    set predicted [expr {$arrival + 40 + 0.35 * $distance}]
+    set predicted [expr {$arrival + $drive * ($leaf_cap + $wire_cap * $distance) + 40 + 0.35 * $distance}]
     set error [expr {abs($predicted - $sram_target)}]
-    if {$best_error eq "" || $error < $best_error} {
+    if {$best eq "" || $error < $best_error} {
       set best $net
       set best_error $error
       set best_distance $distance
       set best_predicted $predicted
     }
   }
-  set output [odb::dbNet_create $block clk_sram_leaf_$index]
-  $output setSigType CLOCK
+  dict set used $best 1
+  set output [clock_net clk_sram_leaf_$index]
   add_buffer $leaf_master clk_sram_leaf_${index}_buffer $best $output $location
   [$inst findITerm clk] connect $output
   puts [format "%s: leaf buffer on %s, %.1f um from its driver, %.1f ps predicted" [$inst getName] \
@@ -257,6 +375,173 @@ foreach sram $srams {
   incr index
 }
 puts [format "sram target %.1f ps, register arrivals %.1f to %.1f ps" $sram_target [lindex $arrivals 0] [lindex $arrivals end]]
+
+write_db $out/5_0_tree_raw.odb
+
+proc sink_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isSequential] && ![string match ICG* [$master getName]]} {
+      lappend pins $iterm
+    } elseif {[$inst getFirstOutput] ne "NULL" && [[$inst getFirstOutput] getNet] ne "NULL"} {
+      lappend pins {*}[sink_pins [[$inst getFirstOutput] getNet]]
+    }
+  }
+  return $pins
+}
+
+proc sink_arrivals {} {
+  set arrivals {}
+  foreach pin [all_registers -clock_pins -clock clk_core] {
+    set arrival [late_arrival $pin]
+    if {$arrival ne ""} {
+      dict set arrivals [sta::sta_to_db_pin $pin] $arrival
+    }
+  }
+  return $arrivals
+}
+
+proc pad_loads {net loads name} {
+  global env
+  set output [clock_net $name]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  set master [[ord::get_db] findMaster $env(CLOCK_PAD_BUFFER)]
+  add_buffer $master ${name}_buffer $net $output [pin_center [$net getFirstOutput]]
+}
+
+# branch balance
+# The builder balances no branch against another when it is given its nets.
+# A branch below a clock gate or an ungated buffer whose sinks all arrive
+# more than CLOCK_SKEW_GOAL before the latest sink gets a pad buffer after
+# its gate or buffer, as long as its own latest sink stays below the latest.
+set branches [concat $free_nets [lmap net $gated_nets {expr {[$net getName] in $hclk_gated ? [continue] : $net}}]]
+set pads 0
+for {set pass 0} {$pass < 4} {incr pass} {
+  estimate_parasitics -placement
+  estimate_rule_nets
+  set arrivals [sink_arrivals]
+  set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+  set padded 0
+  foreach net $branches {
+    set values [lmap iterm [sink_pins $net] {expr {[dict exists $arrivals $iterm] ? [dict get $arrivals $iterm] : [continue]}}]
+    if {![llength $values]} {
+      continue
+    }
+    set earliest [tcl::mathfunc::min {*}$values]
+    if {$earliest < $latest - $env(CLOCK_SKEW_GOAL) && [tcl::mathfunc::max {*}$values] + $env(CLOCK_PAD_DELAY) < $latest} {
+      set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+      pad_loads $net $loads clk_pad_$pads
+      incr pads
+      incr padded
+    }
+  }
+  puts [format "branch balance pass %d: latest %.1f ps, %d branches padded" $pass $latest $padded]
+  if {!$padded} {
+    break
+  }
+}
+
+# port registers
+# Port budgets count from the mean register arrival, and sign-off holds the
+# registers on port paths to within 5% of the period of that mean. A port
+# register further than CLOCK_PORT_WINDOW from the mean is moved: an early one
+# gets a pad buffer of its own on its leaf net, and a late one moves up to the
+# net that drives its leaf buffer, one stage earlier.
+set port_inputs {}
+foreach port [all_inputs] {
+  if {[get_name $port] ni {clk_core hclk scan_en rst_core_n hresetn}} {
+    lappend port_inputs $port
+  }
+}
+set port_registers {}
+foreach pin [get_fanout -from $port_inputs -endpoints_only -flat] {
+  if {[get_property $pin is_port]} {
+    continue
+  }
+  dict set port_registers [[sta::sta_to_db_pin $pin] getInst] 1
+}
+foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat] {
+  if {![get_property $pin is_port]} {
+    dict set port_registers [[sta::sta_to_db_pin $pin] getInst] 1
+  }
+}
+set port_clock_pins {}
+foreach inst [dict keys $port_registers] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [get_property [sta_pin $iterm] is_register_clock]} {
+      lappend port_clock_pins $iterm
+    }
+  }
+}
+
+proc port_spread {arrivals pins} {
+  set values {}
+  foreach iterm [dict keys $arrivals] {
+    if {![[[$iterm getInst] getMaster] isBlock]} {
+      lappend values [dict get $arrivals $iterm]
+    }
+  }
+  set centre [mean $values]
+  set port_values [lmap iterm $pins {expr {[dict exists $arrivals $iterm] ? [dict get $arrivals $iterm] : [continue]}}]
+  set outside 0
+  foreach value $port_values {
+    if {abs($value - $centre) > 55.6} {
+      incr outside
+    }
+  }
+  return [list $centre [tcl::mathfunc::min {*}$port_values] [mean $port_values] [tcl::mathfunc::max {*}$port_values] \
+    [llength $port_values] $outside]
+}
+
+for {set pass 0} {$pass < 3} {incr pass} {
+  estimate_parasitics -placement
+  estimate_rule_nets
+  set arrivals [sink_arrivals]
+  lassign [port_spread $arrivals $port_clock_pins] centre
+  set early {}
+  set moved 0
+  foreach iterm $port_clock_pins {
+    if {![dict exists $arrivals $iterm]} {
+      continue
+    }
+    set offset [expr {[dict get $arrivals $iterm] - $centre}]
+    set net [$iterm getNet]
+    set driver [[$net getFirstOutput] getInst]
+    if {$offset < -$env(CLOCK_PORT_WINDOW)} {
+      dict lappend early [$net getName] $iterm
+    } elseif {$offset > $env(CLOCK_PORT_WINDOW) && [string match BUF* [[$driver getMaster] getName]]} {
+      $iterm disconnect
+      $iterm connect [[$driver findITerm A] getNet]
+      incr moved
+    }
+  }
+  foreach name [dict keys $early] {
+    pad_loads [$block findNet $name] [dict get $early $name] clk_pad_$pads
+    incr pads
+  }
+  puts [format "port registers pass %d: mean %.1f ps, %d padded, %d moved up" $pass $centre \
+    [llength [join [dict values $early]]] $moved]
+  if {![dict size $early] && !$moved} {
+    break
+  }
+}
+estimate_parasitics -placement
+estimate_rule_nets
+set arrivals [sink_arrivals]
+lassign [port_spread $arrivals $port_clock_pins] centre port_min port_mean port_max port_count port_outside
+set register_values [lmap iterm [dict keys $arrivals] {expr {[[[$iterm getInst] getMaster] isBlock] ? [continue] : [dict get $arrivals $iterm]}}]
+puts [format "registers %.1f to %.1f ps, mean %.1f ps; %d port registers %.1f to %.1f ps, mean %.1f ps, %d over 55.6 ps from the mean" \
+  [tcl::mathfunc::min {*}$register_values] [tcl::mathfunc::max {*}$register_values] $centre \
+  $port_count $port_min $port_max $port_mean $port_outside]
+puts "$pads pad buffers"
 
 # hclk balance
 # In shift mode the tester drives hclk and clk_core from one source, so the
@@ -278,8 +563,7 @@ foreach iterm [[$hclk_bterm getNet] getITerms] {
 set chain_end [$hclk_bterm getNet]
 proc extend_chain {} {
   global block chain_master chain_location chain_loads chain_end chain_length
-  set output [odb::dbNet_create $block hclk_chain_$chain_length]
-  $output setSigType CLOCK
+  set output [clock_net hclk_chain_$chain_length]
   add_buffer $chain_master hclk_chain_${chain_length}_buffer $chain_end $output $chain_location
   foreach iterm $chain_loads {
     $iterm disconnect
@@ -315,30 +599,3 @@ puts [format "mean register arrival: clk_core %.1f ps, hclk %.1f ps, hclk to clk
 report_clock_skew > $out/reports/5_cts_skew.rpt
 report_clock_latency -clocks clk_core >> $out/reports/5_cts_skew.rpt
 write_db $out/5_0_tree.odb
-
-# timing repair
-# Hold is repaired at both corners with scan_en free, so shift paths along the
-# chains are covered together with functional ones.
-repair_timing -setup -setup_margin 0 -max_utilization 70
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $env(HOLD_MARGIN) -max_utilization 70
-set_case_analysis 0 [get_ports scan_en]
-detailed_placement
-check_placement -verbose
-connect_supplies
-
-# report
-estimate_parasitics -placement
-set report $out/reports/5_cts_timing.rpt
-report_worst_slack -max -digits 1 > $report
-report_tns -digits 1 >> $report
-foreach corner $env(TIMING_CORNERS) {
-  report_checks -path_delay min -scenes $corner -format slack_only -digits 1 >> $report
-}
-report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $report
-report_checks -path_delay min -group_path_count 5 -digits 1 >> $report
-report_clock_skew >> $report
-report_design_area >> $report
-puts [exec head -8 $report]
-
-write_db $out/5_cts.odb
