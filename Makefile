@@ -142,14 +142,20 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb
 	  -r $(STREAM_SCRIPT) $(RUN_LOG)
 
 # hand-off views
-# Abstract, timing models at SS, TT and FF, slow-corner SPEF and the func
-# SDC as read, each corner in an OpenROAD session of its own. The netlist is
-# 6_final.v and the shift SDC is constraints/shift.sdc as committed.
+# Liberty and SPEF at SS, TT and FF, each corner in an OpenROAD session of its
+# own, then the SDC of each mode, the netlist and the abstract with its supply
+# pins at the feed points.
 VIEW_CORNERS = SS TT FF
+VIEW_MODES   = func shift
 views: $(FLOW_DIR)/6_final.gds
+	@mkdir -p $(FLOW_DIR)/views
 	for corner in $(VIEW_CORNERS); do \
 	  VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl > $(FLOW_DIR)/logs/views_$$corner.log 2>&1 || exit 1; \
 	done
+	for mode in $(VIEW_MODES); do \
+	  VIEW_MODE=$$mode $(OPENROAD) flow/views.tcl > $(FLOW_DIR)/logs/views_$$mode.log 2>&1 || exit 1; \
+	done
+	cp $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/views/$(DESIGN).gds
 	ls -l $(FLOW_DIR)/views
 
 # checks
@@ -339,3 +345,15 @@ test-reset-x: reset-x
 	vvp -n $(RESET_X_DIR)/spoiled/sim > $(RESET_X_DIR)/spoiled/reset_x.log
 	grep -q '^RESET X FAIL' $(RESET_X_DIR)/spoiled/reset_x.log
 	@echo "the reset simulation failed on its spoiled input"
+
+# pictures and pin table
+# The layout and clock tree pictures in runs/ and the pin table of the
+# integration notes are drawn from the final database.
+.PHONY: pictures pin-table
+pictures: $(LAYOUT_DB)
+	CHECK_DB=$< LAYOUT_DB=$< LAYOUT_DATA=$(FLOW_DIR)/layout_data.txt $(OPENROAD) scripts/layout_data.tcl \
+	  > $(FLOW_DIR)/logs/layout_data.log 2>&1
+	LAYOUT_DATA=$(FLOW_DIR)/layout_data.txt LAYOUT_PNG=runs/layout.png CLOCK_PNG=runs/clock_tree.png \
+	  $(PYTHON_EXE) scripts/layout_png.py
+pin-table: $(LAYOUT_DB)
+	LAYOUT_DB=$< PIN_TABLE=doc/pin_table.rst $(OPENROAD) scripts/pin_table.tcl > $(FLOW_DIR)/logs/pin_table.log 2>&1

@@ -303,8 +303,8 @@ Interface review
 kinds of fault: a statement that the RTL does not follow, two requests that can
 meet on one address or resource with no outcome given, and a rule that the bench
 does not check. Where the RTL was right, the document was corrected or completed,
-and it now gives every outcome below. I1 and I2 are faults of the RTL, which is
-unchanged, so both stay open.
+and it now gives every outcome below. I1 and I2 were faults of the RTL, and both
+are fixed in the band scheduler.
 
 .. list-table::
    :header-rows: 1
@@ -324,10 +324,11 @@ unchanged, so both stay open.
        pixels x = 1 to 127 of that row are wrong. A band taken out of order
        from another mesh row also gets stale N(0, j + 1) and N(1, j + 1).
      - medium
-     - Open. The first job must wait until the extent scan is done, for
-       example by holding band_bind in ST_BIND until extent_have is set.
-     - Not covered. No bench run picks a band with an odd mesh row after its
-       cutoff.
+     - band_bind rises only once the extent scan has captured the start
+       nodes, in the cycle in which the scheduler enters ST_RANGE2, which is
+       where a band on time raises it. Pose to first pixel is unchanged.
+     - Run test=late, which picks bands 32, 96 and 170 after their cutoff.
+       It failed on the earlier RTL at band 32, beat 6.
    * - I2
      - The generator carries the fraction of floor(b * FRAME_PERIOD / 512) from
        band to band and reads FRAME_PERIOD at every band. A FRAME_PERIOD write
@@ -335,9 +336,11 @@ unchanged, so both stay open.
        cycle off the formula until GEN_ENABLE is cleared and set again. A new
        FRAME_BASE does not clear the residue.
      - low
-     - Open in the RTL. The document now requires FRAME_PERIOD to be written
-       only while GEN_ENABLE is 0.
-     - Not covered.
+     - The generator takes FRAME_PERIOD when it writes band 0 and holds it up
+       to the next band 0, so the fraction is 0 at every band 0 and a new
+       period applies from band 1 of the next frame (32 flops).
+     - Run test=frame checks 1,021 deadlines across three period writes
+       exactly. It failed on the earlier RTL with band 217 due a cycle early.
    * - I3
      - The document gave the luma floor as Llo once the band is bound. The RTL
        uses Llo only once the row range has been calculated, and the floors are
