@@ -155,36 +155,107 @@ The block uses metals M1 to M7 only, because M8, M9, V7 and V8 are removed from
 the stack. The GDS has no shape on those layers, and the power grid takes at most
 20% of the M6 tracks and 30% of the M7 tracks.
 
+Pins
+----
+
+Every signal pin lies on the die edge, with the interface groups on the edges
+that the specification gives them. Pins on the west and east edges are
+0.096 x 0.024 um on M4, and pins on the north and south edges are
+0.024 x 0.096 um on M5. Positions are pin centres along the edge, measured
+from the lower left corner of the 312.336 x 195.210 um die (y on the west and
+east edges, x on the north and south edges). clk_core is on the south edge
+next to the southwest corner. The table is generated from the final database
+by ``make pin-table``, and the one below is from the final database of run
+r11.
+
+.. include:: pin_table.rst
+
 Hand-off views
 --------------
 
 The Makefile builds every view from a clean checkout with the installed tools
 (``make gds`` and ``make views``, into build/flow/ and build/flow/views/). The
-views are build products and are not kept in the repository. The Liberty
-models are written from the func SDC, whose port driving cell enters their
-arcs, so hold at the chip level should be judged with that in mind until the
-models are written from an SDC without it.
+views are build products and are not kept in the repository. Each corner and
+each mode is written by an OpenROAD session of its own, because with several
+corners loaded the fast model took the slow corner's clock-to-output delays.
 
 .. list-table::
    :header-rows: 1
+   :widths: 24 36 40
 
    * - View
-     - Use
+     - File
+     - Contents
    * - routed database
-     - OpenROAD database of the routed block, on the seven-metal stack
+     - 6_final.odb
+     - OpenROAD database of the routed and filled block, on the seven-metal
+       stack
    * - GDS
-     - layout for chip assembly, DRC and LVS
+     - 6_final.gds
+     - layout for chip assembly, DRC and LVS, with no shape on M8, M9, V7
+       or V8. The SRAM cells are empty, because the macros have an abstract
+       only
    * - LEF abstract
-     - outline, pins and obstructions for chip placement and routing
+     - views/slice_compositor.lef
+     - outline, signal pins as placed, supply pins at the feed points and
+       obstructions on M1 to M7
    * - Liberty
-     - timing model of the block for chip timing
+     - views/slice_compositor_SS.lib, _TT.lib, _FF.lib
+     - timing model of the func mode at each corner
    * - netlist
-     - gate-level Verilog, with scan chains stitched
+     - views/slice_compositor.v
+     - gate-level Verilog with the scan chains stitched, filler and tap cells
+       left out
    * - SPEF
+     - views/slice_compositor_SS.spef, _TT.spef, _FF.spef
      - parasitics extracted from the routed block
    * - SDC
-     - the block's constraints for each mode
+     - views/slice_compositor_func.sdc, _shift.sdc
+     - the block's constraints of each mode, as read by sign-off
 
-The final figures, and whether the block is signed off, are stated in the README
-and in the run records (runs/). Figures that rest on the typical-only SRAM model
-are estimates.
+The timing models are written from the func SDC with the clocks propagated
+through the block's own tree, so every clock-to-output arc and every setup and
+hold arc includes the block's insertion delay, and the clock pins carry that
+delay as min and max clock tree paths. The SDC's port driver and load are left
+out when the models are written, because OpenSTA's model writer would count
+the driver at the clock pin into every arc. The model writer also leaves out
+the port delays, the port loads and every timing derate, so the chip's own
+derates apply to the models. The models hold no power data.
+
+The ASAP7 kit has one RC model for OpenRCX, so the SPEF of every corner comes
+from the same extraction. The files differ only in their date line, and the
+corners differ through their cell libraries alone.
+
+The abstract's supply pins are squares of the M7 strap width (0.544 um), one
+at each package feed point listed in the sign-off configuration's feed point
+file, in place of the full straps that the database holds. Every routing layer
+from M1 to M7 is obstructed over the whole block, so the chip cannot route
+over it. The signal pins are reached from outside the die edge, and the supply
+pins from the package feed points above them.
+
+The mode SDCs are written by OpenSTA after the committed constraints are read
+with both timing corners loaded and the routed parasitics annotated. The port
+delays therefore name the register nearest the mean clock arrival as their
+reference pin as in sign-off, and the files need nothing outside the
+block's netlist. They keep the port driver and load of the specification.
+
+Layout pictures
+---------------
+
+``make pictures`` draws two pictures of the final database with KLayout. The
+layout picture shows the macro rows with each macro's name, the standard cell
+density in 2.7 um bins, the M6 and M7 supply straps, the clock trunk on its
+non-default rule, the clock wires on M6 and M7 (bold down to the sixth stage
+from the pin) and the pin groups on their edges. The clock picture shows every
+clk_core tree stage at its place, coloured by its depth from the pin and
+joined to the stage that drives it, with the trunk wires and the hclk stages.
+
+Still to come from the final run
+--------------------------------
+
+The pin table and the pictures are from run r11. They are generated again from
+the final database of the next complete
+run, and the feed point file must be generated from that run's power grid
+before the abstract is written. The final figures, and whether the block is
+signed off, are stated in the README and in the run records (runs/). Figures
+that rest on the typical-only SRAM model are estimates.
