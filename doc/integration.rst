@@ -254,8 +254,7 @@ Still to come from the final run
 --------------------------------
 
 The pin table and the pictures are from run r11. They are generated again from
-the final database of the next complete
-run, and the feed point file must be generated from that run's power grid
+the final database of the next complete run, and the feed point file must be generated from that run's power grid
 before the abstract is written. The final figures, and whether the block is
 signed off, are stated in the README and in the run records (runs/). Figures
 that rest on the typical-only SRAM model are estimates.
