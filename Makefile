@@ -357,3 +357,12 @@ pictures: $(LAYOUT_DB)
 	  $(PYTHON_EXE) scripts/layout_png.py
 pin-table: $(LAYOUT_DB)
 	LAYOUT_DB=$< PIN_TABLE=doc/pin_table.rst $(OPENROAD) scripts/pin_table.tcl > $(FLOW_DIR)/logs/pin_table.log 2>&1
+
+# track share record
+# The grid's track share of the final database, kept in runs/ beside the
+# README's figures.
+TRACK_SHARE_RECORD ?= runs/track_share.txt
+track-share-record: track-share-final
+	{ echo "Grid track share of $(notdir $(LAYOUT_DB)), make track-share-final (flow/track_share.tcl)"; \
+	  cat $(FLOW_DIR)/reports/track_share.rpt; } > $(TRACK_SHARE_RECORD)
+	cat $(TRACK_SHARE_RECORD)

@@ -1,5 +1,4 @@
 import os
-import sys
 
 import klayout.db as db
 import klayout.lay as lay
@@ -26,6 +25,8 @@ PIN_GROUPS = [
     ("scan_", "scan", "#7f7f7f"),
     ("", "clocks, resets", "#d62728"),
 ]
+M6_COLOR = "#7b9fe0"
+M7_COLOR = "#e89090"
 DENSITY_COLORS = ["#f4f4f4", "#dcebd5", "#b9d9a8", "#8cc07a", "#5d9f52", "#33773a", "#18502a"]
 DEPTH_COLORS = ["#3b0f70", "#5a189a", "#7b2cbf", "#2f5da8", "#1f88c9", "#21a6a6", "#35b779",
                 "#7ac943", "#c2d73d", "#f0c419", "#f39c12", "#e8590c", "#c92a2a", "#8b1a1a"]
@@ -55,9 +56,9 @@ class Picture:
         top = self.die.top + 22 / scale
         self.window = db.DBox(center - WIDTH / scale / 2, top - HEIGHT / scale, center + WIDTH / scale / 2, top)
 
-    def layer(self, fill, frame=None, pattern=0, width=1, transparent=False):
+    def layer(self, fill, frame=None, pattern=0, width=1):
         index = self.layout.layer(len(self.layers) + 1, 0)
-        self.layers.append((index, fill, frame or fill, pattern, width, transparent))
+        self.layers.append((index, fill, frame or fill, pattern, width))
         return self.top.shapes(index)
 
     def text(self, shapes, string, x, y, height, rotate=False, anchor="left"):
@@ -90,17 +91,16 @@ class Picture:
         view.show_layout(self.layout, False)
         # the last entry of the layer list is painted on top
         view.clear_layers()
-        for index, fill, frame, pattern, width, transparent in self.layers:
+        for index, fill, frame, pattern, width in self.layers:
             properties = lay.LayerPropertiesNode()
             properties.source = "%d/0" % self.layout.get_info(index).layer
             properties.fill_color = int(fill[1:], 16)
             properties.frame_color = int(frame[1:], 16)
             properties.dither_pattern = pattern
             properties.width = width
-            properties.transparent = transparent
             view.insert_layer(view.end_layers(), properties)
         view.max_hier()
-        # oversampled, so that the 0.5 um straps blend into a tint
+        # oversampled for smooth text, at one output pixel per line width
         view.save_image_with_options(path, WIDTH, HEIGHT, 0, 3, 1.0 / 3, self.window, False)
 
 
@@ -122,7 +122,7 @@ def draw_macros(picture, records, filled=True):
     for name, orient, *box in records["macro"]:
         box = db.DBox(*[float(v) for v in box])
         ring = next(key for key in RING_COLORS if name.startswith(key))
-        shapes = picture.layer(RING_COLORS[ring] if filled else "#ffffff", "#303030", 0 if filled else 1, 2, filled)
+        shapes = picture.layer(RING_COLORS[ring] if filled else "#ffffff", "#303030", 0 if filled else 1, 2)
         shapes.insert(box)
 
 
@@ -198,8 +198,8 @@ def layout_picture(records, path):
     # power grid
     # Each strap is drawn as a hairline on its centre line, because at its own
     # width the M7 grid would cover a quarter of the picture.
-    m6 = picture.layer("#7b9fe0")
-    m7 = picture.layer("#e89090")
+    m6 = picture.layer(M6_COLOR)
+    m7 = picture.layer(M7_COLOR)
     for net, layer, *box in records["strap"]:
         box = db.DBox(*[float(v) for v in box])
         center = box.center()
@@ -227,8 +227,8 @@ def layout_picture(records, path):
     picture.legend([("cell density 0%", DENSITY_COLORS[0], "#c0c0c0", 0),
                     ("45%", DENSITY_COLORS[3], DENSITY_COLORS[3], 0),
                     ("90%", DENSITY_COLORS[-1], DENSITY_COLORS[-1], 0),
-                    ("M6 grid", "#8fb0ee", "#8fb0ee", 0),
-                    ("M7 grid", "#f0a0a0", "#f0a0a0", 0),
+                    ("M6 grid", M6_COLOR, M6_COLOR, 0),
+                    ("M7 grid", M7_COLOR, M7_COLOR, 0),
                     ("trunk (trunk_wide)", "#000000", "#000000", 0),
                     ("clock to depth %d" % TOP_DEPTH, "#e06000", "#e06000", 0),
                     ("deeper clock", "#ffc680", "#ffc680", 0)], 0, legend)
