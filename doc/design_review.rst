@@ -557,3 +557,77 @@ deck, OpenSTA and pdngen where a finding needed them.
        clocks, r11) and after the tree. The stage budget should carry a row
        for enable logic.
      - Setup at SS in sign-off.
+
+Hand-built top level review
+---------------------------
+
+The clock tree was changed to a hand-built top level (trunk, four branch
+buffers and 16 taps on the trunk rule, clock gates on the taps, the tree
+builder below them, branch and port register padding, one SRAM leaf buffer a
+net) and the chains are stitched again after the tree. The change was read
+against the requirements, and the cases below were worked on an r11-sized
+build of it with the own clock check at SS and OpenSTA at FF, before routing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 29 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - K8
+     - The wide rule does not lower the resistance that sign-off sees. In r11
+       the trunk net is routed 0.16 um wide (151.1 um on M6, 99.1 um on M7),
+       and the extraction gives it 11.8 and 12.2 ohm/um, the values of the
+       minimum width, because the extraction rules hold one width a layer.
+       The estimate divides the resistance by five, so the trunk wire's
+       Elmore delay is about 16 ps in the estimate and 50 ps extracted, and
+       the root and branch nets of the top level lose about 14 ps more.
+     - high
+     - Open. The estimate of ruled nets should take the unscaled resistance,
+       and the trunk and top level should be planned on it (less ruled wire
+       on the late path, a root nearer the pin).
+     - Own clock check with the extracted parasitics of run r12.
+   * - K9
+     - Insertion is over the limit before routing. Latest sink 367.4 ps at
+       SS (placement parasitics), of which 184.3 ps on the ruled nets, 64.4
+       ps upper levels, 33.5 ps gate, 38.3 ps leaf and 46.9 ps wire. 19 of
+       the 22 SRAM leaf buffers hang on tap nets with runs of 82 to 100 um,
+       which lift the latest register from 359.3 to 367.1 ps.
+     - high
+     - Open. SRAM leaves driven from buffers of their own on the branch
+       nets, and one level less below the gates.
+     - Own clock check, runs r12 and later.
+   * - K10
+     - Skew with the SRAM clock pins is 130.8 ps. The SRAM target (267.8 ps)
+       is chosen before the branch padding, which raises the register floor
+       to 307.1 ps, and the leaf model runs about 25 ps late. Registers alone
+       spread 60.3 ps.
+     - high
+     - Open. Place the SRAM leaves after the branch balance at measured
+       arrivals of at least the latest sink less 80 ps plus margin, with the
+       SRAM input hold cells that the channels already budget.
+     - Own clock check, runs r12 and later.
+   * - K11
+     - The chain order limits each link to a 15 ps later leaf at SS, which
+       does not bound hold at FF. At FF 167 SI endpoints miss before the
+       repair (worst -17.9 ps), because the padding balanced the gated and
+       ungated branches at SS only (a 10.6 ps step at SS is 19.9 ps at FF).
+     - medium
+     - Open. Judge each link on its FF hold slack with derates, and check the
+       padding at FF.
+     - Hold cells on chains (make hold-report) after the repair of run r12.
+   * - K12
+     - Two registers on different taps share about 133 ps of clock path, so
+       OCV on the unshared part is about 20 ps, twice the stage budget's 10
+       ps. Setup after the repair was -4.9 ps at SS on the r11-sized build.
+     - low
+     - Budget OCV as a tenth of the unshared clock path, or share the tree
+       deeper.
+     - Setup at SS after the tree and in sign-off.
+
+Not checked in this review: routing resources of the ruled nets on M6 and
+M7, skew, port register window and hclk balance at FF, enable setup at the
+gates, SRAM input hold at FF, and DRC of the wide wires.
