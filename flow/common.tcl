@@ -208,3 +208,22 @@ proc repair_hold_rounds {delay_cell prefix} {
   }
   return $inserted
 }
+
+# outputs driven by a gate
+# Flops, buffers, inverters and tie cells may drive an output directly. Any
+# other driver gets a buffer at the pin.
+proc buffer_gate_outputs {} {
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$iterm isOutputSignal] && ![$master isSequential]
+          && ![regexp {^(BUF|INV|TIE)} [$master getName]]} {
+        insert_buffer -buffer_cell $::env(PORT_BUFFER_CELL) -net [$net getName] -buffer_name output_[$bterm getName]
+      }
+    }
+  }
+}

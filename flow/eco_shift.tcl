@@ -4,6 +4,13 @@ source flow/common.tcl
 # delays that count from the mean clock arrival cannot be replaced once set,
 # so the func SDC cannot follow in the same session.
 load_checkpoint 5_2_route $env(TIMING_CORNERS)
+set_routing_layers -signal $env(ROUTING_LAYERS) -clock $env(TRUNK_LAYERS)
+
+# parasitics
+# Placement estimates come first and the extraction overwrites them, so that
+# repair has an estimate source for the nets it edits. Without one an edited
+# net is timed with its pin loads alone.
+estimate_parasitics -placement
 extract_routed $out/5_3_eco_shift.spef
 set ::clock_tree_built 1
 read_sdc $env(SHIFT_SDC)
@@ -20,12 +27,17 @@ report_checks -path_delay min -group_path_count 10 -format end -digits 1 >> $rep
 
 # repair
 set state [snapshot_connections]
-repair_timing -hold -hold_margin $env(HOLD_MARGIN) -max_utilization 75
+global_route -start_incremental
+set delay_cells [repair_hold_rounds $env(HOLD_DELAY_CELL) eco_shift_hold]
 legalize_new_cells $state
 set touched [unroute_touched_nets $state]
 set unrouted [unrouted_nets]
+global_route -end_incremental -congestion_report_file $out/reports/5_3_shift_congestion.rpt
+connect_supplies
 
-append_timing $report "\nshift, after the hold repair, $touched routed nets changed, $unrouted nets to route, new nets unannotated" min
+# report
+append_timing $report "\nshift, after the hold repair ($delay_cells delay cells by script), $touched routed nets changed, $unrouted nets to route, edited nets estimated" min
+report_checks -path_delay min -group_path_count 10 -format end -digits 1 >> $report
 report_design_area >> $report
 puts [exec cat $report]
 

@@ -14,19 +14,7 @@ buffer_ports -inputs -buffer_cell $env(PORT_BUFFER_CELL)
 # Outputs come from flops, their inverters or tie cells, except ahb_hreadyout
 # and ahb_hresp, which come from the hresetn gate. An output driven by any
 # other gate gets a buffer at the pin.
-foreach bterm [[ord::get_db_block] getBTerms] {
-  set net [$bterm getNet]
-  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} {
-    continue
-  }
-  foreach iterm [$net getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if {[$iterm isOutputSignal] && ![$master isSequential]
-        && ![regexp {^(BUF|INV|TIE)} [$master getName]]} {
-      insert_buffer -buffer_cell $env(PORT_BUFFER_CELL) -net [$net getName] -buffer_name output_[$bterm getName]
-    }
-  }
-}
+buffer_gate_outputs
 
 # electrical repair
 # repair_design skips a net held constant by case analysis, so scan_en is set
