@@ -11,17 +11,19 @@ fakeram_256x64 macros (luma, chroma and overlay rings and two mesh stores).
 
 ![Routed layout](runs/layout.png)
 
-The block is not signed off. Run r11 rebuilt it from synthesis to a routed,
-filled database and a GDS on the seven-metal stack, and sign-off was run on
-that database in groups (run records r11). Setup is met everywhere, the static
-IR drop meets 2.5% on both rails, the router leaves no marker, the deck finds
-nothing beyond the rule classes that a stock block breaks, and LVS passes.
-Hold misses by up to 24.2 ps on 47 endpoints at FF (r10: 285.7 ps on 493 to
-649). The ECO stage, which repairs such misses on the routed database, has not
-yet run on r11. The clock tree still misses its insertion delay and skew
-limits, and the port registers spread 59.6 ps from the mean arrival against
-55.6 ps. The last whole sign-off run, with the record in runs/signoff.csv, is
-of r10. Each open item stands in signoff/pending with its figure.
+The block is not signed off. Run r11 is the last routed, filled and streamed
+database on the seven-metal stack, and sign-off was run on it in groups (run
+records r11): setup is met everywhere, the static IR drop meets 2.5% on both
+rails, the router leaves no marker, the deck finds nothing beyond the rule
+classes that a stock block breaks, and LVS passes. Hold misses by up to 24.2
+ps on 47 endpoints at FF, and the clock tree misses its insertion delay and
+skew limits. Run r12 rebuilds the block from synthesis with the band
+scheduler fix of interface review items I1 and I2, a hand-built top level of
+the clock tree and the scan chains stitched again after the tree, which cut
+the hold cells after the tree from 9,459 to 2,283 (run record r12). r12 has
+not yet been through the ECO stage, finishing or sign-off. The last whole
+sign-off run, with the record in runs/signoff.csv, is of r10. Each open item
+stands in signoff/pending with its figure.
 
 ## Targets and results
 
@@ -49,9 +51,9 @@ typical-only SRAM view, so paths through the macros are estimates.
 | scan | 8 balanced chains | 8 chains of 1,762 or 1,763 flops, all eight shift through in simulation | r11 |
 | throughput | band_cycles x LANES / 8192 at most 1.01 | 8192 x 1 / 8192 = 1.00 | bench, 4a16240 |
 | pose to first pixel | at most 24 cycles | 21 cycles | bench, 4a16240 |
-| bench, gate simulation | every run passes | 11 runs pass on RTL (4a16240); gate simulation last run on r10 | r10, 4a16240 |
-| mutants | 85% and 70% caught | 28 of 30 and 19 of 20 | 4a16240 |
-| coverage | 90% lines and branches | 98.9% lines, 99.0% branches | r10 |
+| bench, gate simulation | every run passes | 12 runs pass on RTL (a1a219e); gate simulation last run on r10 | r10, a1a219e |
+| mutants | 85% and 70% caught | 28 of 30 and 19 of 20 | a1a219e |
+| coverage | 90% lines and branches | 98.9% lines, 99.1% branches | a1a219e |
 | equivalence, LVS | pass | equivalence passed on r10; LVS passes on r11 | r10, r11 |
 | sign-off | SIGNOFF PASS | not signed off: see signoff/pending | r10 whole run, r11 groups |
 
@@ -110,8 +112,9 @@ SLVT share and utilization, the grid track share on the final database, and
 the spoiled-input tests of the layout and scan checks. It takes about five
 hours on 12 threads, of which the whole sign-off run is about 80 minutes.
 
-RTL freeze: the RTL is that of commit 485f110 with one change, the hresetn
-gate on ahb_hreadyout and ahb_hresp (review item C6, commit 267f045), with
+RTL freeze: the RTL is that of commit 485f110 with two changes, the hresetn
+gate on ahb_hreadyout and ahb_hresp (review item C6, commit 267f045) and the
+band scheduler fix of interface review items I1 and I2 (commit 1502c95), with
 the die at 312.336 x 195.210 um and the core at 308.232 x 190.890 um (see the
 specification's RTL freeze section).
 
@@ -125,11 +128,13 @@ specification's RTL freeze section).
 - Three mutants survive (7, 19 and 105 of the sign-off draw). Each was traced
   through the RTL and changes no port in any run; the review document gives
   the argument for each. No formal proof has been run.
-- The interface review found two faults of the RTL that stay open (review items
-  I1 and I2): a band picked after its cutoff can warp part of the first row of
-  an odd mesh row with the previous band's mesh nodes, and a FRAME_PERIOD
-  write while the band generator runs can leave later deadlines one cycle off.
-  Neither is covered by a bench run yet.
+- The interface review found two faults of the RTL (review items I1 and I2):
+  a band picked after its cutoff warped part of the first row of an odd mesh
+  row with the previous band's mesh nodes, and a FRAME_PERIOD write while the
+  band generator ran could leave later deadlines one cycle off. Both are fixed
+  in the band scheduler (commit 1502c95). Runs test=late and test=frame failed
+  on the earlier RTL and pass now. A new frame period takes effect from band 1
+  of the next frame.
 - The flow's own shift-mode timing sets scan_en free, because OpenSTA passes
   no clock edge through an ICG whose test enable is held at 1. Sign-off times
   those registers itself.
