@@ -43,13 +43,13 @@ $(FLOW_DIR)/stamps/place_mode: FORCE
 	  echo "PLACE_TIMING_DRIVEN=$(PLACE_TIMING_DRIVEN)" > $@
 
 $(FLOW_DIR)/stamps/scan_stitch: $(FLOW_DIR)/4_1_global_place.odb FORCE
-	@$(STAMP) $@ "design platform synthesis floorplan scan placement" flow/common.tcl flow/scan_stitch.tcl $<
+	@$(STAMP) $@ "design platform synthesis floorplan scan placement" flow/common.tcl flow/stitch.tcl flow/scan_stitch.tcl $<
 $(FLOW_DIR)/stamps/place: $(FLOW_DIR)/4_2_scan_stitch.odb FORCE
 	@$(STAMP) $@ "design platform synthesis placement" flow/common.tcl flow/place.tcl $(FUNC_SDC) $<
 $(FLOW_DIR)/stamps/cts: $(FLOW_DIR)/4_place.odb FORCE
 	@$(STAMP) $@ "design platform synthesis floorplan placement clock_tree" flow/common.tcl flow/clock_estimate.tcl flow/cts.tcl $(FUNC_SDC) $<
 $(FLOW_DIR)/stamps/scan_order: $(FLOW_DIR)/5_0_tree.odb FORCE
-	@$(STAMP) $@ "design platform scan clock_tree" flow/common.tcl flow/clock_estimate.tcl flow/scan_order.tcl $<
+	@$(STAMP) $@ "design platform scan clock_tree" flow/common.tcl flow/clock_estimate.tcl flow/stitch.tcl flow/scan_order.tcl $<
 $(FLOW_DIR)/stamps/cts_repair: $(FLOW_DIR)/5_0_scan.odb FORCE
 	@$(STAMP) $@ "design platform placement clock_tree" flow/common.tcl flow/clock_estimate.tcl flow/cts_repair.tcl $(FUNC_SDC) $<
 $(FLOW_DIR)/stamps/cts_shift: $(FLOW_DIR)/5_cts.odb FORCE

@@ -71,9 +71,8 @@ export SCAN_BUFFER_CELL = BUFx2_ASAP7_75t_L
 export SCAN_BAND_HEIGHT = 10.0
 export SCAN_PORT_CLOCK  = clk_core
 # After the tree a chain link may go to a leaf at most this many ps later at
-# SS, about 8 ps at FF, which the scan flop's clock-to-QN delay covers with
-# the hold uncertainty and margin.
-export SCAN_LEAF_STEP   = 15
+# SS, with the clock derates below the last shared clock net counted as skew.
+export SCAN_LEAF_STEP   = 8
 
 # placement
 export PLACE_DENSITY    = 0.60
@@ -92,13 +91,14 @@ export TRUNK_SPACING     = 0.072
 export TOP_LEVEL_BUFFER  = BUFx24_ASAP7_75t_L
 export CLOCK_FREE_BUFFER = BUFx12f_ASAP7_75t_L
 export CLOCK_FREE_GROUP  = 100
+export CLOCK_GATE_REACH  = 10
 export CLOCK_PAD_BUFFER  = BUFx4f_ASAP7_75t_L
 export CLOCK_PAD_DELAY   = 20
 export CLOCK_SKEW_GOAL   = 60
 export CLOCK_PORT_WINDOW = 40
 export CTS_ROOT_BUFFER   = BUFx16f_ASAP7_75t_L
 export CTS_BUFFERS       = BUFx12f_ASAP7_75t_L
-export CTS_ARGS          = -sink_clustering_enable -apply_ndr none
+export CTS_ARGS          = -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 35 -apply_ndr none
 export CLOCK_GATE_CELL   = ICGx4_ASAP7_75t_L
 export SRAM_LEAF_BUFFER  = BUFx12f_ASAP7_75t_L
 export HCLK_CHAIN_BUFFER = BUFx4f_ASAP7_75t_L

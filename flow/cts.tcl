@@ -46,8 +46,8 @@ puts "[llength $srams] sram clock pins taken off the tree"
 # clock gates
 # An ICGx1 took about 160 ps to drive the first buffer of its gated tree, so
 # every clock gate is sized up before the tree is built. Each gate is also
-# moved to the centre of its registers, where the tree builder puts the root
-# of its gated tree, so the gate does not drive a long wire with a slow edge.
+# moved to the centre of its registers, where the tree builder would put it,
+# so that it joins the tap nearest its registers.
 set gate_master [$db findMaster $env(CLOCK_GATE_CELL)]
 set gated_nets {}
 set hclk_gated {}
@@ -165,8 +165,10 @@ puts [format "trunk: %d buffers over %.1f um, root at (%.1f, %.1f) um" [expr {$s
 
 # top level
 # From the root, four branch buffers at the centres of the band's quarters
-# each drive four tap buffers at the centres of their own quarters, so every
-# tap sees two equal buffers and the same length of wide wire from the root.
+# each drive four taps at the centres of their own quarters, so every tap
+# sees two equal buffers and the same length of wide wire from the root. A
+# tap has two buffers side by side, one for the sinks west of it and one for
+# those east, because a single buffer drove up to 94 fF with a 74 ps edge.
 set top_master [$db findMaster $env(TOP_LEVEL_BUFFER)]
 set quarter_x [expr {([$core xMax] - [$core xMin]) / 4}]
 set quarter_y [expr {($band_top - $band_bottom) / 4}]
@@ -205,8 +207,20 @@ $port_net setSigType CLOCK
 # sinks onto the taps
 # Every clock gate of the port net hangs on its nearest tap. The ungated
 # registers of a tap are split by x into groups of at most CLOCK_FREE_GROUP,
-# and each group gets a buffer at its centre on the tap, so that gated and
-# ungated registers see the same number of stages below the root.
+# and each group gets a buffer on the tap, so that gated and ungated
+# registers see the same number of stages below the root. These buffers, and
+# the gates once the tree is built, stand on the line from the tap to the
+# centre of their registers, at most CLOCK_GATE_REACH from the tap.
+proc toward_tap {x y tap_x tap_y} {
+  set reach [database_units $::env(CLOCK_GATE_REACH)]
+  set distance [expr {abs($x - $tap_x) + abs($y - $tap_y)}]
+  if {$distance <= $reach} {
+    return [list $x $y]
+  }
+  set share [expr {double($reach) / $distance}]
+  return [list [expr {round($tap_x + ($x - $tap_x) * $share)}] [expr {round($tap_y + ($y - $tap_y) * $share)}]]
+}
+
 set tap_registers {}
 foreach iterm $sinks {
   lassign [pin_center $iterm] x y
@@ -226,6 +240,11 @@ foreach iterm $sinks {
   }
 }
 set tap_nets [join [lmap tap $taps {lrange $tap 2 3}]]
+foreach tap $taps {
+  lassign $tap tap_x tap_y west east
+  dict set tap_points [$west getName] [list $tap_x $tap_y]
+  dict set tap_points [$east getName] [list $tap_x $tap_y]
+}
 set free_master [$db findMaster $env(CLOCK_FREE_BUFFER)]
 set free_nets {}
 foreach tap_net $tap_nets {
@@ -245,7 +264,8 @@ foreach tap_net $tap_nets {
       set sum_x [expr {$sum_x + $x}]
       set sum_y [expr {$sum_y + $y}]
     }
-    set location [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
+    set location [toward_tap [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}] \
+      {*}[dict get $tap_points $tap_name]]
     add_buffer $free_master [$free_net getName]_buffer $tap_net $free_net $location
     lappend free_nets $free_net
   }
@@ -269,6 +289,38 @@ set tree_nets [concat $free_nets $gated_nets [[$block findBTerm hclk] getNet]]
 clock_tree_synthesis -root_buf $env(CTS_ROOT_BUFFER) -buf_list $env(CTS_BUFFERS) \
   -clk_nets [join [lmap net $tree_nets {$net getName}]] {*}$env(CTS_ARGS)
 set_propagated_clock [all_clocks]
+
+# gates toward the taps
+# The builder puts every clock gate back at the centre of its registers, where
+# the gates put up to 26 ps of wire and an 85 ps edge on the tap net. Each gate
+# moves toward its tap together with the root buffer that the builder put
+# beside it, which then drives the run to the registers.
+set pulled 0
+foreach tap_net $tap_nets {
+  lassign [dict get $tap_points [$tap_net getName]] tap_x tap_y
+  foreach iterm [$tap_net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set group [list $inst]
+    set loads [lmap load [[[$inst getFirstOutput] getNet] getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]
+    if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+      lappend group [[lindex $loads 0] getInst]
+    }
+    lassign [pin_center $iterm] x y
+    lassign [toward_tap $x $y $tap_x $tap_y] new_x new_y
+    if {$new_x == $x && $new_y == $y} {
+      continue
+    }
+    foreach member $group {
+      lassign [$member getLocation] member_x member_y
+      $member setLocation [expr {$member_x + $new_x - $x}] [expr {$member_y + $new_y - $y}]
+    }
+    incr pulled
+  }
+}
+puts "$pulled gates and ungated buffers moved toward their taps"
 
 proc late_arrival {pin} {
   sta::find_timing
@@ -307,76 +359,6 @@ estimate_rule_nets
 set tap_arrivals [lmap net $tap_nets {output_arrival $net}]
 puts [format "root output %.1f ps, tap outputs %.1f to %.1f ps" [output_arrival $root_net] \
   [tcl::mathfunc::min {*}$tap_arrivals] [tcl::mathfunc::max {*}$tap_arrivals]]
-
-# sram leaf buffers
-# Each leaf buffer stands in its macro's channel beside the clock pin and
-# hangs on an ungated net of the register tree below a tap, one leaf to a
-# net. The net is the one whose predicted arrival at the macro comes closest
-# to the tenth percentile of the register arrivals, since macros clocked early
-# have shorter input hold paths. The prediction adds the leaf's own load on
-# its driver (drive resistance times pin and wire), and 40 ps plus 0.35 ps/um
-# for the leaf and its run, as a BUFx12f with a 25 fF pin showed at SS.
-# Drivers over 100 um away are left out, because a longer run on a tree net
-# slows the registers on that net too.
-set arrivals [lsort -real [register_arrivals clk_core]]
-set sram_target [lindex $arrivals [expr {[llength $arrivals] / 10}]]
-set leaf_master [$db findMaster $env(SRAM_LEAF_BUFFER)]
-set leaf_cap [get_property [lindex [get_lib_pins */[$leaf_master getName]/A] 0] capacitance]
-set wire_cap [lindex [dict get [platform_layer_rc] $env(CLOCK_WIRE_LAYER)] 1]
-set candidates {}
-set nets $tap_nets
-while {[llength $nets]} {
-  set next {}
-  foreach net $nets {
-    set driver [$net getFirstOutput]
-    set drive [get_property [get_lib_pins [get_full_name [get_lib_cells -of_objects [get_cells -of_objects [sta_pin $driver]]]]/Y] drive_resistance]
-    lappend candidates [list $net {*}[pin_center $driver] [late_arrival [sta_pin $driver]] $drive]
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
-        continue
-      }
-      set output [$inst getFirstOutput]
-      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
-        lappend next [$output getNet]
-      }
-    }
-  }
-  set nets $next
-}
-set channel [database_units $env(MACRO_CHANNEL)]
-set used {}
-set index 0
-foreach inst $srams {
-  lassign [pin_center [$inst findITerm clk]] pin_x pin_y
-  set location [list [expr {[[$inst getBBox] xMin] - $channel / 2}] $pin_y]
-  set best ""
-  foreach candidate $candidates {
-    lassign $candidate net x y arrival drive
-    set distance [microns [expr {abs($x - [lindex $location 0]) + abs($y - $pin_y)}]]
-    if {$arrival eq "" || $distance > 100 || [dict exists $used $net]} {
-      continue
-    }
-    set predicted [expr {$arrival + $drive * ($leaf_cap + $wire_cap * $distance) + 40 + 0.35 * $distance}]
-    set error [expr {abs($predicted - $sram_target)}]
-    if {$best eq "" || $error < $best_error} {
-      set best $net
-      set best_error $error
-      set best_distance $distance
-      set best_predicted $predicted
-    }
-  }
-  dict set used $best 1
-  set output [clock_net clk_sram_leaf_$index]
-  add_buffer $leaf_master clk_sram_leaf_${index}_buffer $best $output $location
-  [$inst findITerm clk] connect $output
-  puts [format "%s: leaf buffer on %s, %.1f um from its driver, %.1f ps predicted" [$inst getName] \
-    [$best getName] $best_distance $best_predicted]
-  incr index
-}
-puts [format "sram target %.1f ps, register arrivals %.1f to %.1f ps" $sram_target [lindex $arrivals 0] [lindex $arrivals end]]
-
-write_db $out/5_0_tree_raw.odb
 
 proc sink_pins {net} {
   set pins {}
@@ -417,37 +399,116 @@ proc pad_loads {net loads name} {
   add_buffer $master ${name}_buffer $net $output [pin_center [$net getFirstOutput]]
 }
 
+proc balance_branches {branches} {
+  global env pads
+  for {set pass 0} {$pass < 4} {incr pass} {
+    estimate_parasitics -placement
+    estimate_rule_nets
+    set arrivals [sink_arrivals]
+    set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+    set padded 0
+    foreach net $branches {
+      set values [lmap iterm [sink_pins $net] {expr {[dict exists $arrivals $iterm] ? [dict get $arrivals $iterm] : [continue]}}]
+      if {![llength $values]} {
+        continue
+      }
+      set earliest [tcl::mathfunc::min {*}$values]
+      if {$earliest < $latest - $env(CLOCK_SKEW_GOAL) && [tcl::mathfunc::max {*}$values] + $env(CLOCK_PAD_DELAY) < $latest} {
+        set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+        pad_loads $net $loads clk_pad_$pads
+        incr pads
+        incr padded
+      }
+    }
+    puts [format "balance pass %d: latest %.1f ps, %d of %d branches padded" $pass $latest $padded [llength $branches]]
+    if {!$padded} {
+      break
+    }
+  }
+}
+
 # branch balance
 # The builder balances no branch against another when it is given its nets.
 # A branch below a clock gate or an ungated buffer whose sinks all arrive
 # more than CLOCK_SKEW_GOAL before the latest sink gets a pad buffer after
 # its gate or buffer, as long as its own latest sink stays below the latest.
-set branches [concat $free_nets [lmap net $gated_nets {expr {[$net getName] in $hclk_gated ? [continue] : $net}}]]
 set pads 0
-for {set pass 0} {$pass < 4} {incr pass} {
-  estimate_parasitics -placement
-  estimate_rule_nets
-  set arrivals [sink_arrivals]
-  set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
-  set padded 0
-  foreach net $branches {
-    set values [lmap iterm [sink_pins $net] {expr {[dict exists $arrivals $iterm] ? [dict get $arrivals $iterm] : [continue]}}]
-    if {![llength $values]} {
+balance_branches [concat $free_nets [lmap net $gated_nets {expr {[$net getName] in $hclk_gated ? [continue] : $net}}]]
+
+# sram leaf buffers
+# Each leaf buffer stands in its macro's channel beside the clock pin and
+# hangs on an ungated net of the register tree below a tap, one leaf to a
+# net. The net is the one whose predicted arrival at the macro comes closest
+# to the tenth percentile of the register arrivals, since macros clocked early
+# have shorter input hold paths. The prediction adds the leaf's own load on
+# its driver (drive resistance times pin and wire), and 40 ps plus 0.35 ps/um
+# for the leaf and its run, as a BUFx12f with a 25 fF pin showed at SS.
+# Drivers over 100 um away are left out, because a longer run on a tree net
+# slows the registers on that net too.
+estimate_parasitics -placement
+estimate_rule_nets
+set arrivals [lsort -real [register_arrivals clk_core]]
+set sram_target [lindex $arrivals [expr {[llength $arrivals] / 10}]]
+set leaf_master [$db findMaster $env(SRAM_LEAF_BUFFER)]
+set leaf_cap [get_property [lindex [get_lib_pins */[$leaf_master getName]/A] 0] capacitance]
+set wire_cap [lindex [dict get [platform_layer_rc] $env(CLOCK_WIRE_LAYER)] 1]
+set candidates {}
+set nets $tap_nets
+while {[llength $nets]} {
+  set next {}
+  foreach net $nets {
+    set driver [$net getFirstOutput]
+    set drive [get_property [get_lib_pins [get_full_name [get_lib_cells -of_objects [get_cells -of_objects [sta_pin $driver]]]]/Y] drive_resistance]
+    lappend candidates [list $net {*}[pin_center $driver] [late_arrival [sta_pin $driver]] $drive]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output [$inst getFirstOutput]
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        lappend next [$output getNet]
+      }
+    }
+  }
+  set nets $next
+}
+set channel [database_units $env(MACRO_CHANNEL)]
+set used {}
+set leaf_nets {}
+set index 0
+foreach inst $srams {
+  lassign [pin_center [$inst findITerm clk]] pin_x pin_y
+  set location [list [expr {[[$inst getBBox] xMin] - $channel / 2}] $pin_y]
+  set best ""
+  foreach candidate $candidates {
+    lassign $candidate net x y arrival drive
+    set distance [microns [expr {abs($x - [lindex $location 0]) + abs($y - $pin_y)}]]
+    if {$arrival eq "" || $distance > 100 || [dict exists $used $net]} {
       continue
     }
-    set earliest [tcl::mathfunc::min {*}$values]
-    if {$earliest < $latest - $env(CLOCK_SKEW_GOAL) && [tcl::mathfunc::max {*}$values] + $env(CLOCK_PAD_DELAY) < $latest} {
-      set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-      pad_loads $net $loads clk_pad_$pads
-      incr pads
-      incr padded
+    set predicted [expr {$arrival + $drive * ($leaf_cap + $wire_cap * $distance) + 40 + 0.35 * $distance}]
+    set error [expr {abs($predicted - $sram_target)}]
+    if {$best eq "" || $error < $best_error} {
+      set best $net
+      set best_error $error
+      set best_distance $distance
+      set best_predicted $predicted
     }
   }
-  puts [format "branch balance pass %d: latest %.1f ps, %d branches padded" $pass $latest $padded]
-  if {!$padded} {
-    break
-  }
+  dict set used $best 1
+  set output [clock_net clk_sram_leaf_$index]
+  add_buffer $leaf_master clk_sram_leaf_${index}_buffer $best $output $location
+  [$inst findITerm clk] connect $output
+  puts [format "%s: leaf buffer on %s, %.1f um from its driver, %.1f ps predicted" [$inst getName] \
+    [$best getName] $best_distance $best_predicted]
+  lappend leaf_nets $output
+  incr index
 }
+puts [format "sram target %.1f ps, register arrivals %.1f to %.1f ps" $sram_target [lindex $arrivals 0] [lindex $arrivals end]]
+
+# A macro whose leaf still arrives early is padded like a branch.
+balance_branches $leaf_nets
 
 # port registers
 # Port budgets count from the mean register arrival, and sign-off holds the

@@ -15,8 +15,9 @@ set lockup_master [$db findMaster $env(LOCKUP_CELL)]
 set chains $env(SCAN_CHAINS)
 
 # clock leaves
-# Flops are grouped by the net at their clock pin. A leaf's arrival is the
-# late arrival at its driver's output, which is the slow corner.
+# Flops are grouped by the net at their clock pin. A clock net's arrival is
+# the late arrival at its driver's output, which is the slow corner, and each
+# leaf keeps the nets of its tree from the leaf up to the port.
 set flops [scan_flops]
 set count [llength $flops]
 set leaves {}
@@ -24,19 +25,57 @@ foreach flop $flops {
   dict lappend leaves [[[lindex $flop 0] findITerm CLK] getNet] $flop
 }
 set arrivals {}
-dict for {net members} $leaves {
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} {
-    set pin [get_ports [[lindex [$net getBTerms] 0] getName]]
-  } else {
-    set pin [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+set ancestors {}
+dict for {leaf members} $leaves {
+  set net $leaf
+  set path {}
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      dict set arrivals $net 0.0
+    } elseif {![dict exists $arrivals $net]} {
+      dict set arrivals $net [get_property [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"] arrival_max_rise]
+    }
+    dict set path $net [dict get $arrivals $net]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    set net [[$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]] getNet]
   }
-  dict set arrivals $net [get_property $pin arrival_max_rise]
+  dict set ancestors $leaf $path
 }
 puts "[dict size $leaves] clock leaves"
 
+# link skew
+# Hold on a link between two leaves sees their skew and the 5% that the
+# func SDC derates each clock path by, on the parts of the two paths below
+# the last clock net they share. A link inside a leaf meets hold on the
+# clock-to-QN delay alone, while links with more than about 10 ps of skew so
+# counted mostly need hold cells.
+proc link_skew {launch capture} {
+  if {$launch eq $capture} {
+    return 0.0
+  }
+  set common 0.0
+  set capture_path [dict get $::ancestors $capture]
+  dict for {net arrival} [dict get $::ancestors $launch] {
+    if {[dict exists $capture_path $net]} {
+      set common $arrival
+      break
+    }
+  }
+  set launch_arrival [dict get $::arrivals $launch]
+  set capture_arrival [dict get $::arrivals $capture]
+  return [expr {$capture_arrival - $launch_arrival + 0.05 * ($capture_arrival + $launch_arrival - 2 * $common)}]
+}
+
+proc flop_leaf {flop} {
+  return [[[lindex $flop 0] findITerm CLK] getNet]
+}
+
 proc flop_arrival {flop} {
-  return [dict get $::arrivals [[[lindex $flop 0] findITerm CLK] getNet]]
+  return [dict get $::arrivals [flop_leaf $flop]]
 }
 
 set domain_arrivals {}
@@ -51,8 +90,8 @@ dict for {domain values} $domain_arrivals {
 
 # chain figures
 # Length is the sum of the distances from flop to flop. A late step is a link
-# into a flop whose leaf is later than the launching one by more than
-# SCAN_LEAF_STEP, which hold repair would have to make up.
+# with more link skew than SCAN_LEAF_STEP, which hold repair would have to
+# make up.
 proc chain_figures {orders} {
   set length 0
   set late 0
@@ -64,7 +103,7 @@ proc chain_figures {orders} {
       if {$previous ne ""} {
         set length [expr {$length + abs([lindex $flop 1] - [lindex $previous 1]) + abs([lindex $flop 2] - [lindex $previous 2])}]
         if {[lindex $flop 3] eq [lindex $previous 3] &&
-            [flop_arrival $flop] - [flop_arrival $previous] > $::env(SCAN_LEAF_STEP)} {
+            [link_skew [flop_leaf $previous] [flop_leaf $flop]] > $::env(SCAN_LEAF_STEP)} {
           incr late
         }
       }
@@ -260,8 +299,8 @@ foreach domain [dict keys $positions] {
 }
 
 # groups
-# A group is a leaf, or the part of it on one chain: its flops, centre in
-# um and arrival. Each chain gets runs of groups, one a clock.
+# A group is a leaf, or the part of it on one chain: its centre in um,
+# arrival, flops and leaf. Each chain gets runs of groups, one a clock.
 proc group {members} {
   set sum_x 0
   set sum_y 0
@@ -270,7 +309,7 @@ proc group {members} {
     set sum_y [expr {$sum_y + [lindex $flop 2]}]
   }
   return [list [microns [expr {$sum_x / [llength $members]}]] [microns [expr {$sum_y / [llength $members]}]] \
-    [flop_arrival [lindex $members 0]] $members]
+    [flop_arrival [lindex $members 0]] $members [flop_leaf [lindex $members 0]]]
 }
 set runs [lrepeat $chains {}]
 set chain 0
@@ -301,15 +340,20 @@ foreach item $keyed {
 
 # group order
 # A path from the start point through every group to the end point, by
-# nearest step and then 2-opt and moves of one to three groups. A step into a
-# group later than SCAN_LEAF_STEP after the launching one costs as much as a
-# 500 um detour and 10 um more per ps, so the order takes a longer path
-# before it takes a hold cell.
+# nearest step and then 2-opt and moves of one to three groups. A step with
+# more link skew than SCAN_LEAF_STEP costs as much as a 500 um detour and
+# 10 um more per ps, so the order takes a longer path before it takes a hold
+# cell. The start and end points stand for the ports and have arrivals only.
 proc step_cost {from to} {
-  lassign $from x0 y0 a0
-  lassign $to x1 y1 a1
+  lassign $from x0 y0 a0 members0 leaf0
+  lassign $to x1 y1 a1 members1 leaf1
   set cost [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-  set rise [expr {$a1 - $a0 - $::env(SCAN_LEAF_STEP)}]
+  if {$leaf0 ne "" && $leaf1 ne ""} {
+    set skew [link_skew $leaf0 $leaf1]
+  } else {
+    set skew [expr {$a1 - $a0}]
+  }
+  set rise [expr {$skew - $::env(SCAN_LEAF_STEP)}]
   if {$rise > 0} {
     set cost [expr {$cost + 500 + 10 * $rise}]
   }
