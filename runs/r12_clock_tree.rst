@@ -184,3 +184,26 @@ gates two stages below them or a second tap buffer of their own.
 Not run here: routing, extraction, timing repair, hold at FF and sign-off.
 The estimate of the tap nets assumes M5, while global routing sends clock
 nets that drive no register to M6 and M7.
+
+On the r12 placement
+--------------------
+
+Run r12 itself was started on commit 02eafad, which held an intermediate
+version of this stage (the builder run on the tap nets, SRAM leaves placed
+before the padding): its tree gave 380.8 ps and 143.6 ps on the same
+estimate. The stage of commit 71e4307 was then run on r12's own 4_place.odb
+(run r12b, tree stage only)::
+
+    registers 283.3 to 354.9 ps, mean 309.3 ps; 295 port registers 295.5 to 327.5 ps, mean 310.0 ps, 0 over 55.6 ps from the mean
+    323 pad buffers
+    hclk chain: 9 BUFx4f_ASAP7_75t_L of 17.1 ps for 158.7 ps between the means
+    macro clock pins    min 298.9 ps (ovl_ring_1.macro/clk), max 316.9 ps (luma_ring_4.macro/clk)
+    insertion delay     355.8 ps, limit 350 ps  FAIL
+    skew                71.5 ps, limit 80 ps  pass
+    breakdown of latest  trunk 179.9, upper levels 57.9, balancer 0.0, gate 27.5, leaf 40.7, wire 49.9 ps, 8 cells
+
+On this placement insertion is 5.8 ps over the limit before any extraction,
+and review item K8 expects about 20 ps more on the ruled nets once they are
+extracted. The trunk and the top level (the four BUFx24 stages ahead of the
+first gate) take 180 ps of the latest path, so the next step is on that part,
+for example a root nearer the pin or one buffer stage less in the top level.
