@@ -597,27 +597,34 @@ build of it with the own clock check at SS and OpenSTA at FF, before routing.
        the 22 SRAM leaf buffers hang on tap nets with runs of 82 to 100 um,
        which lift the latest register from 359.3 to 367.1 ps.
      - high
-     - Open. SRAM leaves driven from buffers of their own on the branch
-       nets, and one level less below the gates.
-     - Own clock check, runs r12 and later.
+     - The gates now hang on the taps directly and the builder works only
+       below them (commit 71e4307). On the r12 placement the latest sink is
+       355.8 ps with placement parasitics, so the limit is still missed, by
+       the 180 ps of the trunk and top level.
+     - Own clock check, run r12b (tree stage), and the extracted figure of
+       the next routed run.
    * - K10
      - Skew with the SRAM clock pins is 130.8 ps. The SRAM target (267.8 ps)
        is chosen before the branch padding, which raises the register floor
        to 307.1 ps, and the leaf model runs about 25 ps late. Registers alone
        spread 60.3 ps.
      - high
-     - Open. Place the SRAM leaves after the branch balance at measured
-       arrivals of at least the latest sink less 80 ps plus margin, with the
-       SRAM input hold cells that the channels already budget.
-     - Own clock check, runs r12 and later.
+     - The SRAM leaves are placed after the branch padding and padded
+       themselves (commit 71e4307). On the r12 placement the SRAM pins
+       arrive at 298.9 to 316.9 ps and skew is 71.5 ps with placement
+       parasitics.
+     - Own clock check, run r12b (tree stage), and the extracted figure of
+       the next routed run.
    * - K11
      - The chain order limits each link to a 15 ps later leaf at SS, which
        does not bound hold at FF. At FF 167 SI endpoints miss before the
        repair (worst -17.9 ps), because the padding balanced the gated and
        ungated branches at SS only (a 10.6 ps step at SS is 19.9 ps at FF).
      - medium
-     - Open. Judge each link on its FF hold slack with derates, and check the
-       padding at FF.
+     - The chain order counts the clock derate below the last shared net
+       as skew, with an 8 ps step (commit 71e4307). On r11's tree the hold
+       cells on chains after the repair fell from 642 to 82. The padding at
+       FF is not checked.
      - Hold cells on chains (make hold-report) after the repair of run r12.
    * - K12
      - Two registers on different taps share about 133 ps of clock path, so

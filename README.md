@@ -40,7 +40,7 @@ typical-only SRAM view, so paths through the macros are estimates.
 | clk_core setup at SS with OCV | 1.111 ns (900 MHz) | worst slack +28.1 ps (func, SS), TNS 0; +235.6 ps at TT, +318.4 ps at FF | r11 |
 | hclk | 3.333 ns (300 MHz) | met in every corner | r11 |
 | hold at SS and FF | 8 ps uncertainty | func: -12.5 ps at SS (4 endpoints), -16.1 ps at FF (25); shift: -12.5 ps at SS (4), -24.2 ps at FF (47) | r11 |
-| clk_core insertion delay, skew | at most 350 ps, 80 ps | 435.9 ps, 107.5 ps with the SRAM pins (own script, SS, extracted) | r11 |
+| clk_core insertion delay, skew | at most 350 ps, 80 ps | 435.9 ps, 107.5 ps with the SRAM pins (own script, SS, extracted); tree stage of commit 71e4307 on the r12 placement 355.8 ps, 71.5 ps (placement estimate, not routed) | r11, r12b |
 | SLVT share | at most 25% of cells | 2.42% (2,934 of 121,159) | r11 |
 | outline | 1.6:1, 50% starting utilization | die 312.336 x 195.210 um, core 308.232 x 190.890 um, 50.0% at the start, 53.5% final | r11 |
 | M6, M7 grid track share | at most 20%, 30% | 19.2%, 29.0% on the final database | r11 |
