@@ -2,7 +2,8 @@ Runs
 ====
 
 Every run of the flow that decided something has a record in this folder. The
-table gives the stage reached and the figures at the slow corner (SS, 0.63 V,
+ECO stage on r11 is recorded in r11_eco.rst, and r12 in r12_flow.rst and
+r12_clock_tree.rst. The table gives the stage reached and the figures at the slow corner (SS, 0.63 V,
 100 C) with the func SDC and 5% derates. Runs r01 to r05 have ideal clocks, r06
 on propagated clocks. Hold is the worse of SS and FF from r08 on. Figures up to
 global routing rest on estimated parasitics.
@@ -109,11 +110,30 @@ global routing rest on estimated parasitics.
      - 0
      - 0 router markers, 0 deck markers judged
      - 121,159 cells, 53.5%
+   * - r12 I1/I2 fix, hand-built clock top, chains in leaf order
+     - 02eafad
+     - detailed route (no ECO)
+     - +18.2 (flow extraction)
+     - 0.0
+     - -15.1 (func, SS), 43 endpoints
+     - 0
+     - 0 router markers
+     - 108,755 cells at placement
+   * - r12b tree stage of 71e4307 on the r12 placement
+     - 71e4307
+     - tree and its repair
+     - -4.2 (placement parasitics)
+     - -50.8
+     - 1,349 hold cells after the repair
+     -
+     -
+     -
 
 r03 and r04 ran on the RTL of commit 485f110 except for one equivalent rewrite
 that landed in that commit after their synthesis: the pose table's bound-warp
 write, which became an explicit loop over the six coefficient slots (see r02).
 
-The layout picture (layout.png) is the final database of r11, drawn by
-scripts/layout_png.py from its DEF with the seven-metal LEFs. The r10 setup and
+The layout picture (layout.png) and the clock tree picture (clock_tree.png)
+are of the final database of r11, drawn by make pictures
+(scripts/layout_data.tcl and scripts/layout_png.py). The r10 setup and
 hold figures are sign-off's, with extracted parasitics.

@@ -207,3 +207,9 @@ and review item K8 expects about 20 ps more on the ruled nets once they are
 extracted. The trunk and the top level (the four BUFx24 stages ahead of the
 first gate) take 180 ps of the latest path, so the next step is on that part,
 for example a root nearer the pin or one buffer stage less in the top level.
+
+After the chains in leaf order and the repair of the tree stage on the same
+database, setup was -4.2 ps (TNS -50.8 ps) with placement parasitics and
+1,349 hold cells remained (ports 540, SRAM inputs 80, chains 105, functional
+624). Run r12 had 2,283 after its tree repair and its shift-mode repair
+together. The shift-mode stage was not run on this database.

@@ -126,12 +126,58 @@ max delay. Hold ended at +5.0 ps for clk_core at FF.
      - -2.4 / -13.7
      - -3.4 / -28.1
 
-Detailed routing started with no overflow and setup within 4 ps.
+Detailed routing
+----------------
+
+Detailed routing ran 64 iterations at most and reached no marker, in 42
+minutes 51 at 12 threads (peak 18.3 GB); antenna check found nothing::
+
+    [INFO DRT-0199]   Number of violations = 32914.
+    [INFO DRT-0199]   Number of violations = 5317.
+    ...
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0267] cpu time = 07:05:06, elapsed time = 00:42:51, memory = 16421.36 (MB), peak = 18257.04 (MB)
+
+The routed database was extracted with the flow's own OpenRCX step and timed
+with the func SDC at SS and FF (a scratch session, not a stage of the flow):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (func, routed, flow extraction)
+     - SS
+     - FF
+   * - setup WNS, TNS
+     - +18.2 ps, 0
+     - +307.1 ps, 0
+   * - hold WNS
+     - -15.1 ps
+     - -11.6 ps
+   * - hold endpoints below zero
+     - 43 over both corners
+     -
+
+The hold misses are what the ECO stage is for. The own clock check on the
+same extraction gave::
+
+    macro clock pins    min 278.3 ps (chroma_ring_2.macro/clk), max 380.5 ps (ovl_ring_3.macro/clk)
+    insertion delay     416.1 ps, limit 350 ps  FAIL
+    skew                137.8 ps, limit 80 ps  FAIL
+    breakdown of latest  trunk 233.1, upper levels 59.1, balancer 0.0, gate 31.4, leaf 38.0, wire 54.4 ps, 8 cells
+
+Extraction put 35 ps on the latest sink over the placement estimate (380.8
+ps), 51 ps of it on the trunk and the ruled top level, which is review item
+K8: the extraction rules hold one width a layer, so the 0.16 um rule is
+extracted at the resistance of the minimum width. The tree stage of commit
+71e4307 estimates 355.8 ps on this placement, so by the same gap it would
+reach about 390 ps once routed. The ruled part of the tree has to be planned
+on the minimum width's resistance before the next rebuild.
 
 Not run on r12
 --------------
 
-The ECO stage, finishing, the GDS, the own layout checks, the scan shift
-simulation on r12 and every sign-off check except the early check of the
-stitched placement (which passed: sdc 23 of 23 items, 60,286 timed
-endpoints).
+The ECO stage, finishing, the GDS, the own layout checks other than the clock
+check above, the scan shift simulation on r12 and every sign-off check except
+the early check of the stitched placement (which passed: sdc 23 of 23 items,
+60,286 timed endpoints). Shift-mode timing of the routed database was not
+run.

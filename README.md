@@ -20,8 +20,9 @@ ps on 47 endpoints at FF, and the clock tree misses its insertion delay and
 skew limits. Run r12 rebuilds the block from synthesis with the band
 scheduler fix of interface review items I1 and I2, a hand-built top level of
 the clock tree and the scan chains stitched again after the tree, which cut
-the hold cells after the tree from 9,459 to 2,283 (run record r12). r12 has
-not yet been through the ECO stage, finishing or sign-off. The last whole
+the hold cells after the tree from 9,459 to 2,283 and routed with no marker
+(run record r12). r12 has not yet been through the ECO stage, finishing or
+sign-off. The last whole
 sign-off run, with the record in runs/signoff.csv, is of r10. Each open item
 stands in signoff/pending with its figure.
 
@@ -39,14 +40,14 @@ typical-only SRAM view, so paths through the macros are estimates.
 |---|---|---|---|
 | clk_core setup at SS with OCV | 1.111 ns (900 MHz) | worst slack +28.1 ps (func, SS), TNS 0; +235.6 ps at TT, +318.4 ps at FF | r11 |
 | hclk | 3.333 ns (300 MHz) | met in every corner | r11 |
-| hold at SS and FF | 8 ps uncertainty | func: -12.5 ps at SS (4 endpoints), -16.1 ps at FF (25); shift: -12.5 ps at SS (4), -24.2 ps at FF (47) | r11 |
-| clk_core insertion delay, skew | at most 350 ps, 80 ps | 435.9 ps, 107.5 ps with the SRAM pins (own script, SS, extracted); tree stage of commit 71e4307 on the r12 placement 355.8 ps, 71.5 ps (placement estimate, not routed) | r11, r12b |
+| hold at SS and FF | 8 ps uncertainty | func: -12.5 ps at SS (4 endpoints), -16.1 ps at FF (25); shift: -12.5 ps at SS (4), -24.2 ps at FF (47) (r11, sign-off); r12 routed before the ECO, flow extraction: func -15.1 ps at SS, -11.6 ps at FF (43 endpoints) | r11, r12 |
+| clk_core insertion delay, skew | at most 350 ps, 80 ps | 435.9 ps, 107.5 ps with the SRAM pins (r11, own script, SS, extracted); 416.1 ps, 137.8 ps (r12, flow extraction); tree stage of commit 71e4307 on the r12 placement 355.8 ps, 71.5 ps (placement estimate, not routed) | r11, r12, r12b |
 | SLVT share | at most 25% of cells | 2.42% (2,934 of 121,159) | r11 |
 | outline | 1.6:1, 50% starting utilization | die 312.336 x 195.210 um, core 308.232 x 190.890 um, 50.0% at the start, 53.5% final | r11 |
 | M6, M7 grid track share | at most 20%, 30% | 19.2%, 29.0% on the final database | r11 |
 | static IR drop | at most 2.5% per rail | 2.02% on VDD (14.2 mV), 1.89% on VSS (13.2 mV) at 106.7 mW, with the 0.504 um macro straps (r10: 6.12%, 3.98%) | r11 |
 | removed layers M8, M9, V7, V8 | no shape in the GDS | none (own check on 6_final.gds) | r11 |
-| router and deck | no marker | 0 router markers; no deck marker beyond the classes of a stock block; LVS passes | r11 |
+| router and deck | no marker | 0 router markers; no deck marker beyond the classes of a stock block; LVS passes (r11); 0 router markers after detailed routing (r12, before the ECO) | r11, r12 |
 | cells | about 52,000 placed (estimate) | 106,542 synthesized, 121,159 placed (without taps and fill), 10,046 of them hold cells, at LANES = 1 | r11 |
 | scan | 8 balanced chains | 8 chains of 1,762 or 1,763 flops, all eight shift through in simulation | r11 |
 | throughput | band_cycles x LANES / 8192 at most 1.01 | 8192 x 1 / 8192 = 1.00 | bench, 4a16240 |
