@@ -311,9 +311,11 @@ test-early: $(FLOW_DIR)/4_2_scan_stitch.odb
 	signoff run $(SIGNOFF_CONFIG) --early $< --out $(SIGNOFF_OUT)/early
 
 # sign-off
-# Rebuilds the layout from the checkout to the GDS, runs the sign-off command
-# on the level and then the project's own scripts. Every own script runs even
-# after a failure, and the target fails if the command or any script failed.
+# Rebuilds the layout from the checkout to the GDS and the hand-off views,
+# runs the sign-off command on the level, recording its figures in
+# runs/signoff.csv, and then the project's own scripts. Every own script runs
+# even after a failure, and the target fails if the command or any script
+# failed.
 # The clock tree check reads the slow-corner parasitics that sign-off extracted.
 # The spoiled-input tests of the layout checks and of the scan simulation run
 # here too, since they need the final layout.
@@ -321,7 +323,8 @@ OWN_CHECKS = reset-x scan-shift removed-layers clock-tree vt-utilization track-s
              test-scan-shift test-layout-checks
 
 signoff: $(FLOW_DIR)/6_final.gds
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/slice_compositor; status=$$?; \
+	$(MAKE) views
+	signoff run $(SIGNOFF_CONFIG) --record --out $(SIGNOFF_OUT)/slice_compositor; status=$$?; \
 	  $(MAKE) -k $(OWN_CHECKS) LAYOUT_SPEF=$(SIGNOFF_OUT)/slice_compositor/parasitics/SS.spef || status=1; \
 	  exit $$status
 
