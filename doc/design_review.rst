@@ -476,6 +476,43 @@ are fixed in the band scheduler.
      - low
      - None in the document.
      - Not covered.
+   * - I20
+     - A FRAME_BASE write executed in the cycle before a frame boundary, while
+       an earlier FRAME_BASE write or the start at enable is still waiting for
+       a boundary, is taken at that boundary, and the flag that marks a waiting
+       base stays set (band_scheduler, base_pending). The next boundary then
+       starts from FRAME_BASE again instead of D0 + P, so that frame's bands
+       get the deadlines of the frame before, which are already past.
+     - medium
+     - Not fixed, because the RTL was frozen for the closing run. The outcome
+       is stated in the table of concurrent requests, and software avoids it
+       by writing FRAME_BASE at least two cycles away from a boundary. Found by
+       reading the RTL and confirmed in a unit simulation of the generator.
+     - Not covered by a bench run.
+   * - I21
+     - The slave takes the write data from ahb_hwdata in the hclk cycle in
+       which it passes a write to the crossing, which can come after hresetn
+       has fallen and before rst_h takes effect. A write interrupted by a bus
+       reset can then land with whatever the master drives on ahb_hwdata at
+       that edge, not only with the old or the written value.
+     - low
+     - Stated in the table of concurrent requests and in the crossing text.
+       An AHB master that holds ahb_hwdata through the reset, as the bench's
+       does, sees only old or new values.
+     - Runs test=reset_bus and test=reset_host, with a master that holds
+       ahb_hwdata. A master that changes it at the reset was run only in a
+       short unit simulation (29 of 120 trials took the changed data).
+   * - I22
+     - The minimum reset lengths were given as 16 clk_core and 6 hclk cycles
+       without a derivation. The logic needs 7 clk_core edges of rst_core_n,
+       set by the register crossing's round trip, and 3 hclk edges of
+       hresetn, set by the reset of ahb_hreadyout.
+     - low
+     - The minimum is the tested 20 ns (18 clk_core and 6 hclk cycles), with
+       the lengths that the logic needs derived in *Slice compositor
+       integration notes*, section Resets.
+     - Bench reset runs at 20 ns. The shorter lengths were checked only in
+       short timed unit simulations of the reset edges.
 
 Clock tree and grid review
 --------------------------

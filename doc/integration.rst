@@ -47,7 +47,71 @@ Resets
 rst_core_n and hresetn are active low and may be asserted asynchronously. Both
 are synchronized inside the block and act as synchronous resets, so both clocks
 must run while either reset is asserted. Each reset must be held for at least
-16 clk_core cycles and 6 hclk cycles, which is 20 ns at speed.
+20 ns, which is 18 clk_core cycles and 6 hclk cycles at speed, alone or
+together. That is the length at which the bench's reset runs (test=reset_core,
+test=reset_host, test=reset_both and test=reset_bus) assert them. The logic
+itself needs less, as the table gives, so the 20 ns minimum has a margin of
+more than half its length.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 22 24 22
+
+   * - Reset
+     - Asserted
+     - clk_core cycles needed
+     - hclk cycles needed
+     - Time needed at speed
+   * - rst_core_n
+     - alone
+     - 7
+     - 2, plus 1 clk_core cycle
+     - 7.8 ns
+   * - hresetn
+     - alone
+     - none
+     - 3
+     - 10.0 ns
+   * - rst_core_n and hresetn
+     - together
+     - 7 for rst_core_n
+     - 3 for hresetn
+     - 10.0 ns when one signal drives both
+
+Cycle counts are lengths in cycles of that clock. A reset driven from a flop of
+that clock meets a count when it is held for that many cycles, because the
+synchronizer then samples it low at that many rising edges. A reset driven
+without reference to the clock must be held for that many periods plus the setup
+and hold window of the synchronizer's first flop.
+
+The core reset is set by the round trip of the register crossing. It reaches the
+hclk side through a second two-flop synchronizer, and until it arrives the
+slave can still pass an access to the crossing. The last such request is raised
+at the hclk edge at which the core reset takes effect there, up to two hclk
+cycles after the second clk_core edge that samples rst_core_n low, and the core
+side samples it up to two clk_core cycles later. The core side must still be in
+reset then, so that it sees the request before it sees the request line low and
+never executes it. That takes one clk_core cycle plus two hclk cycles of reset,
+which is 7 clk_core cycles at these clocks. With a shorter core reset, a write
+raised at that edge can be executed after the reset, and a reset too short for
+the hclk side to sample leaves a request waiting for an acknowledge that never
+comes. Every flop of the clk_core domain that has a reset is cleared by one
+cycle of the synchronous reset, and a reset of this length holds it for 7.
+
+The bus reset is set by the response outputs. ahb_hreadyout and ahb_hresp are
+the AND of the pin and flops that rst_h clears at the third hclk edge counted
+from the first one that samples hresetn low, so the pin must still be low at
+that edge. Released
+earlier, ahb_hreadyout can rise while the slave is in reset, and an address
+phase that the bus completes then is dropped. An outstanding request sets no
+length, because it completes its handshake through the bus reset, and hresetn
+resets nothing in the clk_core domain.
+
+Asserted together, each reset needs its own length, and one signal that drives
+both pins needs the longer, 3 hclk cycles. The lengths needed were derived from
+the RTL and checked with short timed simulations of the reset edges; the bench
+runs hold each reset for the 20 ns minimum or longer and do not simulate the
+shorter lengths.
 
 The resets may be asserted and released in any order, alone or together. At
 power-up both are asserted with both clocks running and released after the

@@ -196,9 +196,16 @@ reset is also passed through a two-flop synchronizer into the other domain
 (rst_h_in_core and rst_core_in_h). A reset therefore takes effect, and ends, two
 edges of its own clock after the pin changes.
 
-Each reset must be held low for at least 16 clk_core cycles and at least 6 hclk
-cycles, with both clocks running, which is 20 ns in functional mode. The resets
-may be asserted alone or together, in any order and any overlap.
+Each reset must be held low for at least 20 ns with both clocks running, which
+is 18 clk_core cycles and 6 hclk cycles at speed, whether the resets are
+asserted alone or together. The logic needs rst_core_n low at 7 or more clk_core
+rising edges (7.8 ns) and hresetn at 3 or more hclk rising edges (10.0 ns). A
+shorter core reset can let a write that the hclk side passes to the crossing as
+the reset reaches it be executed after the reset, or leave the crossing waiting
+for an acknowledge. A shorter bus reset lets ahb_hreadyout rise while rst_h is
+still asserted. The derivation is given in *Slice compositor integration
+notes*, section Resets.
+The resets may be asserted alone or together, in any order and any overlap.
 
 .. list-table::
    :header-rows: 1
@@ -228,7 +235,9 @@ may be asserted alone or together, in any order and any overlap.
        Because the bus folds ahb_hreadyout into ahb_hready, no address phase
        is accepted while hresetn is low. A register access whose address phase
        was accepted before hresetn fell is either executed by the core or
-       dropped, and it gets no response. A bus reset alone never causes an
+       dropped, and it gets no response. A write executed this way carries
+       ahb_hwdata as it is at the hclk edge at which the slave passes it to the
+       crossing (see Concurrent requests). A bus reset alone never causes an
        ERROR response.
    * - both
      - Both effects. The crossing is idle when both resets have ended.
@@ -940,8 +949,9 @@ A write to MESH_COMMIT is accepted only when all 145 words have been written
 since the last accepted commit and no commit is pending. An accepted commit sets
 MESH_PENDING and clears MESH_REFUSED. Otherwise the commit is refused,
 MESH_REFUSED is set and nothing else changes. In both cases the write gets OKAY.
-The pending commit takes effect three cycles after the next pick of a band with
-n = 0, where the active and shadow macros swap, MESH_ACTIVE changes,
+The pending commit takes effect three cycles after the pick of the first band
+with n = 0 that is picked no earlier than the cycle before the core side executes
+the commit, where the active and shadow macros swap, MESH_ACTIVE changes,
 MESH_PENDING clears and the written mask is cleared. From an accepted commit
 until that swap, every write to a MESH_NODE address gets ERROR and changes
 nothing.
@@ -968,16 +978,17 @@ withdraws an outstanding request and answers the access with ERROR. While
 rst_core_in_h stays asserted, every new access gets ERROR without a request.
 Read data returns with the acknowledge and stays stable until the next request.
 
-Each register therefore ends with its old or its new value, never a mixture, and
-no reset leaves the crossing busy.
+Each register therefore ends with its old value or with one whole 32-bit value
+taken from ahb_hwdata, never a mixture of two, and no reset held for its minimum
+length leaves the crossing busy.
 
 Concurrent requests
 -------------------
 
-Where two requests can meet on one register, table entry or memory, the outcome is
-fixed as follows. The cycle in which the core side executes an access cannot be
-observed from the bus, so where an outcome depends on that cycle, either of the
-outcomes given is correct.
+Where two requests can meet on one register, table entry, memory, port or the
+register crossing, the outcome is fixed as follows. The cycle in which the core
+side executes an access cannot be observed from the bus, so where an outcome
+depends on that cycle, either of the outcomes given is correct.
 
 .. list-table::
    :header-rows: 1
@@ -989,9 +1000,18 @@ outcomes given is correct.
      - they never meet, because the crossing serves one access at a time in bus
        order, and the table, mesh and commit updates that follow a write are
        done before the next access is executed
-   * - software entry write and generator write to the same entry in one cycle
-     - the software write takes effect, and the generator writes its band in a
-       later cycle into the lowest-numbered invalid entry at that time
+   * - register access and a request still outstanding from before a bus reset
+     - the access waits, with ahb_hreadyout 0, until the old request's
+       handshake has finished, and then goes through the crossing
+   * - register read and a hardware update of the same register in one cycle
+       (a counter, a STATUS bit or an ingest status register)
+     - the read returns the value from before the update, and the update takes
+       effect
+   * - software entry write and generator write in one cycle, to the same
+       entry or to another
+     - the software write takes effect, and the generator writes no entry in
+       that cycle. It writes its band in a later cycle into the lowest-numbered
+       invalid entry at that time
    * - software entry write and pick of the same entry
      - the entry is left out of that pick and can be picked in a later cycle
        with its new contents
@@ -1002,6 +1022,11 @@ outcomes given is correct.
    * - generator write and retire
      - they never meet on one entry, because the generator writes only invalid
        entries
+   * - entry write, pick, end of a band or row range calculation, and a camera
+       or overlay hold check
+     - the check uses the registered floors, which follow one or two cycles
+       later (see Hold rule). A row checked in between is let in on the old
+       floors, and a band does not use a slot that such a row has taken over
    * - counter clear and counter increment in one cycle
      - the clear wins and the increment is lost
    * - TIMEBASE load and the running count
@@ -1023,24 +1048,53 @@ outcomes given is correct.
    * - MESH_COMMIT while a commit is pending or the load is incomplete
      - refused with OKAY and MESH_REFUSED set, which includes a commit in the
        cycle of the swap
+   * - MESH_COMMIT and the pick of a band with n = 0
+     - an accepted commit that the core side executes no later than the cycle
+       after the pick takes effect at that band's swap, three cycles after the
+       pick, and a later one waits for the next band with n = 0
    * - mesh swap and mesh reads of band 0
      - the swap comes first
+   * - a band's mesh extent scan and the cell reads of the pixel jobs on the
+       active mesh
+     - they never meet, because a band's pixel jobs start only after its extent
+       scan has finished, and the next band's scan starts only after the band's
+       last tap read, which follows its last cell read
    * - camera write and overlay write
      - they never meet, because the camera writes only luma and chroma macros
        and the overlay only overlay macros, each stream one macro in a cycle
    * - camera or overlay write and a ring read of the same macro
      - they never meet, because the hold rule keeps every slot that a band
        reads (the top level checks this with an assertion)
+   * - tap reads of one job and the read of the next row's first word on one
+       ring macro
+     - each macro serves one read in a cycle. A job that needs two new words
+       from one macro reads the even word first and is held for one cycle for
+       the odd word, and the read of the next row's first word waits for a
+       cycle in which that macro has no tap read
+   * - binding of a band and the pixels of the band before it
+     - they never meet on the warp, the mesh cell or the deadline, because a
+       band is picked only after the last tap read of the band before, whose
+       coordinates are all computed by then, and each band's deadline is
+       copied into the output path with the band's first beat for its late
+       check
+   * - a beat entering the output FIFO and a display beat accepted in one cycle
+     - both take effect. A beat that arrives with the FIFO empty and the output
+       register free goes straight to the output register
    * - pose sample and binding
      - a sample whose last beat is accepted at timebase t is seen by a band
        that binds at t + 2 or later and by no band that binds earlier
    * - pose sample and a binding through cases 2a to 2d in progress
      - the binding keeps the samples it started with
    * - FRAME_BASE write and a generator frame boundary
-     - the new value is used at every boundary that the generator reaches two
-       or more cycles after the core side executes the write, while a boundary
-       in the cycle just after the write can instead continue from D0 + P
-       and leave the new value to the next boundary
+     - the first boundary that the generator reaches two or more cycles after
+       the core side executes the write starts from the new value, and the
+       boundaries after it continue from D0 + P unless FRAME_BASE is written
+       again. A boundary in the cycle just after the write starts from the new
+       value if a FRAME_BASE write or the start at enable was already waiting
+       for a boundary, and then the next boundary also starts from FRAME_BASE
+       instead of D0 + P. Otherwise it continues from D0 + P and leaves the new
+       value to the next boundary. A boundary in the cycle of the write or
+       earlier does not see the write, which then applies at the next boundary
    * - FRAME_PERIOD write and a generator write of band 0
      - a band 0 that the generator writes in a cycle after the one in which the
        core side executes the write takes the new period, and a band 0 written
@@ -1061,11 +1115,36 @@ outcomes given is correct.
      - the access ends with OKAY or ERROR, a read that ends with OKAY returns the
        value from before the reset, and a write that may have been executed is
        undone by the reset, because every register it can change takes its
-       reset value
+       reset value. This holds for a reset of at least its minimum length (see
+       Clocks and resets). A shorter one can let a write that the hclk side
+       passes to the crossing as rst_core_in_h asserts be executed after the
+       reset
+   * - register access and the end of a core reset
+     - an access that the slave accepts while rst_core_in_h is asserted gets
+       ERROR and raises no request. A request raised after rst_core_in_h has
+       ended reaches the core side after rst_core has ended and after the core
+       side has seen the request low, so it is executed
    * - register access and the fall of hresetn
-     - an access whose address phase was accepted before hresetn fell is either
-       executed whole or dropped and gets no response, so each register ends
-       with its old or its new value
+     - an access whose address phase was accepted before hresetn fell gets no
+       response. It is dropped if the slave has not passed it to the crossing
+       when rst_h takes effect. Otherwise it is executed whole, or acknowledged
+       without being executed if the core side sees it while rst_h_in_core is
+       asserted. A write that the slave passes to the crossing at an hclk edge
+       after the fall of hresetn carries ahb_hwdata as it is at that edge, so
+       the register ends with its old value, the written value or the value on
+       ahb_hwdata at that edge
+   * - register access and the end of a bus reset
+     - the first address phase is accepted at H4 at the earliest, and its
+       request reaches the core side after rst_h_in_core has ended, so it is
+       executed
+   * - stream beats and the fall of rst_core_n
+     - a beat can still be transferred at the first three clk_core edges that
+       sample rst_core_n low. The reset then discards it with the rest of the
+       core state, so the row, sample or band that it belongs to is not
+       completed
+   * - stream beats and the end of a core reset
+     - no beat is transferred before E4, and the logic behind every port has
+       left reset at E3
    * - reads of related status registers (for example CAM_ROW, CAM_STAMP and
        CAM_ARRIVAL)
      - they are separate accesses and can report different rows if a header is
