@@ -13,7 +13,7 @@ STAMP    = flow/stamp.sh
 RUN_LOG  = 2>&1 | tee $(FLOW_DIR)/logs/$(notdir $(basename $@)).log; test $${PIPESTATUS[0]} -eq 0
 SHELL    = /bin/bash
 
-.PHONY: all platform synth floorplan pdn global_place place cts global_route route eco finish gds views \
+.PHONY: all platform synth floorplan pdn global_place place cts global_route route eco finish gds views copy-views \
         ci-place check-flow check-floorplan track-share test-checks clean-flow FORCE
 
 all: gds
@@ -157,6 +157,13 @@ views: $(FLOW_DIR)/6_final.gds
 	done
 	cp $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/views/$(DESIGN).gds
 	ls -l $(FLOW_DIR)/views
+
+# The abstract and the Liberty views are also kept in the checkout under
+# views/, where sign-off holds them to the views just built.
+VIEW_COPIES = $(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(corner).lib)
+copy-views:
+	@mkdir -p views
+	cd $(FLOW_DIR)/views && cp $(VIEW_COPIES) $(CURDIR)/views/
 
 # checks
 # ci-place runs the flow through global placement and scan stitching, then
