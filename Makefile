@@ -120,7 +120,7 @@ $(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/stamps/detail_route
 
 # eco
 # The last hold, setup and electrical misses are repaired on the routed
-# database: shift-mode hold first, then func, then the touched nets are
+# database: shift-mode hold first, then func, then every signal net is
 # routed again.
 eco: $(FLOW_DIR)/5_3_eco.odb
 $(FLOW_DIR)/5_3_eco_shift.odb: $(FLOW_DIR)/stamps/eco_shift

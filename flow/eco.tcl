@@ -1,5 +1,22 @@
 source flow/common.tcl
 
+# timing after routing
+# Run by the routing session below in a process of its own, on the database
+# that it wrote.
+if {[info exists env(ECO_REPORT)]} {
+  load_checkpoint 5_3_eco $env(TIMING_CORNERS)
+  set_routing_layers -signal $env(ROUTING_LAYERS) -clock $env(TRUNK_LAYERS)
+  extract_routed $out/5_3_eco.spef
+  set ::clock_tree_built 1
+  read_sdc $env(FUNC_SDC)
+  set report $out/reports/5_3_eco.rpt
+  append_timing $report "\nfunc, after the repair and routing, extracted parasitics"
+  report_checks -path_delay min -group_path_count 5 -digits 1 >> $report
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+  report_design_area >> $report
+  exit
+}
+
 load_checkpoint 5_3_eco_shift $env(TIMING_CORNERS)
 set_routing_layers -signal $env(ROUTING_LAYERS) -clock $env(TRUNK_LAYERS)
 
@@ -62,17 +79,17 @@ if {[file exists $out/reports/5_3_eco_drc.rpt]} {
   close $channel
 }
 
-# after
-extract_routed $out/5_3_eco.spef
-append_timing $report "\nfunc, after the repair and routing, extracted parasitics"
-report_checks -path_delay min -group_path_count 5 -digits 1 >> $report
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
-report_design_area >> $report
 set channel [open $report a]
 puts $channel "nets changed by the repair: $touched with wires, $unrouted without wires; every signal net routed again"
 puts $channel "delay cells by script: $delay_cells"
 puts $channel "router markers: $markers"
 close $channel
-puts [exec cat $report]
-
 write_db $out/5_3_eco.odb
+
+# after
+# OpenSTA crashed (signal 11 in sta::Sta::endpointViolationCount) when the
+# routed result was timed in this session on r12, after every signal wire had
+# been destroyed and routed again, so it is timed in a new process.
+set env(ECO_REPORT) 1
+exec openroad -no_init -no_splash -exit -threads $env(THREADS) flow/eco.tcl >@ stdout 2>@ stderr
+puts [exec cat $report]
