@@ -407,10 +407,14 @@ band ahead (rows up to 2n + 3).
 Floorplan
 ---------
 
-The die is a rectangle 1.6 times as wide as high. Its core comes from the first
-synthesis at 50% starting utilization, counting standard cells, with scan flops
-at SDFHx1 area, and macros. The plan's estimate and the outline sized from the
-first synthesis at one lane (run record r03) are given below.
+The die is a rectangle 1.6 times as wide as high. The floorplan stage sizes its
+core from the synthesized netlist at 50% starting utilization, counting
+standard cells, with scan flops at SDFHx1 area, and macros. With 2 um between
+die and core on each side, a core of height h is 1.6 h + 2.4 um wide, so h
+follows from 1.6 h^2 + 2.4 h = core area. The die is then rounded up to whole
+rows (0.27 um) and sites (0.054 um), and the core is snapped to the row and
+site grid inside the 2 um margin. The plan's estimate and the outline sized
+from the first synthesis at one lane (run record r03) are given below.
 
 .. list-table::
    :header-rows: 1
@@ -434,14 +438,35 @@ first synthesis at one lane (run record r03) are given below.
      - about 280 by 175 um (1.6:1)
      - 312.3 by 195.2 um (1.6:1)
 
-The macros stand upright in a north row and a south row of eleven each, flush
-with the core edge, with a channel of about 5 um on the pin side of each. North
-row macros are placed R0 or MY and south row macros MX or R180, so that the read
-data pins of every macro face the band between the rows. Each channel holds the
-macro's clock leaf buffer next to its clock pin and room for one hold cell on
-each input. Eleven macros and channels take 240.8 um of the 308.2 um core
-width, which leaves 65.7 um for the pin group between the macro groups, and the
-two rows take 84 um of the height, which leaves a band of about 107 um.
+The netlist of run r13 (14,013.6 um2 of standard cells with 14,131 flops at scan
+flop area, and 15,449.3 um2 of macros) asks for 58,925.8 um2, which gives h =
+191.16 um. The die height rounds up to 723 row heights, 195.210 um, and its
+width to 312.336 um. The core snaps to 2.052 um from the die in x and 2.160 um
+in y, which leaves 308.232 by 190.890 um and 50.1% starting utilization, the
+outline of the first synthesis.
+
+The macros stand upright in a north row and a south row of eleven each. North
+row macros are placed R0 and south row macros MX, so the pins of every macro
+are on its west edge, with the read data pins at the end that faces the band
+between the rows and the clock pin at the end next to the core edge. Each macro
+keeps a channel of 5.168 um on its pin side, so a macro and its channel take a
+step of 21.888 um. Placing a macro puts its pins on their tracks and can round
+it past the core edge, and such a macro is moved inward by one M4 track, so the
+rows are flush with the core edge to within a track.
+
+The west group of each row starts at the core's west edge, and the east group
+takes the step positions nearest the east edge, so that every channel keeps the
+phase of the M5 straps. Fourteen steps (306.4 um) fit in the 308.2 um core
+width, which leaves 1.8 um at the east edge. Two west steps and nine east steps
+then leave three steps, 65.7 um, for the pin group between the macro groups
+(45.8 to 111.5 um from the die's west edge). The two rows take 84 um of the
+height, which leaves a band of about 106.8 um.
+
+Each channel holds the macro's clock leaf buffer next to its clock pin and room
+for the hold cells of its inputs. A soft blockage keeps the global placer out
+of the channels, and legalization and repair may still use them. Well taps
+(TAPCELL_ASAP7_75t_L) are placed every 25 um along the rows and as end caps,
+with a halo of 1 um around each macro.
 
 ::
 
@@ -462,60 +487,163 @@ band from ingest in the west to the display FIFO at the east edge.
 
    * - Edge
      - Ports
+     - Layer and range
    * - west
      - cam_*, pose_*, rst_core_n
+     - M4, within the band
    * - north
      - ovl_*
+     - M5, within the pin gap
    * - south
      - ahb_*, hclk, hresetn, scan_*
+     - M5, within the pin gap
    * - east
      - disp_*
+     - M4, within the band
    * - southwest corner
      - clk_core
+     - M5 on the south edge, within the channel west of MESH0
+
+Each edge takes its ports in a fixed order, bus bits in index order, spread
+evenly over its range on the pin layer's tracks and at least four tracks apart.
 
 Clock tree
 ----------
 
-The clk_core pin is at the southwest corner. A placed trunk runs from the pin
-through the channel west of MESH0 and then east along the middle of the band to
-the tree root at the band's geometric centre (246 um). It has a BUFx24 at the
-pin and a BUFx24 at the root and nothing between, because on the wide M6 and M7
-wire the buffer delay dominates. The trunk nets are routed on M6 and M7 with a
-non-default rule of 0.16 um width and 0.072 um spacing. The plan asked for
-triple width at double spacing, but the width table of M6 and M7 allows only
-0.032, 0.16, 0.288 um and wider, and the deck bars widths at even multiples of
-the minimum (0.064 um, the double width of run r10, drew 13 deck and 24 router
-markers), so 0.16 um (five minimum widths) is the narrowest legal wide wire, and
-0.072 um is what the spacing table asks beside it. The lower layers keep the
-default rule for pin access.
+The clk_core pin is at the southwest corner. The trunk runs from the pin north
+through the channel west of MESH0, starting 1 um above the core edge, to the
+middle of the band and then east to the tree root at the band's centre, (156.2,
+97.6) um. That is 94.4 um north and 151.6 um east, 246.0 um in all. Trunk
+buffers (BUFx24) stand at even steps of at most 250 um along this path, so the
+trunk has a BUFx24 at the pin and a BUFx24 at the root and nothing between. On
+the wide M6 and M7 wire the buffer delay dominates, and the first buffer drives
+the whole run.
 
-CTS builds the tree below the root with the clock wire resistance and
-capacitance taken from M5, and the trunk is estimated on its own layers and
-width. Each of the 143 clock gates is sized from ICGx1 to ICGx4 and moved to
-the centre of the registers it gates before CTS, because an ICGx1 took about
-160 ps to drive the first buffer of its gated tree, and a gate far from its
-registers drove a long wire with a slow edge (48 ps in run r10). Each register
-group has one clock gate, so only one ICG is in series on any clock path.
+The port net, the net from the pin buffer to the root buffer, the root net and
+the four branch nets of the top level are on the non-default rule trunk_wide,
+0.16 um wide with 0.072 um spacing on M6 and M7. The plan asked for triple width
+at double spacing, but the width table of M6 and M7 allows only 0.032, 0.16,
+0.288 um and wider, and the deck bars widths at even multiples of the minimum
+(0.064 um, the double width of run r10, drew 13 deck and 24 router markers). The
+narrowest legal wide wire is therefore 0.16 um (five minimum widths), and 0.072
+um is what the spacing table asks beside it. Before global routing the rule is
+given the default width and spacing on the other routing layers, because the
+parasitic estimate failed on a rule that left them out. The pin access on the
+lower layers and the tap nets keep the default rule.
+
+Top level
+~~~~~~~~~
+
+Four branch buffers (BUFx24) on the root stand at the centres of the band's
+quarters, and each drives four taps at the centres of the quarters of its own
+quarter. The 16 taps therefore form a 4 by 4 grid whose pitch is a quarter of
+the core width by a quarter of the band height, 77.1 by 26.7 um. Every tap sees
+two BUFx24 stages from the root and the same length of wide wire, 103.8 um from
+the root to its branch buffer and 51.9 um from there to the tap. A tap is two
+BUFx24 side by side, one for the sinks west of it and one for those east,
+because a single buffer drove up to 94 fF with a 74 ps edge.
+
+Each of the 143 clock gates is an ICGx4 in place of the wrapper's ICGx1,
+because an ICGx1 took about 160 ps to drive the first buffer of its gated tree.
+Each gate is moved to the centre of the registers it gates, where the tree
+builder would put it, and every gate on clk_core then hangs on the west or east
+half of its nearest tap. The ungated registers of each tap half are split by x
+into groups of at most 100, and each group gets a BUFx12f on the tap, so that
+gated and ungated registers see the same number of stages below the root. A
+group buffer stands on the line from the tap to the centre of its registers, at
+most 10 um from the tap. Each register group has one clock gate, so only one
+ICG is in series on any clock path.
+
+The tree builder is given the nets below the gates and the group buffers, and
+the hclk net, so it builds the tree below each of them (root buffer BUFx16f,
+buffers BUFx12f, sink clusters of at most 30 within 35 um) and leaves the
+trunk, the top level and the tap nets as they are. It puts every gate back at
+the centre of its registers, from where the gates put up to 26 ps of wire and
+an 85 ps edge on the tap net. After the tree each gate is therefore moved to at
+most 10 um from its tap together with the root buffer that the builder put
+beside it, and that buffer drives the run to the registers.
+
+Until global routing, clock wires are estimated on M5. The nets on trunk_wide
+are estimated by script on M6 and M7 at the rule's width, as a run across on M6
+through the driver and from it a run up on M7 to each load. Global routing sends
+the clock nets that drive no register (the trunk, the top level, the tap nets
+and the upper levels of the builder's trees) to M6 and M7, and the leaf nets are
+routed as signals on M2 to M7.
+
+Balance
+~~~~~~~
+
+Given a list of nets, the builder balances no branch against another. A branch
+below a gate or group buffer whose sinks all arrive more than 60 ps before the
+latest sink therefore gets a pad buffer (BUFx4f) after its gate or buffer, as
+long as its own latest sink stays more than 20 ps below the latest. Up to four
+passes are made, and the hclk branches are left out.
 
 The tree builder treats any clock pin that is not a register's as a macro and
 gives it a tree of its own, clocked ahead of the registers. The SRAM clock pins
-are therefore taken off the clock net before CTS, and each gets its own leaf
-buffer (BUFx12f) in the macro's channel after it. The buffer hangs on the
-ungated part of the tree, on the net within 100 um whose arrival plus the
-buffer and its run (taken as 40 ps plus 0.35 ps/um at SS) comes nearest the
-tenth percentile of the register arrivals, so the macros are clocked at the
-early end of the window, which shortens their input hold paths.
+are therefore taken off the clock net before the tree. After the branch
+padding each gets its own leaf buffer (BUFx12f) in the middle of its channel,
+level with the clock pin. The leaf hangs on an ungated net of the register tree
+(a tap net or a buffered net below one) whose driver is within 100 um, one leaf
+to a net. The net is the one whose predicted arrival at the macro comes nearest
+the tenth percentile of the register arrivals, so the macros are clocked at the
+early end of the window, which shortens their input hold paths. The prediction
+adds the leaf's own load on its driver (drive resistance times pin and M5 wire
+capacitance) and 40 ps plus 0.35 ps/um for the leaf and its run, as a BUFx12f
+with a 25 fF pin showed at SS. A leaf that still arrives early is padded like a
+branch.
+
+Port budgets count from the mean register arrival, and sign-off holds the
+registers on port paths to within 5% of the period of that mean, 55.6 ps. The
+port registers are those reached from the data inputs (every input except the
+clocks, scan_en and the resets) and those that launch a path to an output. A
+clk_core port register that arrives more than 40 ps before the mean is moved
+behind a pad buffer on its leaf net, and one more than 40 ps after it moves up
+to the net that drives its leaf buffer, one stage earlier. Up to three passes
+are made. The 40 ps window leaves 15.6 ps of the sign-off limit for the change
+from the placement estimate to the routed tree. The port registers of hclk are
+not moved.
 
 hclk and clk_core are driven from one tester source in shift mode. A chain of
-BUFx4f at the hclk pin, ahead of its small tree, delays hclk to the mean
-register arrival of clk_core, with its length computed from the two measured
-mean arrivals once both trees are built.
+BUFx4f at the hclk pin, ahead of its tree, delays hclk to the mean register
+arrival of clk_core. The first buffer of the chain gives the delay of a stage,
+and the chain is as many stages as the difference of the two means takes,
+rounded and at least one. In run r13 the tree stage put in 9 BUFx4f of 17.1 ps
+for 158.7 ps between the means. The SDC is then read again with the tree
+built, so that the port delays count from the mean clock arrival at the
+registers.
 
-Hold is repaired at SS and FF with scan_en free after the tree, in func and
-then in shift in a session of its own, because the port delays that count from
-the mean clock arrival cannot be replaced once set, and because OpenSTA passes
-no edge through an ICG whose test enable is held at 1, which would leave every
-gated register untimed in shift.
+Repair
+~~~~~~
+
+The scan chains are stitched again in the order of the clock leaves once the
+tree is built (section Scan), and timing is repaired on the new chains at SS
+and FF with placement parasitics. Setup is repaired first, then hold with a 5
+ps margin and scan_en free, so that the shift paths along the chains are
+repaired together with the functional ones. Shift-mode hold is then repaired
+with the shift SDC in a session of its own, because the port delays that count
+from the mean clock arrival cannot be replaced once set. scan_en is set free
+there as well, because OpenSTA passes no edge through an ICG whose test enable
+is held at 1, which would leave every gated register untimed in shift. After
+global routing, slew, capacitance, setup and hold are repaired again on the
+global routing estimate, hold again with scan_en free.
+
+The ECO stage works on the routed database with parasitics extracted by OpenRCX.
+It repairs hold in shift and then in func, each in a session of its own for the
+reason above. The func session also buffers any output that a gate drives,
+repairs slew and capacitance with a 10% margin, and repairs setup without buffer
+removal, so that the shift hold cells stay in place. Hold repair is called in up
+to six rounds, because it stops after one pass whenever it backs out a buffer.
+An endpoint other than a port that it leaves below the 5 ps margin gets a BUFx2
+delay cell right before its pin, since the kit's HB delay cells are on the
+don't-use list. Cells that existed before the ECO keep their place. With the
+wires of the untouched nets kept, the router's first pass on r11 ended with
+3,259,948 markers (Rect Only, Short and Min Area, most of them on M2 and M3),
+against 6,169 at 30% of the first pass of r11's full route. Every signal wire is
+therefore removed and all nets are routed again along the updated guides.
+
+Budget and results
+~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -536,17 +664,20 @@ gated register untimed in shift.
      - 60 ps
      - 80 ps
    * - SRAM input hold at FF
-     - 55 ps plus 8 ps uncertainty, met by hold cells in the channels
+     - 55 ps plus 8 ps uncertainty, met by hold cells, for which the channels
+       keep room
      -
 
-The tree as built misses the insertion and skew limits. On the r10 placement
-its estimate at SS was 419.8 ps insertion and 88.8 ps skew, with the latest sink
-(an SRAM clock pin) at 96.5 ps of trunk, 188.9 ps of upper levels, 41.6 ps of
-balancer delay, 38.9 ps of leaf and 54.0 ps of wire. Gated branches have four
-levels down to the gate, the gate and two levels below it, ungated branches six
-or seven levels, and the tree builder's balancer pads the gated branches by its
-own estimate. Meeting 350 ps needs about two levels fewer on both kinds of
-branch, which a hand-built top level could give.
+On the r10 placement the tree builder's own tree below the placed trunk was
+estimated at SS at 419.8 ps of insertion and 88.8 ps of skew, with six or seven
+levels on ungated branches and the balancer padding the gated ones, which is
+why the top level is built by script. A register now sees the two trunk
+buffers, its branch and tap buffers, its gate or group buffer, the builder's
+levels below that and any pad. At the tree stage of run r13 the placement
+estimate at SS put the root output at 101.0 ps, the tap outputs at 177.7 to
+189.4 ps and the register clock pins at 283.3 to 354.9 ps (mean 309.3 ps).
+These are estimates before routing. The insertion delay, skew and cell counts
+of the final layout are given in the README and the run records (runs/).
 
 Power grid
 ----------
@@ -560,31 +691,55 @@ Power grid
      - Use
    * - M1, M2
      - horizontal
-     - followpin rails
+     - followpin rails (0.018 um)
    * - M5
      - vertical
-     - straps over the logic (0.12 um, four pairs per macro step), and over
-       each macro a dense set of its own (0.408 um at 2.0 um, under the
-       deck's 0.48 um maximum; run r11 had 0.504 um) on the macro's M4
-       supply rails
+     - pairs of 0.12 um straps at 0.072 um spacing over the logic, four pairs
+       per macro step, and over each macro a dense set of its own (0.408 um at
+       2.0 um, under the deck's 0.48 um maximum, where run r11 had 0.504 um)
+       on the macro's M4 supply rails
    * - M6
      - horizontal
-     - straps of 0.544 um, at a 4.2 um pitch over the two macro rows and 12.5
-       um over the logic between them, on at most 20% of the M6 tracks
+     - straps of 0.544 um at 0.096 um spacing, at a 4.2 um pitch over the two
+       macro rows and 12.5 um over the logic between them, on at most 20% of
+       the M6 tracks
    * - M7
      - vertical
-     - straps of 0.544 um at a 5.0 um pitch, on at most 30% of the M7 tracks,
-       and the feed points
+     - straps of 0.544 um at 0.2 um spacing and a 5.0 um pitch, on at most 30%
+       of the M7 tracks, and the feed points
 
-The track share of a layer is the number of routing tracks that supply shapes
-block, divided by all tracks of that layer across the core, measured on the
-routed database. The package feed points land on M7 in a regular array, one
-point per rail every 50 um in x and in y, with the VDD and VSS arrays offset by
-25 um. Sign-off takes these points as the supply sources, never the whole straps.
-The two arrays together are centred on the core, so VDD has a column at each
-edge (28 points) and VSS 24 points. Each M6 set is shifted so that a strap of
-the right rail runs under every feed row it spans, because a feed point between
-two M6 crossings sends its whole current along one M7 strap.
+The core M5 pitch is a quarter of the 21.888 um macro step, 5.472 um, and the
+first pair is centred in the first channel, so a pair is centred in every
+channel and the short rows beside each macro reach the grid. The macro grid
+takes the place of the core straps over each macro and its 1 um halo. The M2
+rails connect to M5 through stacked vias, and nothing is drawn above M7, where
+the grid's pins are. The V5 and V6 cuts are spread to a 0.078 um pitch, because
+the generated arrays stood 34 nm apart and the deck asks for 45 nm.
+
+The track share of a layer is the blocked length of its routing tracks across
+the core, divided by the length of all its tracks there. A track counts as
+blocked where a supply shape, grown by the layer's spacing to that shape and
+half a minimum wire, covers its centre line. The share is checked on the power
+grid database and on the final database. Beside a 0.544 um strap the spacing is
+0.072 um and half a minimum wire 0.016 um, so each strap blocks 0.72 um. The two
+grown straps of an M6 pair overlap across their 0.096 um gap and block 1.36 um,
+and the 27 M6 pairs (10 over each macro row and 7 over the band in run r13)
+block 36.7 um of the 190.9 um core height, 19.2%. An M7 pair blocks 1.44 um,
+and 62 pairs over the 308.2 um core width give 29.0%. The final database of
+run r11 measured 19.2% and 29.0%.
+
+The package feed points land on M7 in a regular array, one point per rail every
+50 um in x and in y, with the VDD and VSS arrays offset by 25 um in both, and
+each point on the nearest M7 strap of its rail. Sign-off takes these points as
+the supply sources, never the whole straps. The two arrays together are centred
+on the core. The 308.2 um core width leaves 8.2 um over whole 25 um steps, so
+the VDD columns run from 4.1 to 304.1 um from the core's west edge, seven of
+them with one at each edge, and the six VSS columns lie between them. The 190.9
+um height leaves 15.9 um, so each rail has four rows, the first VDD row 7.9 um
+above the core's south edge. VDD therefore has 28 points and VSS 24. Each M6
+set is shifted so that a strap of the right rail runs under every feed row it
+spans, as nearly as one shift allows, because a feed point between two M6
+crossings sends its whole current along one M7 strap.
 
 Static drop at TT must stay within 2.5% of the supply on each rail, with 1.5 mW
 for each SRAM macro (33 mW for the 22) added to the logic power from the
@@ -628,20 +783,61 @@ Stack change
 ------------
 
 A build script derives a seven-metal platform from the installed ASAP7 kit into
-the build folder. It removes M8, M9, V7 and V8, and every via and rule that uses
-them, from the technology LEF and from the RC and routing settings. Signals and
-the grid share M1 to M7. The kit's DRC and LVS decks run unchanged. A short
-script checks that the final GDS has no shape on the M8, M9, V7 or V8 layers.
+the build folder. It removes M8, M9, V7, V8, V9 and the Pad layer, and every via
+and via rule that uses them, from the technology LEF, and drops the same layers
+from the RC settings, the routing tracks and the KLayout technology. The
+KLayout layer map and connectivity lose the removed layers, so a stray shape on
+them is read as an unknown layer rather than as metal. Signals are routed on M2
+to M7, and the grid uses M1, M2 and M5 to M7 and the macros' M4 rails. The kit's
+DRC and LVS decks run unchanged. A short script checks that the final GDS has no
+shape on the M8, M9, V7 or V8 layers, whose GDS numbers it reads from the kit's
+own layer map.
 
 Scan
 ----
 
-There are eight chains, balanced to within one flop, on scan_in[7:0] and
-scan_out[7:0], which are declared in the RTL. Flops are mapped to DFFHQNx1,
-swapped for SDFHx1 after floorplanning and stitched in placement order. A chain
-that passes from one clock to the other has a DLLx1 lockup latch. No chain ends
-on the first stage of a synchronizer, and nothing else reads that stage. Every
-clock gate's test enable is scan_en.
+There are eight chains on scan_in[7:0] and scan_out[7:0], which are declared in
+the RTL, each with the same number of flops to within one (1,766 or 1,767 of
+the 14,131 flops in run r13). Flops are mapped to DFFHQNx1 and rebuilt as
+SDFHx1 after floorplanning, under the same name and on the same CLK, D and QN
+nets. A link runs from a flop's QN to the next flop's SI, and scan_out is
+driven from the last flop through a BUFx2 at its pin. Every SE is on scan_en,
+whose tree is buffered by electrical repair in placement, and every clock
+gate's test enable is scan_en.
+
+The chains are first stitched after global placement. The die is cut into
+eight vertical strips of equal flop count, and each chain snakes through its
+strip in horizontal bands of 10 um. Once the clock tree is built, the chains
+are stitched again in the order of the clock leaves, where a leaf is the set of
+flops on one clock net. The old links, their lockup latches and the buffers
+that carried only the chains are removed, and a buffer on a scan_in port and
+the scan_out buffers are kept. Each chain then takes a wedge of the die as seen
+from the centre of the scan ports on the south edge, chain 0 in the west, with
+whole leaves in angle order and only the leaf at a cut split.
+
+Within a chain the leaves are ordered by nearest step and then improved by
+2-opt and by moves of one to three leaves. A step costs its Manhattan length,
+plus 500 um and 10 um for each ps by which the skew of the link exceeds 8 ps,
+so the order takes a longer path before it takes a hold cell. The skew of a
+link is the capture leaf's arrival at SS less the launch leaf's, plus the 5%
+derate on the parts of both clock paths below the last clock net they share.
+The same cost steers each chain to enter on a leaf at least 8 ps earlier than
+the mean leaf arrival and to leave from one no earlier than 8 ps before it,
+because the scan ports are timed from the mean. Within a leaf the flops go
+nearest first, and the flop nearest the next leaf is kept for last. In run r13
+the second stitch lengthened the chains from 44,302 um to 58,239 um and cut the
+links with more than 8 ps of skew from 7,322 to 194. Only the new lockup
+latches are legalized, and the rest of the placement is kept.
+
+Each chain takes the flops of hclk before those of clk_core, so it changes
+clock at most once and ends on a clk_core flop, which is why the scan ports are
+timed against clk_core. A chain that passes from one clock to the other has a DLLx1
+lockup latch on the launching clock, which holds the last bit of one domain
+for half a cycle. In the second stitch the hclk flops stay together on the one
+chain where the wedges put most of them, so only that chain has a lockup
+latch. No chain ends on the first stage of a synchronizer, so that stage never
+drives a scan_out port. The stitch record (scan_chains.txt, beside the
+database) lists each chain from scan_in to scan_out.
 
 Targets
 -------
