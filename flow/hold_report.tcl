@@ -8,8 +8,11 @@ set ::clock_tree_built 1
 read_sdc $env(SHIFT_SDC)
 set block [ord::get_db_block]
 
+# The repair names its cells hold*, and the ECO stages name the delay cells
+# that they insert by script after themselves.
 proc is_hold_cell {inst} {
-  return [string match hold* [$inst getName]]
+  set name [$inst getName]
+  return [expr {[string match hold* $name] || [string match eco_hold_* $name] || [string match eco_shift_hold_* $name]}]
 }
 
 # clocks of the worst hold path into a pin: launching and capturing

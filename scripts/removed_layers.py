@@ -4,7 +4,9 @@ import sys
 
 import klayout.db as db
 
-REMOVED = ["V7", "M8", "V8", "M9"]
+# V9 sits above M9 and goes with it. The kit's map gives the Pad layer no GDS
+# number, so it cannot be checked in the stream.
+REMOVED = ["V7", "M8", "V8", "M9", "V9"]
 
 
 def fail(text):
