@@ -84,3 +84,12 @@ scheme = "reset"
 from = ["core_reset_sync.stage2", "h_reset_sync.stage2"]
 modes = ["func"]
 reason = "each synchronized reset is passed into the other domain through a sync_2ff"
+
+# hand-off views kept in the checkout (make copy-views)
+[[rebuilt]]
+committed = "views/slice_compositor.lef"
+built = "build/flow/views/slice_compositor.lef"
+
+[[rebuilt]]
+committed = "views/slice_compositor_*.lib"
+built = "build/flow/views/slice_compositor_*.lib"
