@@ -55,16 +55,28 @@ if {[info exists env(VIEW_CORNER)]} {
 # slow corner's extraction, so that the port budgets name the same reference
 # register.
 set mode $env(VIEW_MODE)
-load_checkpoint 6_final $env(TIMING_CORNERS)
+set corners $env(TIMING_CORNERS)
+if {$mode eq "shift"} {
+  lappend corners TT
+}
+load_checkpoint 6_final $corners
 set spef $views/$env(DESIGN)_[lindex $env(LIB_CORNERS) 0].spef
-foreach corner $env(TIMING_CORNERS) {
+foreach corner $corners {
   read_spef -corner $corner $spef
 }
 set ::clock_tree_built 1
 read_sdc $env([string toupper $mode]_SDC)
 write_sdc -no_timestamp $views/$env(DESIGN)_$mode.sdc
 
-if {$mode ne "func"} {
+# shift power
+# Sign-off measures power in func only, at the workload's activity. In shift
+# every clock gate is open and the chains carry test data, so scan_en is set
+# free (with it held at 1 OpenSTA passes no clock through a gate) and every
+# other net is taken to toggle in half the cycles of the 100 MHz clocks.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+  set_power_activity -global -activity 0.5 -duty 0.5
+  report_power -scene TT -digits 3 > $views/$env(DESIGN)_shift_power.rpt
   exit
 }
 
