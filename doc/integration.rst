@@ -30,15 +30,67 @@ Clocks
 
 No phase relation between the clocks is needed. The clk_core tree inside the
 block is budgeted at 320 ps of insertion delay (350 ps at most), and the port
-budgets count from the mean clock arrival at the block's registers. On the
-routed layout of run r11 at SS with extracted parasitics, clk_core reaches its
-registers and SRAMs between 328.4 and 435.9 ps after the pin (107.5 ps of
-skew), with the median register at 393.7 ps, so the chip's clock balancing
-should take about 390 ps for the block until the tree meets its limits. hclk
-is delayed inside the block to clk_core's mean register arrival (384.7 ps
-against 385.7 ps at SS in r11's placement estimate), so that the two clocks
-meet in scan shift when the tester drives them from one source. In scan shift both clocks run
-at 100 MHz from one tester source, and scan_en must be held at 0 in functional
+budgets count from the mean clock arrival at the block's registers. The clock
+pins are timed with a BUFx4_ASAP7_75t_L driver at the pin, as every input is,
+and the spine must deliver an edge no slower than that driver's into the pin.
+The arrivals below are those of run r13's final database with sign-off's
+extraction, from each clock pin to the clock pins of its registers, latches and
+SRAMs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 19 19 19 19
+
+   * - Clock
+     - Corner
+     - Earliest (ps)
+     - Mean (ps)
+     - Latest (ps)
+     - Sinks
+   * - clk_core
+     - SS
+     - 312.6
+     - 336.8
+     - 377.4
+     - 14,031
+   * - clk_core
+     - TT
+     - 247.6
+     - 268.9
+     - 307.6
+     - 14,031
+   * - clk_core
+     - FF
+     - 208.9
+     - 229.9
+     - 268.3
+     - 14,031
+   * - hclk
+     - SS
+     - 277.7
+     - 279.7
+     - 316.5
+     - 101
+   * - hclk
+     - TT
+     - 204.2
+     - 206.0
+     - 221.8
+     - 101
+   * - hclk
+     - FF
+     - 161.5
+     - 163.3
+     - 170.4
+     - 101
+
+Chip-level balancing should take the mean arrival as the block's clock
+latency, 336.8 ps for clk_core at SS. The latest hclk sink is the scan lockup
+latch. hclk is delayed inside the block by a chain of nine buffers that was
+sized on the placement estimate to clk_core's mean arrival. With the extracted
+wires clk_core's mean is 57 ps later than hclk's at SS, and that difference is
+what the hclk to clk_core paths see in scan shift, where the tester drives both
+clocks at 100 MHz from one source. scan_en must be held at 0 in functional
 operation.
 
 Resets
