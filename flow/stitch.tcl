@@ -70,15 +70,31 @@ proc scan_flops {} {
   return $flops
 }
 
-# A chain never ends on a synchronizer's first stage, whose output must go to
-# its second stage alone. The last flop trades places with another of its
-# clock, or, where that clock has first stages only, the two clocks' runs
-# trade places.
+# A synchronizer's first stage must feed its second stage alone, so it never
+# ends a chain or a run of its clock, where its output would drive scan_out or
+# a lockup latch. Scan inputs of the next flop of its own clock do not count.
+# The last flop of a run trades places with the nearest flop of that run that
+# is no first stage, or, at the end of a chain whose last run has first stages
+# only, the two clocks' runs trade places.
+proc run_ends {order} {
+  set ends {}
+  set count [llength $order]
+  for {set index 0} {$index < $count} {incr index} {
+    if {$index == $count - 1 || [lindex $order [expr {$index + 1}] 3] ne [lindex $order $index 3]} {
+      lappend ends $index
+    }
+  }
+  return $ends
+}
+
 proc keep_first_stage_inside {order chain} {
-  if {[lindex $order end 4]} {
-    set last [expr {[llength $order] - 1}]
-    for {set other [expr {$last - 1}]} {$other >= 0} {incr other -1} {
-      if {![lindex $order $other 4] && [lindex $order $other 3] eq [lindex $order $last 3]} {
+  foreach last [run_ends $order] {
+    if {![lindex $order $last 4]} {
+      continue
+    }
+    set domain [lindex $order $last 3]
+    for {set other [expr {$last - 1}]} {$other >= 0 && [lindex $order $other 3] eq $domain} {incr other -1} {
+      if {![lindex $order $other 4]} {
         set moved [lindex $order $last]
         lset order $last [lindex $order $other]
         lset order $other $moved
@@ -91,8 +107,10 @@ proc keep_first_stage_inside {order chain} {
     set order [concat [lsearch -all -inline -index 3 -exact $order $last_domain] \
                       [lsearch -all -inline -index 3 -not -exact $order $last_domain]]
   }
-  if {[lindex $order end 4]} {
-    error "chain $chain can only end on a synchronizer's first stage"
+  foreach last [run_ends $order] {
+    if {[lindex $order $last 4]} {
+      error "chain $chain: [[lindex $order $last 0] getName] ends a run of its clock and is a synchronizer's first stage"
+    }
   }
   return $order
 }
