@@ -180,18 +180,18 @@ proc unrouted_nets {} {
 # again while it still adds cells. Endpoints it leaves below the margin get a
 # delay cell right before their pin by insert_buffer, and the next call
 # estimates the new nets and times them.
-proc repair_hold_rounds {delay_cell prefix} {
+proc repair_hold_rounds {delay_cell prefix margin} {
   set block [ord::get_db_block]
   set inserted 0
   for {set round 0} {$round < 6} {incr round} {
     set cells [llength [$block getInsts]]
-    repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization 75
+    repair_timing -hold -hold_margin $margin -max_utilization 75
     if {[llength [$block getInsts]] > $cells} {
       continue
     }
     set pins {}
     foreach end [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 \
-                   -slack_max $::env(HOLD_MARGIN)] {
+                   -slack_max $margin] {
       set name [get_full_name [$end pin]]
       if {[llength [get_ports -quiet $name]] == 0} {
         dict set pins $name 1

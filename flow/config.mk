@@ -111,6 +111,10 @@ export ROUTE_ITERATIONS = 64
 # The kit's HB delay cells match *xp* in DONT_USE_CELLS, so the ECO delays an
 # endpoint that hold repair leaves with the smallest free buffer.
 export HOLD_DELAY_CELL  = BUFx2_ASAP7_75t_L
+# The ECO repairs hold with the edited nets estimated and then routes every
+# net again. In r13 that cost up to 11 ps at FF (shift chain heads repaired to
+# +5 ps ended at -6 ps), so the ECO repairs to a wider margin than placement.
+export ECO_HOLD_MARGIN  = 15
 
 # finishing
 export FILL_CELLS       = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL

@@ -50,7 +50,7 @@ buffer_gate_outputs
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0 -skip_buffer_removal -max_utilization 75
 unset_case_analysis [get_ports scan_en]
-set delay_cells [repair_hold_rounds $env(HOLD_DELAY_CELL) eco_hold]
+set delay_cells [repair_hold_rounds $env(HOLD_DELAY_CELL) eco_hold $env(ECO_HOLD_MARGIN)]
 set_case_analysis 0 [get_ports scan_en]
 legalize_new_cells $state
 set touched [unroute_touched_nets $state]

@@ -28,7 +28,7 @@ report_checks -path_delay min -group_path_count 10 -format end -digits 1 >> $rep
 # repair
 set state [snapshot_connections]
 global_route -start_incremental
-set delay_cells [repair_hold_rounds $env(HOLD_DELAY_CELL) eco_shift_hold]
+set delay_cells [repair_hold_rounds $env(HOLD_DELAY_CELL) eco_shift_hold $env(ECO_HOLD_MARGIN)]
 legalize_new_cells $state
 set touched [unroute_touched_nets $state]
 set unrouted [unrouted_nets]
