@@ -282,7 +282,7 @@ from the lower left corner of the 312.336 x 195.210 um die (y on the west and
 east edges, x on the north and south edges). clk_core is on the south edge
 next to the southwest corner. The table is generated from the final database
 by ``make pin-table``, and the one below is from the final database of run
-r11.
+r13.
 
 .. include:: pin_table.rst
 
@@ -291,7 +291,10 @@ Hand-off views
 
 The Makefile builds every view from a clean checkout with the installed tools
 (``make gds`` and ``make views``, into build/flow/ and build/flow/views/). The
-views are build products and are not kept in the repository. Each corner and
+abstract and the three Liberty files of run r13 are also kept in the
+repository under views/ (``make copy-views``), and sign-off checks that they
+equal the views that each run builds. The other views are build products and
+are not kept. Each corner and
 each mode is written by an OpenROAD session of its own, because with several
 corners loaded the fast model took the slow corner's clock-to-output delays.
 
@@ -308,8 +311,8 @@ corners loaded the fast model took the slow corner's clock-to-output delays.
        stack
    * - GDS
      - 6_final.gds
-     - layout for chip assembly, DRC and LVS, with no shape on M8, M9, V7
-       or V8. The SRAM cells are empty, because the macros have an abstract
+     - layout for chip assembly, DRC and LVS, with no shape on M8, M9, V7,
+       V8 or V9. The SRAM cells are empty, because the macros have an abstract
        only
    * - LEF abstract
      - views/slice_compositor.lef
@@ -328,6 +331,9 @@ corners loaded the fast model took the slow corner's clock-to-output delays.
    * - SDC
      - views/slice_compositor_func.sdc, _shift.sdc
      - the block's constraints of each mode, as read by sign-off
+   * - shift power
+     - views/slice_compositor_shift_power.rpt
+     - power at TT in scan shift, an estimate (see Power)
 
 The timing models are written from the func SDC with the clocks propagated
 through the block's own tree, so every clock-to-output arc and every setup and
@@ -366,11 +372,6 @@ from the pin) and the pin groups on their edges. The clock picture shows every
 clk_core tree stage at its place, coloured by its depth from the pin and
 joined to the stage that drives it, with the trunk wires and the hclk stages.
 
-Still to come from the final run
---------------------------------
-
-The pin table and the pictures are from run r11. They are generated again from
-the final database of the next complete run, and the feed point file must be generated from that run's power grid
-before the abstract is written. The final figures, and whether the block is
-signed off, are stated in the README and in the run records (runs/). Figures
-that rest on the typical-only SRAM model are estimates.
+Figures that rest on the typical-only SRAM model are estimates. Whether the
+block is signed off, and what is still open, is stated in the README and the
+run records (runs/).

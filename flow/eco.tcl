@@ -1,15 +1,24 @@
 source flow/common.tcl
 
 # timing after routing
-# Run by the routing session below in a process of its own, on the database
-# that it wrote.
+# Run by the routing session below in processes of its own, one a mode, on
+# the database that it wrote. The shift SDC cannot follow the func SDC in one
+# session (see the shift stage), and the shift hold cells were repaired
+# before every net was routed again, so shift hold is timed here once more.
 if {[info exists env(ECO_REPORT)]} {
   load_checkpoint 5_3_eco $env(TIMING_CORNERS)
   set_routing_layers -signal $env(ROUTING_LAYERS) -clock $env(TRUNK_LAYERS)
   extract_routed $out/5_3_eco.spef
   set ::clock_tree_built 1
-  read_sdc $env(FUNC_SDC)
   set report $out/reports/5_3_eco.rpt
+  if {$env(ECO_REPORT) eq "shift"} {
+    read_sdc $env(SHIFT_SDC)
+    unset_case_analysis [get_ports scan_en]
+    append_timing $report "\nshift, after the repair and routing, extracted parasitics, scan_en free" min
+    report_checks -path_delay min -group_path_count 10 -format end -digits 1 >> $report
+    exit
+  }
+  read_sdc $env(FUNC_SDC)
   append_timing $report "\nfunc, after the repair and routing, extracted parasitics"
   report_checks -path_delay min -group_path_count 5 -digits 1 >> $report
   report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
@@ -89,7 +98,9 @@ write_db $out/5_3_eco.odb
 # after
 # OpenSTA crashed (signal 11 in sta::Sta::endpointViolationCount) when the
 # routed result was timed in this session on r12, after every signal wire had
-# been destroyed and routed again, so it is timed in a new process.
-set env(ECO_REPORT) 1
-exec openroad -no_init -no_splash -exit -threads $env(THREADS) flow/eco.tcl >@ stdout 2>@ stderr
+# been destroyed and routed again, so it is timed in new processes.
+foreach mode {func shift} {
+  set env(ECO_REPORT) $mode
+  exec openroad -no_init -no_splash -exit -threads $env(THREADS) flow/eco.tcl >@ stdout 2>@ stderr
+}
 puts [exec cat $report]

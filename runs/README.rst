@@ -2,8 +2,9 @@ Runs
 ====
 
 Every run of the flow that decided something has a record in this folder. The
-ECO stage on r11 is recorded in r11_eco.rst, and r12 in r12_flow.rst and
-r12_clock_tree.rst. The table gives the stage reached and the figures at the slow corner (SS, 0.63 V,
+ECO stage on r11 is recorded in r11_eco.rst, r12 in r12_flow.rst,
+r12_clock_tree.rst and r12_eco.rst, and the first whole make signoff, r13, in
+r13_flow.rst. The table gives the stage reached and the figures at the slow corner (SS, 0.63 V,
 100 C) with the func SDC and 5% derates. Runs r01 to r05 have ideal clocks, r06
 on propagated clocks. Hold is the worse of SS and FF from r08 on. Figures up to
 global routing rest on estimated parasitics.
@@ -128,12 +129,30 @@ global routing rest on estimated parasitics.
      -
      -
      -
+   * - r12 ECO stage on r12's routed database
+     - 7f4dbb9 (stage scripts)
+     - ECO stage, crashed after routing
+     - +18.2 before (flow extraction)
+     -
+     - shift -32.8 to +5.0 (FF, estimated)
+     -
+     - 0 router markers
+     -
+   * - r13 make signoff from an empty build folder
+     - a42e067 (started on 7f4dbb9)
+     - GDS and views; sign-off cut off by a machine shutdown
+     - met (sign-off)
+     - 0.0
+     - -6.0 (shift, FF), 4 endpoints; -0.1 (func, FF), 1
+     - 0
+     - 0 router markers, drc passed
+     - 108,755 cells after placement
 
 r03 and r04 ran on the RTL of commit 485f110 except for one equivalent rewrite
 that landed in that commit after their synthesis: the pose table's bound-warp
 write, which became an explicit loop over the six coefficient slots (see r02).
 
 The layout picture (layout.png) and the clock tree picture (clock_tree.png)
-are of the final database of r11, drawn by make pictures
+are of the final database of r13, drawn by make pictures
 (scripts/layout_data.tcl and scripts/layout_png.py). The r10 setup and
 hold figures are sign-off's, with extracted parasitics.

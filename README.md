@@ -11,52 +11,54 @@ fakeram_256x64 macros (luma, chroma and overlay rings and two mesh stores).
 
 ![Routed layout](runs/layout.png)
 
-The block is not signed off. Run r11 is the last routed, filled and streamed
-database on the seven-metal stack, and sign-off was run on it in groups (run
-records r11): setup is met everywhere, the static IR drop meets 2.5% on both
-rails, the router leaves no marker, the deck finds nothing beyond the rule
-classes that a stock block breaks, and LVS passes. Hold misses by up to 24.2
-ps on 47 endpoints at FF, and the clock tree misses its insertion delay and
-skew limits. Run r12 rebuilds the block from synthesis with the band
-scheduler fix of interface review items I1 and I2, a hand-built top level of
-the clock tree and the scan chains stitched again after the tree, which cut
-the hold cells after the tree from 9,459 to 2,283 and routed with no marker
-(run record r12). r12 has not yet been through the ECO stage, finishing or
-sign-off. The last whole
-sign-off run, with the record in runs/signoff.csv, is of r10. Each open item
-stands in signoff/pending with its figure.
+The block is not signed off. Run r13 is the first whole `make signoff` from
+an empty build folder that ran every stage, the ECO stage included, to the
+GDS and the hand-off views (run record r13). Its sign-off command was cut off
+by a shutdown of the machine after about 90 minutes, before its summary, its
+record and the own scripts, and the build folder was lost with the machine.
+By then its crossings check had failed (a scan chain ran from the first stage
+of a synchronizer into a lockup latch), so r13 could not have been signed
+off; the chain stitch is fixed since (commit b0034d7). Its slack check found
+setup met everywhere and hold missed at FF by up to 6.0 ps on 4 endpoints in
+shift and 0.1 ps on one in func, its electrical check found the slew of one
+70-load net at 0.381 ns against 0.32 ns, and the clk_core insertion delay was
+377.4 ps at SS against 350 ps, with skew at 64.7 ps within its 80 ps. Each
+open item stands in signoff/pending with its figure. Release 1.0 is not
+declared: the abstract and the Liberty views of r13 are kept under views/ and
+named under [[rebuilt]], and the release waits for a clean `make signoff` of
+the commit that holds them.
 
 ## Targets and results
 
-Figures of r11 come from commit 66edde1's flow and constraints (the RTL of
-485f110 with the hresetn gate of 267f045), before the ECO stage; the macro M5
-straps were 0.504 um wide there and are 0.408 um in the flow now, and the
-sign-off groups read the SDC and port entries of commit 4a16240, which add the
-hresetn port budget. Timing figures are from
-sign-off with extracted parasitics and 5% derates, and rest on the
-typical-only SRAM view, so paths through the macros are estimates.
+Figures of r13 are from the flow and sign-off checks that ran before the cut
+(run record r13); every step of r13 read the content of commit a42e067.
+Figures that r13 did not reach are those of r11 (commit 66edde1's flow, run
+records r11). Timing figures are from sign-off with extracted parasitics and
+5% derates, and rest on the typical-only SRAM view, so paths through the
+macros are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clk_core setup at SS with OCV | 1.111 ns (900 MHz) | worst slack +28.1 ps (func, SS), TNS 0; +235.6 ps at TT, +318.4 ps at FF | r11 |
-| hclk | 3.333 ns (300 MHz) | met in every corner | r11 |
-| hold at SS and FF | 8 ps uncertainty | func: -12.5 ps at SS (4 endpoints), -16.1 ps at FF (25); shift: -12.5 ps at SS (4), -24.2 ps at FF (47) (r11, sign-off); r12 routed before the ECO, flow extraction: func -15.1 ps at SS, -11.6 ps at FF (43 endpoints) | r11, r12 |
-| clk_core insertion delay, skew | at most 350 ps, 80 ps | 435.9 ps, 107.5 ps with the SRAM pins (r11, own script, SS, extracted); 416.1 ps, 137.8 ps (r12, flow extraction); tree stage of commit 71e4307 on the r12 placement 355.8 ps, 71.5 ps (placement estimate, not routed) | r11, r12, r12b |
-| SLVT share | at most 25% of cells | 2.42% (2,934 of 121,159) | r11 |
-| outline | 1.6:1, 50% starting utilization | die 312.336 x 195.210 um, core 308.232 x 190.890 um, 50.0% at the start, 53.5% final | r11 |
-| M6, M7 grid track share | at most 20%, 30% | 19.2%, 29.0% on the final database | r11 |
-| static IR drop | at most 2.5% per rail | 2.02% on VDD (14.2 mV), 1.89% on VSS (13.2 mV) at 106.7 mW, with the 0.504 um macro straps (r10: 6.12%, 3.98%) | r11 |
-| removed layers M8, M9, V7, V8 | no shape in the GDS | none (own check on 6_final.gds) | r11 |
-| router and deck | no marker | 0 router markers; no deck marker beyond the classes of a stock block; LVS passes (r11); 0 router markers after detailed routing (r12, before the ECO) | r11, r12 |
-| cells | about 52,000 placed (estimate) | 106,542 synthesized, 121,159 placed (without taps and fill), 10,046 of them hold cells, at LANES = 1 | r11 |
-| scan | 8 balanced chains | 8 chains of 1,762 or 1,763 flops, all eight shift through in simulation | r11 |
-| throughput | band_cycles x LANES / 8192 at most 1.01 | 8192 x 1 / 8192 = 1.00 | bench, 4a16240 |
-| pose to first pixel | at most 24 cycles | 21 cycles | bench, 4a16240 |
-| bench, gate simulation | every run passes | 12 runs pass on RTL (a1a219e); gate simulation last run on r10 | r10, a1a219e |
-| mutants | 85% and 70% caught | 28 of 30 and 19 of 20 | a1a219e |
-| coverage | 90% lines and branches | 98.9% lines, 99.1% branches | a1a219e |
-| equivalence, LVS | pass | equivalence passed on r10; LVS passes on r11 | r10, r11 |
-| sign-off | SIGNOFF PASS | not signed off: see signoff/pending | r10 whole run, r11 groups |
+| clk_core setup at SS with OCV | 1.111 ns (900 MHz) | met: sign-off's slack check found no setup miss in either mode or any corner; +20.7 ps at SS with the flow's extraction after the ECO stage | r13 |
+| hclk | 3.333 ns (300 MHz) | met in every corner (sign-off's slack check) | r13 |
+| hold at SS and FF | 8 ps uncertainty | func: met at SS and TT, -0.1 ps at FF (1 endpoint); shift: met at SS and TT, -6.0 ps at FF (4 endpoints) | r13 |
+| clk_core insertion delay, skew | at most 350 ps, 80 ps | 377.4 ps, 64.7 ps at SS (sign-off extraction of the final database); 307.6 ps at TT, 268.3 ps at FF | r13 |
+| port registers | within 5% of the period of the mean arrival | met: sign-off's clocks check passed | r13 |
+| slew | 0.32 ns | 0.381 ns at FF on 37 pins of one net, 0.335 ns at SS | r13 |
+| SLVT share | at most 25% of cells | 213 of 108,755 cells (0.2%) after placement; final share not measured on r13 | r13 |
+| outline | 1.6:1, 50% starting utilization | die 312.336 x 195.210 um, core 308.232 x 190.890 um, 50.1% at the start; final utilization not measured on r13 (r11: 53.5%) | r13, r11 |
+| M6, M7 grid track share | at most 20%, 30% | not measured on r13; 19.2%, 29.0% on r11 | r11 |
+| static IR drop | at most 2.5% per rail | not measured on r13 (its ir check had not run); 2.02% on VDD, 1.89% on VSS on r11 with 0.504 um macro straps | r11 |
+| removed layers M8, M9, V7, V8, V9 | no shape in the GDS | not run on r13; none on r11 (V9 not checked then) | r11 |
+| router and deck | no marker | 0 router markers after the ECO reroute; sign-off's drc and lvs checks passed | r13 |
+| cells | about 52,000 placed (estimate) | 106,756 synthesized, 108,755 after placement, 2,330 hold cells in the final database, at LANES = 1 | r13 |
+| scan | 8 balanced chains | 8 chains; shift simulation not run on r13; all eight shift through on r11 | r11 |
+| throughput | band_cycles x LANES / 8192 at most 1.01 | 8192 x 1 / 8192 = 1.00 | bench |
+| pose to first pixel | at most 24 cycles | 21 cycles | bench |
+| bench, gate simulation | every run passes | sign-off's bench (16 runs) and gate simulation (24 runs) checks passed | r13 |
+| mutants, coverage | 85% and 70% caught; 90% lines and branches | sign-off's mutants and coverage checks passed | r13 |
+| equivalence, LVS | pass | passed (sign-off) | r13 |
+| sign-off | SIGNOFF PASS | no verdict: cut off after crossings had failed | r13 |
 
 LANES is 1: the first synthesis gave 141,586 cells at two lanes and 106,669 at
 one, and one lane comes nearest the planned size, which is corrected to the
@@ -74,6 +76,7 @@ synthesized figure (run record r01 and r02).
 | flow/ | Yosys and OpenROAD scripts, one per stage, and their settings (flow/config.mk) |
 | scripts/ | own checks (floorplan, scan shift, removed layers, clock tree, Vt and utilization) and the feed point generator |
 | signoff/ | sign-off configuration, locked limits and the list of open items |
+| views/ | abstract (LEF) and Liberty at SS, TT and FF of the final database, written by `make views` and copied by `make copy-views` |
 | doc/ | specification, interface, integration notes, design review |
 | runs/ | table of runs, run records and the layout picture |
 
@@ -104,14 +107,17 @@ tree, then shift-mode hold in a stage of its own), `make global_route`,
 `make route`, `make eco` (hold in shift and func, slew and setup on the routed
 database with extracted parasitics, then every net routed again), `make gds`
 (checkpoints under build/flow/), `make views` (LEF abstract, Liberty at SS, TT
-and FF, SPEF and SDC), `make hold-report` (hold cells by the class of their
+and FF, SPEF, netlist, the SDC of each mode and a shift power report),
+`make copy-views` (the abstract and Liberty into views/), `make pictures`,
+`make pin-table`, `make hold-report` (hold cells by the class of their
 path) and `make test-checks`. `make signoff` rebuilds the layout from the
-checkout to 6_final.gds, runs `signoff run signoff/slice_compositor.toml` and
-then the own scripts: the four-state reset simulation, the scan shift
+checkout to 6_final.gds and the views, runs `signoff run
+signoff/slice_compositor.toml --record` and then the own scripts: the four-state reset simulation, the scan shift
 simulation, the removed-layer check, clk_core insertion delay and skew, the
 SLVT share and utilization, the grid track share on the final database, and
-the spoiled-input tests of the layout and scan checks. It takes about five
-hours on 12 threads, of which the whole sign-off run is about 80 minutes.
+the spoiled-input tests of the layout and scan checks. On run r13 at 8
+threads the flow to the GDS took 3 hours 45 minutes and the views 15; its
+sign-off command had run for about 90 minutes when it was cut off.
 
 RTL freeze: the RTL is that of commit 485f110 with two changes, the hresetn
 gate on ahb_hreadyout and ahb_hresp (review item C6, commit 267f045) and the
@@ -136,6 +142,14 @@ specification's RTL freeze section).
   in the band scheduler (commit 1502c95). Runs test=late and test=frame failed
   on the earlier RTL and pass now. A new frame period takes effect from band 1
   of the next frame.
+- A second reading of the interface against the RTL found one more fault
+  that is not fixed (review item I20): a FRAME_BASE write in the cycle before
+  a frame boundary, while an earlier write is still waiting, makes the
+  following frame start from FRAME_BASE again, so its bands get deadlines
+  that are already past. Software avoids it by writing FRAME_BASE at least two
+  cycles away from a boundary. Review items I21 (write data taken from the
+  bus after a bus reset has fallen) and I22 (reset lengths derived) are
+  stated in the interface and the integration notes.
 - The flow's own shift-mode timing sets scan_en free, because OpenSTA passes
   no clock edge through an ICG whose test enable is held at 1. Sign-off times
   those registers itself.
