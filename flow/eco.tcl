@@ -26,6 +26,101 @@ if {[info exists env(ECO_REPORT)]} {
   exit
 }
 
+# many loads over resistive wire
+# A buffer that drives many loads over a long, thin net can meet its slew at
+# its own pin and miss it at the far loads. After global routing of r13 and
+# r14, which are alike to that stage, place9670 (BUFx24) drives 71 OAI21x1
+# inputs over 25 um, with 314 ps at the far loads at FF on the router's
+# estimate; on r13 the net behind the ECO stage's repair buffer wire19150, 70
+# of those inputs, reached 0.381 ns against 0.32 ns after routing. A net with more than max_loads
+# loads whose worst load slew is within margin percent of the limit is split
+# here instead: its loads are halved by position across the longer side until
+# each group has at most max_loads, and each group gets a buffer of its own at
+# its centre. Clock nets are left to the tree.
+proc split_slow_nets {limit margin max_loads buffer_cell prefix} {
+  set block [ord::get_db_block]
+  set threshold [expr {$limit * (1.0 - $margin / 100.0)}]
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND CLOCK} || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    set loads {}
+    set clock 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+        if {[string tolower [[$iterm getMTerm] getName]] eq "clk" || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+          set clock 1
+        }
+      }
+    }
+    if {$clock || [llength $loads] <= $max_loads} {
+      continue
+    }
+    set worst 0.0
+    foreach iterm $loads {
+      set slew [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max]
+      if {$slew > $worst} {
+        set worst $slew
+      }
+    }
+    if {$worst > $threshold} {
+      lappend nets [list $net $loads $worst]
+    }
+  }
+  set count 0
+  foreach entry $nets {
+    lassign $entry net loads worst
+    set groups [split_by_position $loads $max_loads]
+    puts [format "split %s: %d loads, worst slew %.1f ps, %d groups" [$net getName] [llength $loads] $worst [llength $groups]]
+    foreach group $groups {
+      set pins {}
+      set sx 0
+      set sy 0
+      foreach iterm $group {
+        lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        lassign [[$iterm getInst] getLocation] x y
+        incr sx $x
+        incr sy $y
+      }
+      set x [microns [expr {$sx / [llength $group]}]]
+      set y [microns [expr {$sy / [llength $group]}]]
+      insert_buffer -buffer_cell $buffer_cell -load_pins $pins -location [list $x $y] \
+        -buffer_name ${prefix}_$count -net_name ${prefix}_net_$count
+      incr count
+    }
+  }
+  return $count
+}
+
+proc split_by_position {iterms max_loads} {
+  if {[llength $iterms] <= $max_loads} {
+    return [list $iterms]
+  }
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  set index [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+  set keyed {}
+  foreach iterm $iterms {
+    lappend keyed [list [lindex [[$iterm getInst] getLocation] $index] [$iterm getInst] $iterm]
+  }
+  set sorted {}
+  foreach item [lsort -integer -index 0 $keyed] {
+    lappend sorted [lindex $item 2]
+  }
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_by_position [lrange $sorted 0 [expr {$half - 1}]] $max_loads] \
+            [split_by_position [lrange $sorted $half end] $max_loads]]
+}
+
 load_checkpoint 5_3_eco_shift $env(TIMING_CORNERS)
 set_routing_layers -signal $env(ROUTING_LAYERS) -clock $env(TRUNK_LAYERS)
 
@@ -52,6 +147,16 @@ global_route -start_incremental
 # a buffer at the pin, as in placement. Databases built before that rule came
 # in lack them on ahb_hreadyout and ahb_hresp.
 buffer_gate_outputs
+
+# many loads over resistive wire
+# insert_buffer stopped with a floating point exception in the placer
+# (dpl::Opendp::pointOffMacro) in a session where detailed_placement had not
+# run, so it runs first; on the legal routed database it moves no cell. Nets
+# with more than 24 loads and a load slew within 10% of the kit's 320 ps limit
+# (the specification's 0.32 ns) get a BUFx6f for each group of loads by
+# position (split_slow_nets above).
+detailed_placement
+set split [split_slow_nets 320 10 24 BUFx6f_ASAP7_75t_L eco_split]
 
 # repair
 # Buffer removal is left out of setup repair so that the shift hold cells
@@ -90,6 +195,7 @@ if {[file exists $out/reports/5_3_eco_drc.rpt]} {
 
 set channel [open $report a]
 puts $channel "nets changed by the repair: $touched with wires, $unrouted without wires; every signal net routed again"
+puts $channel "buffers that split nets by position: $split"
 puts $channel "delay cells by script: $delay_cells"
 puts $channel "router markers: $markers"
 close $channel

@@ -26,6 +26,11 @@ append_timing $report "shift, before the hold repair, extracted parasitics" min
 report_checks -path_delay min -group_path_count 10 -format end -digits 1 >> $report
 
 # repair
+# insert_buffer, which places the delay cells by script, stopped with a
+# floating point exception in the placer (dpl::Opendp::pointOffMacro) in a
+# session where detailed_placement had not run, so it runs first; on the
+# legal routed database it moves no cell.
+detailed_placement
 set state [snapshot_connections]
 global_route -start_incremental
 set delay_cells [repair_hold_rounds $env(HOLD_DELAY_CELL) eco_shift_hold $env(ECO_HOLD_MARGIN)]
