@@ -169,7 +169,10 @@ set_case_analysis 0 [get_ports scan_en]
 legalize_new_cells $state
 set touched [unroute_touched_nets $state]
 set unrouted [unrouted_nets]
-global_route -end_incremental -congestion_report_file $out/reports/5_3_congestion.rpt
+# As in the shift session, congestion of the incremental global route is
+# allowed and reported (r14's shift session stopped on it with GRT-0116), and
+# the detailed router's markers judge the result.
+global_route -end_incremental -allow_congestion -verbose -congestion_report_file $out/reports/5_3_congestion.rpt
 connect_supplies
 
 # route

@@ -37,7 +37,12 @@ set delay_cells [repair_hold_rounds $env(HOLD_DELAY_CELL) eco_shift_hold $env(EC
 legalize_new_cells $state
 set touched [unroute_touched_nets $state]
 set unrouted [unrouted_nets]
-global_route -end_incremental -congestion_report_file $out/reports/5_3_shift_congestion.rpt
+# With the hold margin of 15 ps, r14's repair added hold buffers on 2,652
+# shift endpoints (2,647 new cells legalized), and the incremental global route of their nets stopped with
+# GRT-0116 (congestion). Their guides only lead the detailed router, which
+# routes every signal net again in the func session, so congestion is allowed
+# here and reported.
+global_route -end_incremental -allow_congestion -verbose -congestion_report_file $out/reports/5_3_shift_congestion.rpt
 connect_supplies
 
 # report
