@@ -35,7 +35,13 @@ pins are timed with a BUFx4_ASAP7_75t_L driver at the pin, as every input is,
 and the spine must deliver an edge no slower than that driver's into the pin.
 The arrivals below are those of run r13's final database with sign-off's
 extraction, from each clock pin to the clock pins of its registers, latches and
-SRAMs.
+SRAMs. Run r14 has the same tree through global routing, and its sign-off
+clocks check gives mean arrivals of 336.4, 268.6 and 229.6 ps for clk_core and
+279.4, 205.8 and 163.2 ps for hclk at SS, TT and FF, with clk_core skew 64.7
+ps at SS; its earliest and latest sinks by corner were not extracted. The
+block's own clock-tree script, which times late arrivals with the SDC's
+derates, reads r14's latest clk_core sink at 408.0 ps at SS, over the 350 ps
+limit (see signoff/pending).
 
 .. list-table::
    :header-rows: 1
@@ -258,11 +264,18 @@ feed points adds to it and must be budgeted at chip level.
 The two arrays together are centred on the block's core, so VDD has 28 points,
 with a column at each edge, and VSS has 24. Their positions, each on an M7
 strap of its net, are listed in the sign-off configuration's feed point file.
-At the workload's 106.7 mW (run r11, TT, sign-off's figure, with each SRAM at
-its Liberty power plus 1.5 mW) each rail carries about 152 mA, about 5.4 mA a
-VDD point and 6.4 mA a VSS point on average, and the block's own drop was
-2.02% on VDD and 1.89% on VSS. Power rests on the typical-only SRAM view and
-on activity from a simulation without cell delays, so it is an estimate.
+In func mode at the workload's activity the block takes 108.3 mW (run r14,
+TT, sign-off's figure), 89.1 mW of it in the 22 SRAM macros, each taken at its
+Liberty power plus the specification's 1.5 mW, so about 4.05 mW a macro, a
+conservative reading of the specification's 1.5 mW. Each rail then carries
+about 155 mA at 0.7 V, on average 5.5 mA a VDD point and 6.4 mA a VSS point;
+the largest branch current in sign-off's grid analysis is 8.2 mA on VDD and
+9.2 mA on VSS. The block's own static drop from the feed points was 2.09%
+(14.6 mV) on VDD and 1.93% (13.5 mV) on VSS. In scan shift, with every clock
+gate open and half the nets toggling each cycle, the views stage reports
+20.7 mW at TT (views/slice_compositor_shift_power.rpt of the build; 8.8 mW of
+it in the macros). Power rests on the typical-only SRAM view and on activity
+from a simulation without cell delays, so both figures are estimates.
 
 Stack
 -----
@@ -282,7 +295,7 @@ from the lower left corner of the 312.336 x 195.210 um die (y on the west and
 east edges, x on the north and south edges). clk_core is on the south edge
 next to the southwest corner. The table is generated from the final database
 by ``make pin-table``, and the one below is from the final database of run
-r13.
+r14.
 
 .. include:: pin_table.rst
 
@@ -291,7 +304,7 @@ Hand-off views
 
 The Makefile builds every view from a clean checkout with the installed tools
 (``make gds`` and ``make views``, into build/flow/ and build/flow/views/). The
-abstract and the three Liberty files of run r13 are also kept in the
+abstract and the three Liberty files of run r14 are also kept in the
 repository under views/ (``make copy-views``), and sign-off checks that they
 equal the views that each run builds. The other views are build products and
 are not kept. Each corner and

@@ -11,54 +11,48 @@ fakeram_256x64 macros (luma, chroma and overlay rings and two mesh stores).
 
 ![Routed layout](runs/layout.png)
 
-The block is not signed off. Run r13 is the first whole `make signoff` from
-an empty build folder that ran every stage, the ECO stage included, to the
-GDS and the hand-off views (run record r13). Its sign-off command was cut off
-by a shutdown of the machine after about 90 minutes, before its summary, its
-record and the own scripts, and the build folder was lost with the machine.
-By then its crossings check had failed (a scan chain ran from the first stage
-of a synchronizer into a lockup latch), so r13 could not have been signed
-off; the chain stitch is fixed since (commit b0034d7). Its slack check found
-setup met everywhere and hold missed at FF by up to 6.0 ps on 4 endpoints in
-shift and 0.1 ps on one in func, its electrical check found the slew of one
-70-load net at 0.381 ns against 0.32 ns, and the clk_core insertion delay was
-377.4 ps at SS against 350 ps, with skew at 64.7 ps within its 80 ps. Each
-open item stands in signoff/pending with its figure. Release 1.0 is not
-declared: the abstract and the Liberty views of r13 are kept under views/ and
-named under [[rebuilt]], and the release waits for a clean `make signoff` of
-the commit that holds them.
+The block is not signed off. Run r14 (run record r14) rebuilt it from an
+empty build folder to the GDS, the hand-off views, the sign-off command and
+the own scripts. Sign-off gave **SIGNOFF OPEN**: 28 checks pass, and the one
+open item is hold in shift mode at FF, 2.8 ps short on one of 30,034
+endpoints (scan_in[2] to the head of chain 2). Of the own scripts, all pass
+but the clk_core insertion delay: 408.0 ps against 350 ps, with skew 73.1 ps
+within its 80 ps. Both misses stand in signoff/pending with their figures and
+causes. r14 ran in two make processes: the first stopped in the ECO stage
+(GRT-0116), and the second, after the fix, redid only the stages from there
+on. Release 1.0 is not declared: it waits for one clean `make signoff` of
+the commit that holds the views under views/, which are r14's.
 
 ## Targets and results
 
-Figures of r13 are from the flow and sign-off checks that ran before the cut
-(run record r13); every step of r13 read the content of commit a42e067.
-Figures that r13 did not reach are those of r11 (commit 66edde1's flow, run
-records r11). Timing figures are from sign-off with extracted parasitics and
-5% derates, and rest on the typical-only SRAM view, so paths through the
-macros are estimates.
+Figures are of run r14 (flow of commit 8161ad7, views and pending list of
+97a8468; run record r14). Timing figures are from sign-off with extracted
+parasitics and 5% derates, and rest on the typical-only SRAM view, so paths
+through the macros are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clk_core setup at SS with OCV | 1.111 ns (900 MHz) | met: sign-off's slack check found no setup miss in either mode or any corner; +20.7 ps at SS with the flow's extraction after the ECO stage | r13 |
-| hclk | 3.333 ns (300 MHz) | met in every corner (sign-off's slack check) | r13 |
-| hold at SS and FF | 8 ps uncertainty | func: met at SS and TT, -0.1 ps at FF (1 endpoint); shift: met at SS and TT, -6.0 ps at FF (4 endpoints) | r13 |
-| clk_core insertion delay, skew | at most 350 ps, 80 ps | 377.4 ps, 64.7 ps at SS (sign-off extraction of the final database); 307.6 ps at TT, 268.3 ps at FF | r13 |
-| port registers | within 5% of the period of the mean arrival | met: sign-off's clocks check passed | r13 |
-| slew | 0.32 ns | 0.381 ns at FF on 37 pins of one net, 0.335 ns at SS | r13 |
-| SLVT share | at most 25% of cells | 213 of 108,755 cells (0.2%) after placement; final share not measured on r13 | r13 |
-| outline | 1.6:1, 50% starting utilization | die 312.336 x 195.210 um, core 308.232 x 190.890 um, 50.1% at the start; final utilization not measured on r13 (r11: 53.5%) | r13, r11 |
-| M6, M7 grid track share | at most 20%, 30% | not measured on r13; 19.2%, 29.0% on r11 | r11 |
-| static IR drop | at most 2.5% per rail | not measured on r13 (its ir check had not run); 2.02% on VDD, 1.89% on VSS on r11 with 0.504 um macro straps | r11 |
-| removed layers M8, M9, V7, V8, V9 | no shape in the GDS | not run on r13; none on r11 (V9 not checked then) | r11 |
-| router and deck | no marker | 0 router markers after the ECO reroute; sign-off's drc and lvs checks passed | r13 |
-| cells | about 52,000 placed (estimate) | 106,756 synthesized, 108,755 after placement, 2,330 hold cells in the final database, at LANES = 1 | r13 |
-| scan | 8 balanced chains | 8 chains; shift simulation not run on r13; all eight shift through on r11 | r11 |
-| throughput | band_cycles x LANES / 8192 at most 1.01 | 8192 x 1 / 8192 = 1.00 | bench |
-| pose to first pixel | at most 24 cycles | 21 cycles | bench |
-| bench, gate simulation | every run passes | sign-off's bench (16 runs) and gate simulation (24 runs) checks passed | r13 |
-| mutants, coverage | 85% and 70% caught; 90% lines and branches | sign-off's mutants and coverage checks passed | r13 |
-| equivalence, LVS | pass | passed (sign-off) | r13 |
-| sign-off | SIGNOFF PASS | no verdict: cut off after crossings had failed | r13 |
+| clk_core setup at SS with OCV | 1.111 ns (900 MHz) | worst slack +19.2 ps at SS, +225.7 ps at TT, +308.6 ps at FF (func); TNS 0 | r14 |
+| hclk | 3.333 ns (300 MHz) | met in every mode and corner (sign-off slack) | r14 |
+| hold at SS, TT and FF | 8 ps uncertainty | func: +20.7, +11.3, +0.4 ps; shift: +20.7, +11.3, **-2.8 ps** (1 endpoint at FF) | r14 |
+| clk_core insertion delay, skew | at most 350 ps, 80 ps | **408.0 ps**, 73.1 ps (own script, late arrivals with derates, sign-off SS parasitics); sign-off's clocks check: mean 336.4 ps, skew 64.7 ps | r14 |
+| port registers | within 5% of the period of the mean arrival | 12.7 ps (sign-off clocks check) | r14 |
+| slew | 0.32 ns | no pin over (sign-off electrical) | r14 |
+| SLVT share | at most 25% of cells | 2.12% (2,481 of 117,085) | r14 |
+| outline | 1.6:1, 50% starting utilization | die 312.336 x 195.210 um, core 308.232 x 190.890 um, 50.1% at the start, 53.1% final | r14 |
+| M6, M7 grid track share | at most 20%, 30% | 19.2%, 29.0% on the final database | r14 |
+| static IR drop | at most 2.5% per rail | 2.09% (14.6 mV) on VDD, 1.93% (13.5 mV) on VSS at 108.3 mW | r14 |
+| removed layers M8, M9, V7, V8, V9 | no shape in the GDS | none (own check on 6_final.gds) | r14 |
+| router and deck | no marker | 0 router markers; 0 deck markers in the judged rules; LVS passes | r14 |
+| cells | about 52,000 placed (estimate) | 106,734 synthesized, 117,085 placed (without taps and fill), 4,764 of them hold cells, at LANES = 1 | r14 |
+| scan | 8 balanced chains | 8 chains of 1,766 or 1,767 flops, all eight shift through in simulation | r14 |
+| throughput | band_cycles x LANES / 8192 at most 1.01 | 8192 x 1 / 8192 = 1.00 | r14 (bench) |
+| pose to first pixel | at most 24 cycles | 21 cycles | r14 (bench) |
+| bench, gate simulation | every run passes | 16 bench runs and 24 gate-level runs pass | r14 |
+| mutants | 85% and 70% caught | 93.3% and 95.0% | r14 |
+| coverage | 90% lines and branches | 98.9% lines, 99.1% branches | r14 |
+| equivalence, LVS | pass | pass | r14 |
+| sign-off | SIGNOFF PASS | SIGNOFF OPEN (hold in shift at FF) | r14 |
 
 LANES is 1: the first synthesis gave 141,586 cells at two lanes and 106,669 at
 one, and one lane comes nearest the planned size, which is corrected to the
@@ -115,9 +109,11 @@ checkout to 6_final.gds and the views, runs `signoff run
 signoff/slice_compositor.toml --record` and then the own scripts: the four-state reset simulation, the scan shift
 simulation, the removed-layer check, clk_core insertion delay and skew, the
 SLVT share and utilization, the grid track share on the final database, and
-the spoiled-input tests of the layout and scan checks. On run r13 at 8
-threads the flow to the GDS took 3 hours 45 minutes and the views 15; its
-sign-off command had run for about 90 minutes when it was cut off.
+the spoiled-input tests of the layout and scan checks. On run r14 at 8
+threads the flow to the GDS took about 2 hours 15 minutes of run time
+(synthesis to detailed routing 80 minutes, the ECO stage 45), the views 10,
+the sign-off command 62 and the own scripts 10. The test command took 7
+minutes 20 seconds at 3 threads from a clean clone (commit 4d70bf3).
 
 RTL freeze: the RTL is that of commit 485f110 with two changes, the hresetn
 gate on ahb_hreadyout and ahb_hresp (review item C6, commit 267f045) and the
