@@ -112,8 +112,9 @@ SLVT share and utilization, the grid track share on the final database, and
 the spoiled-input tests of the layout and scan checks. On run r14 at 8
 threads the flow to the GDS took about 2 hours 15 minutes of run time
 (synthesis to detailed routing 80 minutes, the ECO stage 45), the views 10,
-the sign-off command 62 and the own scripts 10. The test command took 7
-minutes 20 seconds at 3 threads from a clean clone (commit 4d70bf3).
+the sign-off command 62 and the own scripts 10. `.ci/run` took 6 minutes
+22 seconds on 15 cores from a clean clone with an empty HOME (commit
+96b415e).
 
 RTL freeze: the RTL is that of commit 485f110 with two changes, the hresetn
 gate on ahb_hreadyout and ahb_hresp (review item C6, commit 267f045) and the
