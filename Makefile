@@ -62,7 +62,10 @@ $(FLOW_DIR)/stamps/eco_shift: $(FLOW_DIR)/5_2_route.odb FORCE
 	@$(STAMP) $@ "design platform placement clock_tree routing" flow/common.tcl flow/eco_shift.tcl $(SHIFT_SDC) $<
 $(FLOW_DIR)/stamps/eco: $(FLOW_DIR)/5_3_eco_shift.odb FORCE
 	@$(STAMP) $@ "design platform placement clock_tree routing" flow/common.tcl flow/eco.tcl $(FUNC_SDC) $<
-$(FLOW_DIR)/stamps/finish: $(FLOW_DIR)/5_3_eco.odb FORCE
+$(FLOW_DIR)/stamps/eco_hold: $(FLOW_DIR)/5_3_eco.odb FORCE
+	@$(STAMP) $@ "design platform placement clock_tree routing" flow/common.tcl flow/eco.tcl flow/eco_hold.tcl \
+	  $(FUNC_SDC) $(SHIFT_SDC) $<
+$(FLOW_DIR)/stamps/finish: $(FLOW_DIR)/5_4_eco_hold.odb FORCE
 	@$(STAMP) $@ "design platform placement finishing" flow/common.tcl flow/finish.tcl $<
 
 # platform
@@ -121,12 +124,15 @@ $(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/stamps/detail_route
 # eco
 # The last hold, setup and electrical misses are repaired on the routed
 # database: shift-mode hold first, then func, then every signal net is
-# routed again.
-eco: $(FLOW_DIR)/5_3_eco.odb
+# routed again. The hold misses left after that routing get delay cells, and
+# only their nets are routed again.
+eco: $(FLOW_DIR)/5_4_eco_hold.odb
 $(FLOW_DIR)/5_3_eco_shift.odb: $(FLOW_DIR)/stamps/eco_shift
 	$(OPENROAD) flow/eco_shift.tcl $(RUN_LOG)
 $(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/stamps/eco
 	$(OPENROAD) flow/eco.tcl $(RUN_LOG)
+$(FLOW_DIR)/5_4_eco_hold.odb: $(FLOW_DIR)/stamps/eco_hold
+	$(OPENROAD) flow/eco_hold.tcl $(RUN_LOG)
 
 # fill, final database and stream
 # The SRAM macros have an abstract only, so their cells stay empty in the GDS.

@@ -227,3 +227,11 @@ proc buffer_gate_outputs {} {
     }
   }
 }
+
+# markers in a detailed route report, which is empty when the route ends clean
+proc router_markers {file} {
+  set channel [open $file]
+  set markers [regexp -all -line {^\s*violation type:} [read $channel]]
+  close $channel
+  return $markers
+}

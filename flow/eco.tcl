@@ -2,15 +2,17 @@ source flow/common.tcl
 
 # timing after routing
 # Run by the routing session below in processes of its own, one a mode, on
-# the database that it wrote. The shift SDC cannot follow the func SDC in one
-# session (see the shift stage), and the shift hold cells were repaired
-# before every net was routed again, so shift hold is timed here once more.
+# the database that it wrote, and in the same way by the hold stage after it
+# (ECO_CHECKPOINT). The shift SDC cannot follow the func SDC in one session
+# (see the shift stage), and the shift hold cells were repaired before every
+# net was routed again, so shift hold is timed here once more.
 if {[info exists env(ECO_REPORT)]} {
-  load_checkpoint 5_3_eco $env(TIMING_CORNERS)
+  set checkpoint [expr {[info exists env(ECO_CHECKPOINT)] ? $env(ECO_CHECKPOINT) : "5_3_eco"}]
+  load_checkpoint $checkpoint $env(TIMING_CORNERS)
   set_routing_layers -signal $env(ROUTING_LAYERS) -clock $env(TRUNK_LAYERS)
-  extract_routed $out/5_3_eco.spef
+  extract_routed $out/$checkpoint.spef
   set ::clock_tree_built 1
-  set report $out/reports/5_3_eco.rpt
+  set report $out/reports/$checkpoint.rpt
   if {$env(ECO_REPORT) eq "shift"} {
     read_sdc $env(SHIFT_SDC)
     unset_case_analysis [get_ports scan_en]
@@ -189,12 +191,7 @@ foreach net [$block getNets] {
 set_thread_count $env(THREADS)
 detailed_route -output_drc $out/reports/5_3_eco_drc.rpt -droute_end_iter $env(ROUTE_ITERATIONS) \
   -save_guide_updates -verbose 1
-set markers 0
-if {[file exists $out/reports/5_3_eco_drc.rpt]} {
-  set channel [open $out/reports/5_3_eco_drc.rpt]
-  set markers [regexp -all -line {^\s*violation type:} [read $channel]]
-  close $channel
-}
+set markers [router_markers $out/reports/5_3_eco_drc.rpt]
 
 set channel [open $report a]
 puts $channel "nets changed by the repair: $touched with wires, $unrouted without wires; every signal net routed again"
