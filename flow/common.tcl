@@ -228,9 +228,24 @@ proc buffer_gate_outputs {} {
   }
 }
 
-# markers in a detailed route report, which is empty when the route ends clean
-proc router_markers {file} {
-  set channel [open $file]
+# full reroute of an ECO
+# With the wires of the untouched nets kept, the router's first pass floods
+# with markers over the whole block (Rect Only, Short and Min Area, most on M2
+# and M3): 3,259,948 on r11 after the ECO's repair, and 3,340,635 on r14's ECO
+# result with 10 changed nets, against none up to 20% of the same pass. Every
+# signal wire is therefore removed and all nets are routed again along their
+# guides. Returns the router's marker count, read from its report, which is
+# empty when the route ends clean.
+proc route_every_net {drc_report} {
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  set_thread_count $::env(THREADS)
+  detailed_route -output_drc $drc_report -droute_end_iter $::env(ROUTE_ITERATIONS) \
+    -save_guide_updates -verbose 1
+  set channel [open $drc_report]
   set markers [regexp -all -line {^\s*violation type:} [read $channel]]
   close $channel
   return $markers

@@ -115,11 +115,12 @@ export HOLD_DELAY_CELL  = BUFx2_ASAP7_75t_L
 # net again. In r13 that cost up to 11 ps at FF (shift chain heads repaired to
 # +5 ps ended at -6 ps), so the ECO repairs to a wider margin than placement.
 export ECO_HOLD_MARGIN  = 15
-# On the routed result the last hold misses get a delay cell each, with only
-# the changed nets routed again. r14's worst shift endpoint read -0.4 ps in
-# the flow's extraction and -2.8 ps in sign-off's, hence the 5 ps margin. A
-# BUFx2 costs a func path about 20 ps at SS, hence the setup room.
-export ECO_ROUTED_HOLD_MARGIN = 5
+# On the routed result the last hold misses get a delay cell each, and every
+# net is routed again. r14's worst shift endpoint read -0.4 ps in the flow's
+# extraction and -2.8 ps in sign-off's, and a second full route moves slack
+# by a few ps, hence the 10 ps margin. A BUFx2 costs a func path about 20 ps
+# at SS, hence the setup room.
+export ECO_ROUTED_HOLD_MARGIN = 10
 export ECO_ROUTED_SETUP_ROOM  = 40
 
 # finishing

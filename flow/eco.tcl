@@ -178,20 +178,7 @@ global_route -end_incremental -allow_congestion -verbose -congestion_report_file
 connect_supplies
 
 # route
-# With the wires of the untouched nets kept, the router's first pass on r11
-# ended with 3,259,948 markers (Rect Only, Short and Min Area, most on M2 and
-# M3, over the whole block) against 6,169 at 30% of the first pass of r11's
-# full route, so every signal wire is removed and all nets are routed again
-# along the updated guides.
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-set_thread_count $env(THREADS)
-detailed_route -output_drc $out/reports/5_3_eco_drc.rpt -droute_end_iter $env(ROUTE_ITERATIONS) \
-  -save_guide_updates -verbose 1
-set markers [router_markers $out/reports/5_3_eco_drc.rpt]
+set markers [route_every_net $out/reports/5_3_eco_drc.rpt]
 
 set channel [open $report a]
 puts $channel "nets changed by the repair: $touched with wires, $unrouted without wires; every signal net routed again"

@@ -54,9 +54,8 @@ set ::clock_tree_built 1
 set block [ord::get_db_block]
 
 # endpoints
-# Sign-off's hold at FF has read up to 2.4 ps below the flow's extraction of
-# the same routed database (r14, head of scan chain 2), so every endpoint
-# within ECO_ROUTED_HOLD_MARGIN of zero in either mode is listed, shift first.
+# Every endpoint within ECO_ROUTED_HOLD_MARGIN of zero in either mode is
+# listed, shift first.
 foreach mode {shift func} {
   set env(HOLD_LIST) $mode
   exec openroad -no_init -no_splash -exit -threads $env(THREADS) flow/eco_hold.tcl >@ stdout 2>@ stderr
@@ -106,38 +105,15 @@ set unrouted [unrouted_nets]
 global_route -end_incremental -verbose
 connect_supplies
 
-# route the changed nets
-# Every other wire is kept. The router's pin access, which runs with those
-# wires in place, can leave a pin of an untouched net without an access point
-# (DRT-1231); that net then loses its wires too and the route is run again.
-set_thread_count $env(THREADS)
-set freed {}
-for {set attempt 0} {$attempt < 4} {incr attempt} {
-  set failed [catch {
-    detailed_route -output_drc $out/reports/5_4_eco_hold_drc.rpt -droute_end_iter $env(ROUTE_ITERATIONS) \
-      -save_guide_updates -verbose 1
-  } message]
-  if {!$failed} {
-    break
-  }
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} $message]
-  if {[llength $pins] == 0 || $attempt == 3} {
-    error "detailed_route failed: $message"
-  }
-  foreach {match name} $pins {
-    set net [[$block findITerm $name] getNet]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    lappend freed [$net getName]
-  }
-}
-set markers [router_markers $out/reports/5_4_eco_hold_drc.rpt]
+# route
+# Routing only the changed nets was tried here on r14 and flooded as in the
+# ECO stage (see route_every_net), so every net is routed again. A full route
+# after so small a change moves slack by a few ps, which the margin covers.
+set markers [route_every_net $out/reports/5_4_eco_hold_drc.rpt]
 
 set channel [open $report a]
 puts $channel "delay cells: $inserted"
-puts $channel "routed nets changed: $touched with wires, $unrouted without wires; every other wire kept"
-puts $channel "nets routed again after DRT-1231: [llength $freed] [join $freed]"
+puts $channel "nets changed: $touched with wires, $unrouted without wires; every signal net routed again"
 puts $channel "router markers: $markers"
 close $channel
 write_db $out/5_4_eco_hold.odb
