@@ -642,6 +642,14 @@ wires of the untouched nets kept, the router's first pass on r11 ended with
 against 6,169 at 30% of the first pass of r11's full route. Every signal wire is
 therefore removed and all nets are routed again along the updated guides.
 
+Hold repaired on placement estimates loses some of its margin in that route
+(up to 15.4 ps at FF in r14), so a last stage times the routed result in both
+modes with its own extraction. Every register or macro pin within 10 ps of a
+hold miss at SS or FF gets one BUFx2 right before it, unless its func setup
+slack at SS is under 40 ps. Routing only the changed nets flooded in the same
+way here (3,340,635 markers in the first pass on r14's ECO result with 10
+changed nets), so every net is routed again once more.
+
 Budget and results
 ~~~~~~~~~~~~~~~~~~
 
