@@ -33,15 +33,19 @@ block is budgeted at 320 ps of insertion delay (350 ps at most), and the port
 budgets count from the mean clock arrival at the block's registers. The clock
 pins are timed with a BUFx4_ASAP7_75t_L driver at the pin, as every input is,
 and the spine must deliver an edge no slower than that driver's into the pin.
-The arrivals below are those of run r13's final database with sign-off's
-extraction, from each clock pin to the clock pins of its registers, latches and
-SRAMs. Run r14 has the same tree through global routing, and its sign-off
-clocks check gives mean arrivals of 336.4, 268.6 and 229.6 ps for clk_core and
-279.4, 205.8 and 163.2 ps for hclk at SS, TT and FF, with clk_core skew 64.7
-ps at SS; its earliest and latest sinks by corner were not extracted. The
-block's own clock-tree script, which times late arrivals with the SDC's
-derates, reads r14's latest clk_core sink at 408.0 ps at SS, over the 350 ps
-limit (see signoff/pending).
+The arrivals below are those of run r15's final database with sign-off's
+extraction at each corner, without derates, from each clock pin (through the
+BUFx4_ASAP7_75t_L driver that the SDC puts at it) to the clock pins of its
+registers, latches and SRAMs, read as the late rising arrival of every
+register clock pin in one OpenROAD session a corner with the func SDC and
+its derates unset. Sign-off's clocks check gives mean arrivals about 9 ps
+lower for clk_core (336.4, 268.5 and 229.5 ps at SS, TT and FF) and 6 ps
+lower for hclk (279.6, 205.9 and 163.2 ps), with clk_core skew 65.0 ps at
+SS. That difference was not traced; the driver's delay at the pin is a
+likely part of it. The block's
+own clock-tree script, which times late arrivals with the SDC's derates,
+reads the latest clk_core sink at 408.5 ps at SS, over the 350 ps limit (see
+signoff/pending).
 
 .. list-table::
    :header-rows: 1
@@ -55,39 +59,39 @@ limit (see signoff/pending).
      - Sinks
    * - clk_core
      - SS
-     - 312.6
-     - 336.8
-     - 377.4
-     - 14,031
+     - 319.2
+     - 345.5
+     - 389.0
+     - 14,053
    * - clk_core
      - TT
-     - 247.6
-     - 268.9
-     - 307.6
-     - 14,031
+     - 252.0
+     - 275.5
+     - 316.9
+     - 14,053
    * - clk_core
      - FF
-     - 208.9
-     - 229.9
-     - 268.3
-     - 14,031
+     - 212.5
+     - 235.3
+     - 276.0
+     - 14,053
    * - hclk
      - SS
-     - 277.7
-     - 279.7
-     - 316.5
+     - 284.5
+     - 286.0
+     - 288.1
      - 101
    * - hclk
      - TT
-     - 204.2
-     - 206.0
-     - 221.8
+     - 208.8
+     - 210.4
+     - 212.4
      - 101
    * - hclk
      - FF
-     - 161.5
-     - 163.3
-     - 170.4
+     - 164.8
+     - 166.5
+     - 168.4
      - 101
 
 Chip-level balancing should take the mean arrival as the block's clock
@@ -264,14 +268,14 @@ feed points adds to it and must be budgeted at chip level.
 The two arrays together are centred on the block's core, so VDD has 28 points,
 with a column at each edge, and VSS has 24. Their positions, each on an M7
 strap of its net, are listed in the sign-off configuration's feed point file.
-In func mode at the workload's activity the block takes 108.3 mW (run r14,
+In func mode at the workload's activity the block takes 108.3 mW (run r15,
 TT, sign-off's figure), 89.1 mW of it in the 22 SRAM macros, each taken at its
 Liberty power plus the specification's 1.5 mW, so about 4.05 mW a macro, a
 conservative reading of the specification's 1.5 mW. Each rail then carries
 about 155 mA at 0.7 V, on average 5.5 mA a VDD point and 6.4 mA a VSS point;
-the largest branch current in sign-off's grid analysis is 8.2 mA on VDD and
-9.2 mA on VSS. The block's own static drop from the feed points was 2.09%
-(14.6 mV) on VDD and 1.93% (13.5 mV) on VSS. In scan shift, with every clock
+the largest branch current in sign-off's grid analysis of run r14 is 8.2 mA
+on VDD and 9.2 mA on VSS. The block's own static drop from the feed points was 2.09%
+(14.6 mV) on VDD and 1.93% (13.5 mV) on VSS in run r15. In scan shift, with every clock
 gate open and half the nets toggling each cycle, the views stage reports
 20.7 mW at TT (views/slice_compositor_shift_power.rpt of the build; 8.8 mW of
 it in the macros). Power rests on the typical-only SRAM view and on activity
@@ -295,7 +299,7 @@ from the lower left corner of the 312.336 x 195.210 um die (y on the west and
 east edges, x on the north and south edges). clk_core is on the south edge
 next to the southwest corner. The table is generated from the final database
 by ``make pin-table``, and the one below is from the final database of run
-r14.
+r15.
 
 .. include:: pin_table.rst
 
@@ -304,7 +308,7 @@ Hand-off views
 
 The Makefile builds every view from a clean checkout with the installed tools
 (``make gds`` and ``make views``, into build/flow/ and build/flow/views/). The
-abstract and the three Liberty files of run r14 are also kept in the
+abstract and the three Liberty files of run r15 are also kept in the
 repository under views/ (``make copy-views``), and sign-off checks that they
 equal the views that each run builds. The other views are build products and
 are not kept. Each corner and

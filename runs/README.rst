@@ -4,8 +4,10 @@ Runs
 Every run of the flow that decided something has a record in this folder. The
 ECO stage on r11 is recorded in r11_eco.rst, r12 in r12_flow.rst,
 r12_clock_tree.rst and r12_eco.rst, the first whole make signoff, r13, in
-r13_flow.rst, and r14 in r14_flow.rst with an excerpt of its sign-off output in
-r14_signoff.txt and its grid track share in track_share.txt. The table gives the stage reached and the figures at the slow corner (SS, 0.63 V,
+r13_flow.rst, r14 in r14_flow.rst with an excerpt of its sign-off output in
+r14_signoff.txt, and r15, the run of release 1.0, in r15_flow.rst with an
+excerpt of its sign-off output in r15_signoff.txt and its grid track share
+in track_share.txt. The table gives the stage reached and the figures at the slow corner (SS, 0.63 V,
 100 C) with the func SDC and 5% derates. Runs r01 to r05 have ideal clocks, r06
 on propagated clocks. Hold is the worse of SS and FF from r08 on. Figures up to
 global routing rest on estimated parasitics.
@@ -158,12 +160,22 @@ global routing rest on estimated parasitics.
      - 0
      - 0 router markers, 0 deck markers in judged rules
      - 15,476.6 (117,085 cells, 53.1%)
+   * - r15 make signoff from an empty build folder, one process, with the
+       hold stage on the routed result
+     - 3dd6595 (started on 4e74278)
+     - GDS, views, sign-off (SIGNOFF PASS), own scripts
+     - +23.7
+     - 0.0
+     - +10.2 (shift, FF); func +12.0 (FF)
+     - 0
+     - 0 router markers, 0 deck markers in judged rules
+     - 15,477.3 (117,095 cells, 53.1%)
 
 r03 and r04 ran on the RTL of commit 485f110 except for one equivalent rewrite
 that landed in that commit after their synthesis: the pose table's bound-warp
 write, which became an explicit loop over the six coefficient slots (see r02).
 
 The layout picture (layout.png) and the clock tree picture (clock_tree.png)
-are of the final database of r14, drawn by make pictures
+are of the final database of r15, drawn by make pictures
 (scripts/layout_data.tcl and scripts/layout_png.py). The r10 setup and
 hold figures are sign-off's, with extracted parasitics.

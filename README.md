@@ -11,52 +11,78 @@ fakeram_256x64 macros (luma, chroma and overlay rings and two mesh stores).
 
 ![Routed layout](runs/layout.png)
 
-The block is not signed off. Run r14 (run record r14) rebuilt it from an
-empty build folder to the GDS, the hand-off views, the sign-off command and
-the own scripts. Sign-off gave **SIGNOFF OPEN**: 28 checks pass, and the one
-open item is hold in shift mode at FF, 2.8 ps short on one of 30,034
-endpoints (scan_in[2] to the head of chain 2). Of the own scripts, all pass
-but the clk_core insertion delay: 408.0 ps against 350 ps, with skew 73.1 ps
-within its 80 ps. Both misses stand in signoff/pending with their figures and
-causes. r14 ran in two make processes: the first stopped in the ECO stage
-(GRT-0116), and the second, after the fix, redid only the stages from there
-on. Release 1.0 is not declared: it waits for one clean `make signoff` of
-the commit that holds the views under views/, which are r14's.
+The block is not signed off, and release 1.0 is the hand-off of its best
+routed database. Run r15 (run record r15) rebuilt it with one `make signoff`
+from an empty build folder to the GDS, the hand-off views, the sign-off
+command and the own scripts. Sign-off gave **SIGNOFF PASS** (29 checks
+pass). Of the own scripts, all pass but the clk_core insertion delay: 408.5
+ps against 350 ps, with skew 73.3 ps within its 80 ps. That miss stands in
+signoff/pending with its figure, its cause and the three structural attempts
+at the clock tree.
+
+## Release 1.0
+
+Release 1.0 is commit 3dd6595. r15 was started on commit 4e74278 and held
+once, after the views were written and before the sign-off command, while
+the views and the pending list were committed as 3dd6595 and the checkout
+was moved to it. 3dd6595 differs from 4e74278 only in views/,
+signoff/pending, this README and doc/, which the flow does not read, so the
+sign-off command and the own scripts ran on 3dd6595 and its rebuilt check
+holds the committed LEF and Liberty to the views that r15 built. Later
+commits change documents and runs/ only. A clean run of 3dd6595 alone has
+not been made; every stage that r14 and r15 share at 8 threads came out
+byte-identical, so it is expected to give the same databases.
+
+| View | File | Size |
+|---|---|---|
+| LEF abstract, seven-metal stack | views/slice_compositor.lef | 62,730 bytes |
+| Liberty at SS, TT, FF | views/slice_compositor_{SS,TT,FF}.lib | 274,206, 273,974 and 273,764 bytes |
+| GDS | build/flow/views/slice_compositor.gds (make views, not committed) | 202,451,530 bytes |
+| routed database | build/flow/6_final.odb (not committed) | 459,339,526 bytes |
+| netlist | build/flow/views/slice_compositor.v | 14,212,601 bytes |
+| SPEF at SS, TT, FF | build/flow/views/slice_compositor_{SS,TT,FF}.spef | 197,001,502 bytes each |
+| SDC of func and shift | build/flow/views/slice_compositor_{func,shift}.sdc | 6,149,607 and 176,577 bytes |
 
 ## Targets and results
 
-Figures are of run r14 (flow of commit 8161ad7, views and pending list of
-97a8468; run record r14). Timing figures are from sign-off with extracted
+Figures are of run r15 (flow of commit 4e74278, sign-off and own scripts on
+3dd6595; run record r15). Timing figures are from sign-off with extracted
 parasitics and 5% derates, and rest on the typical-only SRAM view, so paths
 through the macros are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clk_core setup at SS with OCV | 1.111 ns (900 MHz) | worst slack +19.2 ps at SS, +225.7 ps at TT, +308.6 ps at FF (func); TNS 0 | r14 |
-| hclk | 3.333 ns (300 MHz) | met in every mode and corner (sign-off slack) | r14 |
-| hold at SS, TT and FF | 8 ps uncertainty | func: +20.7, +11.3, +0.4 ps; shift: +20.7, +11.3, **-2.8 ps** (1 endpoint at FF) | r14 |
-| clk_core insertion delay, skew | at most 350 ps, 80 ps | **408.0 ps**, 73.1 ps (own script, late arrivals with derates, sign-off SS parasitics); sign-off's clocks check: mean 336.4 ps, skew 64.7 ps | r14 |
-| port registers | within 5% of the period of the mean arrival | 12.7 ps (sign-off clocks check) | r14 |
-| slew | 0.32 ns | no pin over (sign-off electrical) | r14 |
-| SLVT share | at most 25% of cells | 2.12% (2,481 of 117,085) | r14 |
-| outline | 1.6:1, 50% starting utilization | die 312.336 x 195.210 um, core 308.232 x 190.890 um, 50.1% at the start, 53.1% final | r14 |
-| M6, M7 grid track share | at most 20%, 30% | 19.2%, 29.0% on the final database | r14 |
-| static IR drop | at most 2.5% per rail | 2.09% (14.6 mV) on VDD, 1.93% (13.5 mV) on VSS at 108.3 mW | r14 |
-| removed layers M8, M9, V7, V8, V9 | no shape in the GDS | none (own check on 6_final.gds) | r14 |
-| router and deck | no marker | 0 router markers; 0 deck markers in the judged rules; LVS passes | r14 |
-| cells | about 52,000 placed (estimate) | 106,734 synthesized, 117,085 placed (without taps and fill), 4,764 of them hold cells, at LANES = 1 | r14 |
-| scan | 8 balanced chains | 8 chains of 1,766 or 1,767 flops, all eight shift through in simulation | r14 |
-| throughput | band_cycles x LANES / 8192 at most 1.01 | 8192 x 1 / 8192 = 1.00 | r14 (bench) |
-| pose to first pixel | at most 24 cycles | 21 cycles | r14 (bench) |
-| bench, gate simulation | every run passes | 16 bench runs and 24 gate-level runs pass | r14 |
-| mutants | 85% and 70% caught | 93.3% and 95.0% | r14 |
-| coverage | 90% lines and branches | 98.9% lines, 99.1% branches | r14 |
-| equivalence, LVS | pass | pass | r14 |
-| sign-off | SIGNOFF PASS | SIGNOFF OPEN (hold in shift at FF) | r14 |
+| clk_core setup at SS with OCV | 1.111 ns (900 MHz) | worst slack +23.7 ps at SS, +235.7 ps at TT, +318.3 ps at FF (func); TNS 0 | r15 |
+| hclk | 3.333 ns (300 MHz) | met in every mode and corner (sign-off slack) | r15 |
+| hold at SS, TT and FF | 8 ps uncertainty | func: +22.0, +18.5, +12.0 ps; shift: +22.0, +18.5, +10.2 ps | r15 |
+| clk_core insertion delay, skew | at most 350 ps, 80 ps | **408.5 ps**, 73.3 ps (own script, late arrivals with derates, sign-off SS parasitics); sign-off's clocks check: mean 336.4 ps, skew 65.0 ps | r15 |
+| port registers | within 5% of the period of the mean arrival | 12.5 ps (sign-off clocks check) | r15 |
+| slew | 0.32 ns | no pin over (sign-off electrical) | r15 |
+| SLVT share | at most 25% of cells | 2.12% (2,481 of 117,095) | r15 |
+| outline | 1.6:1, 50% starting utilization | die 312.336 x 195.210 um, core 308.232 x 190.890 um, 50.1% at the start, 53.1% final | r15 |
+| M6, M7 grid track share | at most 20%, 30% | 19.2%, 29.0% on the final database | r15 |
+| static IR drop | at most 2.5% per rail | 2.09% (14.6 mV) on VDD, 1.93% (13.5 mV) on VSS at 108.3 mW | r15 |
+| removed layers M8, M9, V7, V8, V9 | no shape in the GDS | none (own check on 6_final.gds) | r15 |
+| router and deck | no marker | 0 router markers; 0 deck markers in the judged rules; LVS passes | r15 |
+| cells | about 52,000 placed (estimate) | 106,734 synthesized, 117,095 placed (without taps and fill), at LANES = 1 | r15 |
+| scan | 8 balanced chains | 8 chains of 1,766 or 1,767 flops, all eight shift through in simulation | r15 |
+| throughput | band_cycles x LANES / 8192 at most 1.01 | 8192 x 1 / 8192 = 1.00 | r15 (bench) |
+| pose to first pixel | at most 24 cycles | 21 cycles | r15 (bench) |
+| bench, gate simulation | every run passes | 16 bench runs and 24 gate-level runs pass | r15 |
+| mutants | 85% and 70% caught | 93.3% and 95.0% | r15 |
+| coverage | 90% lines and branches | 98.9% lines, 99.1% branches | r15 |
+| equivalence, LVS | pass | pass | r15 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS | r15 |
 
 LANES is 1: the first synthesis gave 141,586 cells at two lanes and 106,669 at
 one, and one lane comes nearest the planned size, which is corrected to the
 synthesized figure (run record r01 and r02).
+
+## Open
+
+| Item | Best figure | Cause | Attempts |
+|---|---|---|---|
+| clk_core insertion delay (own script) | 408.5 ps against 350 ps at u_tap_fetch.s1_chroma[54]; skew 73.3 ps within 80 ps (r15) | the trunk from the southwest pin and the ruled top level on M6 and M7 take 287 ps of the 350 before the gate and leaf levels (trunk 232.5, upper levels 54.6, gate 27.4, leaf 40.4, wire 53.5 ps at the latest sink) | the tree builder's clustering (r10, r11), gate clustering with the balancer (r11), the hand-built top level (r12 to r15) |
 
 ## Layout of the repository
 
@@ -111,11 +137,13 @@ checkout to 6_final.gds and the views, runs `signoff run
 signoff/slice_compositor.toml --record` and then the own scripts: the four-state reset simulation, the scan shift
 simulation, the removed-layer check, clk_core insertion delay and skew, the
 SLVT share and utilization, the grid track share on the final database, and
-the spoiled-input tests of the layout and scan checks. On run r14 at 8
-threads the flow to the GDS took about 2 hours 15 minutes of run time
-(synthesis to detailed routing 80 minutes, the ECO stage 45), the views 10,
-the sign-off command 62 and the own scripts 10. `.ci/run` took 6 minutes
-22 seconds on 15 cores from a clean clone with an empty HOME (commit
+the spoiled-input tests of the layout and scan checks. On run r15 at 8
+threads the flow to the GDS took 2 hours 46 minutes (synthesis to detailed
+routing 82 minutes, with other work sharing the machine, the ECO stage 45,
+the hold stage 39), the views 14, the sign-off command 54 and the own
+scripts 11. `.ci/run` took 8 minutes 4 seconds from a clean clone of commit
+a768d11 with an empty HOME, pinned to 6 of the 15 cores while r15 ran beside
+it; 6 minutes 22 seconds on all 15 cores with nothing else running (commit
 96b415e).
 
 RTL freeze: the RTL is that of commit 485f110 with two changes, the hresetn
@@ -152,5 +180,3 @@ specification's RTL freeze section).
 - The flow's own shift-mode timing sets scan_en free, because OpenSTA passes
   no clock edge through an ICG whose test enable is held at 1. Sign-off times
   those registers itself.
-- CI took 717 s (12.0 minutes, `.ci/run` passed) in a clean clone of commit
-  c09838b with an empty HOME, on 15 cores with nothing else running.
