@@ -26,9 +26,9 @@ insertion and 45.7 ps of skew on the extracted result, against 408.5 ps and
 73.3 ps in r15. r16 is not a release. Its gate copies and their nets shared
 names, which stopped Yosys and Icarus on the final netlist and cost 431 nets
 their parasitics, and its clock pin slew at TT reached 62.9 ps against 60 ps,
-so sign-off gave SIGNOFF FAIL. Both are fixed in the flow, and run r17 with
-the fixes is in progress. The views under views/ stay those of release 1.0
-until r17's are committed ahead of the release 1.1 run.
+so sign-off gave SIGNOFF FAIL. Both are fixed in the flow. Run r17 built the
+block with the fixes to its views, which stand under views/ for the release
+1.1 run.
 
 ## Release 1.0
 
