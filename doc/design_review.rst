@@ -719,7 +719,8 @@ in OpenSTA on the kit's SS and FF Liberty where a finding needed them.
        level is SLVT on the minimum width. The clock tree check names the
        parts of each path (commit 840e537).
      - Run record r16 (tree stage on r15's placement, attempts 5A to 5R) and
-       the own clock check on the extracted result of run r16.
+       the own clock check on the extracted result of runs r16 and r17 (r17:
+       313.4 ps, skew 45.2 ps, 244.2 ps to the tap output).
    * - K14
      - Repeaters in the 104 um and 52 um nets of the top level add a stage of
        about 36 ps and save about 18 ps of wire and load.
@@ -733,7 +734,8 @@ in OpenSTA on the kit's SS and FF Liberty where a finding needed them.
      - low
      - None. Run r15 met hold at FF in both modes with 84 hold cells at SRAM
        inputs and 4,774 hold cells in all.
-     - Hold cells by class (make hold-report) on run r16.
+     - Hold cells by class (make hold-report) on runs r16 and r17 (r17: 108
+       at SRAM inputs, 4,876 in all, hold met at FF in both modes).
    * - K16
      - With scan_en held at 1 by case analysis, OpenSTA passes no clock edge
        through an ICG, so gated registers drop out of shift timing in any
@@ -762,7 +764,7 @@ in OpenSTA on the kit's SS and FF Liberty where a finding needed them.
        included. The estimate takes the ruled nets at the platform's
        capacitance, about 40% above extraction, which read 26 ps high at the
        tap output on r15. The targets stand and the actual split is reported.
-     - Own clock check on the extracted result of run r16.
+     - Own clock check on the extracted result of runs r16 and r17.
    * - K19
      - The hclk chain was sized from its first buffer, which is driven by the
        pin's slower edge (22.7 against 19.5 ps a stage at SS), so the chain
@@ -772,8 +774,10 @@ in OpenSTA on the kit's SS and FF Liberty where a finding needed them.
      - The chain is sized from its second buffer. It is balanced at SS only,
        and shift hold between the clocks at FF is left to hold repair.
      - Hold cells on crossings (make hold-report) and sign-off hold in shift
-       on run r16.
+       on runs r16 and r17 (r17: 11 crossing cells, shift hold +11.5 ps at
+       FF, hclk's mean 27 ps after clk_core's at SS).
 
 Not checked in this review: whether sign-off's equivalence check proves the
-gate copies, which only the sign-off run of r16 shows, nested clock gates, the
-exact grid track shares and the wire resistance below the taps.
+gate copies (it could not read r16's netlist, and passed on r17's), nested
+clock gates, the exact grid track shares and the wire resistance below the
+taps.

@@ -606,7 +606,8 @@ clock gate drives it or the port net. Within a tap cell the registers of one
 gate, or the ungated ones, form a group, so no gated subtree leaves its tap
 cell. Each group is cut into leaves of at most 32 registers, and each leaf gets
 a BUFx16f at the centre of its registers. With a BUFx12f there, run r16's
-clock pins reached 62.9 ps of slew at TT against sign-off's 60 ps. A gated leaf gets its own copy of the
+clock pins reached 62.9 ps of slew at TT against sign-off's 60 ps. With the
+BUFx16f, run r17's worst pin reached 59.96 ps, which leaves almost no margin. A gated leaf gets its own copy of the
 gate (ICGx4), and an ungated leaf gets a BUFx4f, which drives alike, beside its
 leaf buffer. Every register therefore sees its tap buffer, one gate or
 ungated buffer and one leaf buffer. An ICGx4 drives like a BUFx4f (2.95 kohm at
@@ -725,7 +726,9 @@ registers at 285.7 to 334.4 ps (mean 307.8 ps), with the ruled nets at the
 table's capacitance. On the same estimate r15's final tree reads 435.8 ps.
 These are estimates before routing. Routed and extracted in run r16, the
 latest register arrived at 312.8 ps with 45.7 ps of skew, 246.2 ps of it to
-the tap output and 66.6 ps below the tap. The insertion delay, skew and cell counts
+the tap output and 66.6 ps below the tap. Run r17, with BUFx16f leaves and
+every net annotated, gave 313.4 ps with 45.2 ps of skew (244.2 ps to the tap
+output, 69.2 ps below it). The insertion delay, skew and cell counts
 of the final layout are given in the README and the run records (runs/).
 
 Power grid

@@ -10,7 +10,9 @@ excerpt of its sign-off output in r15_signoff.txt and its grid track share
 in track_share.txt, and its clock paths in r15_clock_paths.txt. The attempts
 at the tree below the taps and r16, the
 first routed run of that tree, are in r16_clock_tree.rst and r16_flow.rst,
-with r16's sign-off output in r16_signoff.txt. The table gives the stage reached and the figures at the slow corner (SS, 0.63 V,
+with r16's sign-off output in r16_signoff.txt. r17, the same tree with the
+fixes of r16's misses, is in r17_flow.rst and r17_signoff.txt. The table
+gives the stage reached and the figures at the slow corner (SS, 0.63 V,
 100 C) with the func SDC and 5% derates. Runs r01 to r05 have ideal clocks, r06
 on propagated clocks. Hold is the worse of SS and FF from r08 on. Figures up to
 global routing rest on estimated parasitics.
@@ -184,12 +186,23 @@ global routing rest on estimated parasitics.
      - 0
      - 0 router markers, 0 deck markers in judged rules
      - 15,186.2 (115,493 cells, 52.6%)
+   * - r17 make views from an empty build folder with the _gclk nets and
+       BUFx16f leaves; sign-off and own scripts on its build folder
+     - de58eee (flow of e1c6865, started on cba5b39)
+     - GDS, views, sign-off (SIGNOFF FAIL on stale pending rows only), own
+       scripts pass
+     - +31.9
+     - 0.0
+     - +11.5 (FF, func and shift)
+     - 0
+     - 0 router markers, 0 deck markers in judged rules
+     - 15,231 (115,524 cells, 52.7%)
 
 r03 and r04 ran on the RTL of commit 485f110 except for one equivalent rewrite
 that landed in that commit after their synthesis: the pose table's bound-warp
 write, which became an explicit loop over the six coefficient slots (see r02).
 
 The layout picture (layout.png) and the clock tree picture (clock_tree.png)
-are of the final database of r15, drawn by make pictures
+are of the final database of r17, drawn by make pictures
 (scripts/layout_data.tcl and scripts/layout_png.py). The r10 setup and
 hold figures are sign-off's, with extracted parasitics.
