@@ -33,7 +33,7 @@ block is budgeted at 320 ps of insertion delay (350 ps at most), and the port
 budgets count from the mean clock arrival at the block's registers. The clock
 pins are timed with a BUFx4_ASAP7_75t_L driver at the pin, as every input is,
 and the spine must deliver an edge no slower than that driver's into the pin.
-The arrivals below are sign-off's, from its clocks check on run r15's final
+The arrivals below are sign-off's, from its clocks check on run r17's final
 database with its own extraction and the func SDC at each corner. Every
 register and latch clock pin is taken at its active edge, which is the falling
 edge for the scan lockup latch, and the SRAM clock pins are left out. A pin's
@@ -44,14 +44,14 @@ every such pin of the clock, not over the port registers alone. The kit's
 Liberty gives each input pin a range of capacitance, and early arrivals are
 timed with its low end. Even without derates the late arrival of a clk_core
 pin is therefore 19 ps above its early one on average at SS, and the midpoint
-is half that below the late arrival. The mean of the late rising arrivals
-without derates is higher than the table's by 9.1, 6.9 and 5.7 ps for
-clk_core and by 6.4, 4.5 and 3.2 ps for hclk at SS, TT and FF. The derates
-raise the table's means by less than 0.5 ps, and the lockup latch's falling
-edge raises hclk's by 0.3 ps at SS. The block's own clock-tree script, which
-times late arrivals with the SDC's derates, reads the latest clk_core sink of
-run r15 at 408.5 ps at SS, over the 350 ps limit, and that miss is the one
-item that sign-off lists as pending.
+is half that below the late arrival. On run r15 the mean of the late rising
+arrivals without derates was higher than the table's means by 9.1, 6.9 and
+5.7 ps for clk_core and by 6.4, 4.5 and 3.2 ps for hclk at SS, TT and FF, the
+derates raised the means by less than 0.5 ps, and the lockup latch's falling
+edge raised hclk's by 0.3 ps at SS. These offsets were not measured again on
+r17. The block's own clock-tree script, which times late arrivals with the
+SDC's derates, reads the latest clk_core sink of run r17 at 313.4 ps at SS,
+within the 350 ps limit, with 45.2 ps of skew.
 
 .. list-table::
    :header-rows: 1
@@ -65,47 +65,47 @@ item that sign-off lists as pending.
      - Sinks
    * - clk_core
      - SS
-     - 312.6
-     - 336.4
-     - 377.6
+     - 249.4
+     - 268.8
+     - 289.6
      - 14,031
    * - clk_core
      - TT
-     - 247.4
-     - 268.5
-     - 307.9
+     - 205.0
+     - 222.2
+     - 243.0
      - 14,031
    * - clk_core
      - FF
-     - 208.8
-     - 229.5
-     - 268.6
+     - 181.9
+     - 198.4
+     - 219.8
      - 14,031
    * - hclk
      - SS
-     - 277.7
-     - 279.6
-     - 316.0
+     - 294.4
+     - 296.0
+     - 331.8
      - 101
    * - hclk
      - TT
-     - 204.2
-     - 205.9
-     - 221.4
+     - 216.6
+     - 217.9
+     - 231.8
      - 101
    * - hclk
      - FF
-     - 161.5
-     - 163.2
-     - 170.1
+     - 171.4
+     - 172.7
+     - 177.5
      - 101
 
 Chip-level balancing should take the mean arrival as the block's clock
-latency, 336.8 ps for clk_core at SS. The latest hclk sink is the scan lockup
-latch. hclk is delayed inside the block by a chain of nine buffers that was
+latency, 268.8 ps for clk_core at SS. The latest hclk sink is the scan lockup
+latch. hclk is delayed inside the block by a chain of ten buffers that was
 sized on the placement estimate to clk_core's mean arrival. With the extracted
-wires clk_core's mean is 57 ps later than hclk's at SS, and that difference is
-what the hclk to clk_core paths see in scan shift, where the tester drives both
+wires hclk's mean is 27 ps later than clk_core's at SS, and that difference is
+what the paths between the clocks see in scan shift, where the tester drives both
 clocks at 100 MHz from one source. scan_en must be held at 0 in functional
 operation.
 
@@ -274,16 +274,16 @@ feed points adds to it and must be budgeted at chip level.
 The two arrays together are centred on the block's core, so VDD has 28 points,
 with a column at each edge, and VSS has 24. Their positions, each on an M7
 strap of its net, are listed in the sign-off configuration's feed point file.
-In func mode at the workload's activity the block takes 108.3 mW (run r15,
+In func mode at the workload's activity the block takes 106.1 mW (run r17,
 TT, sign-off's figure), 89.1 mW of it in the 22 SRAM macros, each taken at its
 Liberty power plus the specification's 1.5 mW, so about 4.05 mW a macro, a
 conservative reading of the specification's 1.5 mW. Each rail then carries
-about 155 mA at 0.7 V, on average 5.5 mA a VDD point and 6.4 mA a VSS point;
-the largest branch current in sign-off's grid analysis of run r14 is 8.2 mA
-on VDD and 9.2 mA on VSS. The block's own static drop from the feed points was 2.09%
-(14.6 mV) on VDD and 1.93% (13.5 mV) on VSS in run r15. In scan shift, with every clock
+about 152 mA at 0.7 V, on average 5.4 mA a VDD point and 6.3 mA a VSS point;
+the largest branch current in sign-off's grid analysis of run r17 is 8.2 mA
+on VDD and 9.1 mA on VSS. The block's own static drop from the feed points was 2.12%
+(14.9 mV) on VDD and 1.92% (13.4 mV) on VSS in run r17. In scan shift, with every clock
 gate open and half the nets toggling each cycle, the views stage reports
-20.7 mW at TT (views/slice_compositor_shift_power.rpt of the build; 8.8 mW of
+19.8 mW at TT (views/slice_compositor_shift_power.rpt of the build; 8.8 mW of
 it in the macros). Power rests on the typical-only SRAM view and on activity
 from a simulation without cell delays, so both figures are estimates.
 
@@ -305,7 +305,7 @@ from the lower left corner of the 312.336 x 195.210 um die (y on the west and
 east edges, x on the north and south edges). clk_core is on the south edge
 next to the southwest corner. The table is generated from the final database
 by ``make pin-table``, and the one below is from the final database of run
-r15.
+r17.
 
 .. include:: pin_table.rst
 
@@ -314,7 +314,7 @@ Hand-off views
 
 The Makefile builds every view from a clean checkout with the installed tools
 (``make gds`` and ``make views``, into build/flow/ and build/flow/views/). The
-abstract and the three Liberty files of run r15 are also kept in the
+abstract and the three Liberty files of run r17 are also kept in the
 repository under views/ (``make copy-views``), and sign-off checks that they
 equal the views that each run builds. The other views are build products and
 are not kept. Each corner and

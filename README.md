@@ -11,24 +11,25 @@ fakeram_256x64 macros (luma, chroma and overlay rings and two mesh stores).
 
 ![Routed layout](runs/layout.png)
 
-The block is not signed off, and release 1.0 is the hand-off of its best
-routed database. Run r15 (run record r15) rebuilt it with one `make signoff`
-from an empty build folder to the GDS, the hand-off views, the sign-off
-command and the own scripts. Sign-off gave **SIGNOFF PASS** (29 checks
-pass). Of the own scripts, all pass but the clk_core insertion delay: 408.5
-ps against 350 ps, with skew 73.3 ps within its 80 ps. That miss stands in
-signoff/pending with its figure, its cause and the structural attempts at the
-clock tree.
+The block is not yet signed off by a release run, and release 1.0 (run r15)
+remains the hand-off of record. Release 1.0 gave **SIGNOFF PASS** but missed
+the clk_core insertion delay in the own clock-tree script (408.5 ps against
+350 ps).
 
-Run r16 (run record r16) rebuilt the block with a fourth clock tree, in which
-no gated subtree leaves its tap cell: the own check read 312.8 ps of
-insertion and 45.7 ps of skew on the extracted result, against 408.5 ps and
-73.3 ps in r15. r16 is not a release. Its gate copies and their nets shared
-names, which stopped Yosys and Icarus on the final netlist and cost 431 nets
-their parasitics, and its clock pin slew at TT reached 62.9 ps against 60 ps,
-so sign-off gave SIGNOFF FAIL. Both are fixed in the flow. Run r17 built the
-block with the fixes to its views, which stand under views/ for the release
-1.1 run.
+Run r17 (run record r17) built the block with the fourth clock tree, in which
+no gated subtree leaves its tap cell, from an empty build folder to the views,
+which stand under views/. On r17's build folder the sign-off command gave
+**SIGNOFF PASS** (29 checks pass, run with --record from commit de58eee), and
+every own script passes, the clock-tree script included: 313.4 ps of insertion
+and 45.2 ps of skew. r17 is not a release, because its flow, its sign-off and
+its own scripts were not one `make signoff` from an empty build folder on one
+commit. Release 1.1 is to be that run on a commit holding r17's views and an
+empty pending list (de58eee or a later commit that changes documents only).
+
+Run r18 was started as that run at 21:00 on 09b890b, which holds r17's views
+but still listed r16's misses in signoff/pending. Sign-off fails any pending
+row under which nothing fails, so r18 cannot be the release; it was left
+running as a repeat of r17 from an empty folder (run record r18).
 
 ## Release 1.0
 
@@ -39,50 +40,53 @@ was moved to it. 3dd6595 differs from 4e74278 only in views/,
 signoff/pending, this README and doc/, which the flow does not read, so the
 sign-off command and the own scripts ran on 3dd6595 and its rebuilt check
 holds the committed LEF and Liberty to the views that r15 built. Later
-commits change documents and runs/ only. A clean run of 3dd6595 alone has
+commits change the clock tree flow (runs r16 and r17), and views/ now holds
+r17's views, so release 1.0's views are those of commit 3dd6595. A clean run of 3dd6595 alone has
 not been made; every stage that r14 and r15 share at 8 threads came out
 byte-identical, so it is expected to give the same databases.
 
-| View | File | Size |
-|---|---|---|
-| LEF abstract, seven-metal stack | views/slice_compositor.lef | 62,730 bytes |
-| Liberty at SS, TT, FF | views/slice_compositor_{SS,TT,FF}.lib | 274,206, 273,974 and 273,764 bytes |
-| GDS | build/flow/views/slice_compositor.gds (make views, not committed) | 202,451,530 bytes |
-| routed database | build/flow/6_final.odb (not committed) | 459,339,526 bytes |
-| netlist | build/flow/views/slice_compositor.v | 14,212,601 bytes |
-| SPEF at SS, TT, FF | build/flow/views/slice_compositor_{SS,TT,FF}.spef | 197,001,502 bytes each |
-| SDC of func and shift | build/flow/views/slice_compositor_{func,shift}.sdc | 6,149,607 and 176,577 bytes |
+| View | File | Size in r15 (bytes) | Size in r17 (bytes) |
+|---|---|---|---|
+| LEF abstract, seven-metal stack | views/slice_compositor.lef | 62,730 | 62,730 |
+| Liberty at SS, TT, FF | views/slice_compositor_{SS,TT,FF}.lib | 274,206, 273,974, 273,764 | 273,901, 273,812, 273,716 |
+| GDS | build/flow/views/slice_compositor.gds (make views, not committed) | 202,451,530 | 200,020,860 |
+| routed database | build/flow/6_final.odb (not committed) | 459,339,526 | 459,096,068 |
+| netlist | build/flow/views/slice_compositor.v | 14,212,601 | 13,539,310 |
+| SPEF at SS, TT, FF | build/flow/views/slice_compositor_{SS,TT,FF}.spef | 197,001,502 each | 196,071,236 each |
+| SDC of func and shift | build/flow/views/slice_compositor_{func,shift}.sdc | 6,149,607, 176,577 | 6,153,646, 175,215 |
 
 ## Targets and results
 
-Figures are of run r15 (flow of commit 4e74278, sign-off and own scripts on
-3dd6595; run record r15). Timing figures are from sign-off with extracted
+Figures are of run r17 (flow of commit e1c6865, views committed as 09b890b,
+sign-off on its build folder from de58eee; run record r17), with release 1.0
+(run r15) beside them. Timing figures are from sign-off with extracted
 parasitics and 5% derates, and rest on the typical-only SRAM view, so paths
 through the macros are estimates.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | r17 | Release 1.0 (r15) |
 |---|---|---|---|
-| clk_core setup at SS with OCV | 1.111 ns (900 MHz) | worst slack +23.7 ps at SS, +235.7 ps at TT, +318.3 ps at FF (func); TNS 0 | r15 |
-| hclk | 3.333 ns (300 MHz) | met in every mode and corner (sign-off slack) | r15 |
-| hold at SS, TT and FF | 8 ps uncertainty | func: +22.0, +18.5, +12.0 ps; shift: +22.0, +18.5, +10.2 ps | r15 |
-| clk_core insertion delay, skew | at most 350 ps, 80 ps | **408.5 ps**, 73.3 ps (own script, late arrivals with derates, sign-off SS parasitics); sign-off's clocks check: mean 336.4 ps, skew 65.0 ps | r15 |
-| port registers | within 5% of the period of the mean arrival | 12.5 ps (sign-off clocks check) | r15 |
-| slew | 0.32 ns | no pin over (sign-off electrical) | r15 |
-| SLVT share | at most 25% of cells | 2.12% (2,481 of 117,095) | r15 |
-| outline | 1.6:1, 50% starting utilization | die 312.336 x 195.210 um, core 308.232 x 190.890 um, 50.1% at the start, 53.1% final | r15 |
-| M6, M7 grid track share | at most 20%, 30% | 19.2%, 29.0% on the final database | r15 |
-| static IR drop | at most 2.5% per rail | 2.09% (14.6 mV) on VDD, 1.93% (13.5 mV) on VSS at 108.3 mW | r15 |
-| removed layers M8, M9, V7, V8, V9 | no shape in the GDS | none (own check on 6_final.gds) | r15 |
-| router and deck | no marker | 0 router markers; 0 deck markers in the judged rules; LVS passes | r15 |
-| cells | about 52,000 placed (estimate) | 106,734 synthesized, 117,095 placed (without taps and fill), at LANES = 1 | r15 |
-| scan | 8 balanced chains | 8 chains of 1,766 or 1,767 flops, all eight shift through in simulation | r15 |
-| throughput | band_cycles x LANES / 8192 at most 1.01 | 8192 x 1 / 8192 = 1.00 | r15 (bench) |
-| pose to first pixel | at most 24 cycles | 21 cycles | r15 (bench) |
-| bench, gate simulation | every run passes | 16 bench runs and 24 gate-level runs pass | r15 |
-| mutants | 85% and 70% caught | 93.3% and 95.0% | r15 |
-| coverage | 90% lines and branches | 98.9% lines, 99.1% branches | r15 |
-| equivalence, LVS | pass | pass | r15 |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS | r15 |
+| clk_core setup at SS with OCV | 1.111 ns (900 MHz) | worst slack +31.9 ps at SS, +230.7 ps at TT, +311.4 ps at FF (func); TNS 0 | +23.7, +235.7, +318.3 ps |
+| hclk | 3.333 ns (300 MHz) | met in every mode and corner (sign-off slack) | met |
+| hold at SS, TT and FF | 8 ps uncertainty | func: +29.1, +21.6, +11.5 ps; shift: +17.6, +21.6, +11.5 ps | func +22.0, +18.5, +12.0; shift +22.0, +18.5, +10.2 ps |
+| clk_core insertion delay, skew | at most 350 ps, 80 ps | 313.4 ps, 45.2 ps (own script, late arrivals with derates, sign-off SS parasitics); sign-off's clocks check: mean 268.8 ps | **408.5 ps**, 73.3 ps |
+| port registers | within 5% of the period of the mean arrival | 15.6 ps clk_core, 1.6 ps hclk (sign-off clocks check, SS) | 12.5 ps |
+| clock pin slew at TT | at most 60 ps | 59.96 ps (sign-off clocks check) | 43.2 ps |
+| slew | 0.32 ns | no pin over (sign-off electrical) | no pin over |
+| SLVT share | at most 25% of cells | 2.30% (2,661 of 115,524) | 2.12% |
+| outline | 1.6:1, 50% starting utilization | die 312.336 x 195.210 um, core 308.232 x 190.890 um, 50.1% at the start, 52.7% final | 53.1% final |
+| M6, M7 grid track share | at most 20%, 30% | 19.2%, 29.0% on the final database | 19.2%, 29.0% |
+| static IR drop | at most 2.5% per rail | 2.12% (14.9 mV) on VDD, 1.92% (13.4 mV) on VSS at 106.1 mW | 2.09%, 1.93% at 108.3 mW |
+| removed layers M8, M9, V7, V8, V9 | no shape in the GDS | none (own check on 6_final.gds) | none |
+| router and deck | no marker | 0 router markers; 0 deck markers in the judged rules; LVS passes | the same |
+| cells | about 52,000 placed (estimate) | 106,734 synthesized, 115,524 placed (without taps and fill), at LANES = 1; hold cells 4,876 | 117,095 placed; 4,774 hold cells |
+| scan | 8 balanced chains | 8 chains of 1,766 or 1,767 flops, all eight shift through in simulation | the same |
+| throughput | band_cycles x LANES / 8192 at most 1.01 | 8192 x 1 / 8192 = 1.00 (bench) | 1.00 |
+| pose to first pixel | at most 24 cycles | 21 cycles (bench) | 21 |
+| bench, gate simulation | every run passes | 16 bench runs and 24 gate-level runs pass | the same |
+| mutants | 85% and 70% caught | 93.3% and 95.0% | the same |
+| coverage | 90% lines and branches | 98.9% lines, 99.1% branches | the same |
+| equivalence, LVS | pass | pass | pass |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS on r17's build folder (not a release run) | SIGNOFF PASS |
 
 LANES is 1: the first synthesis gave 141,586 cells at two lanes and 106,669 at
 one, and one lane comes nearest the planned size, which is corrected to the
@@ -90,11 +94,11 @@ synthesized figure (run record r01 and r02).
 
 ## Open
 
-| Item | Best figure | Cause | Attempts |
+| Item | Figure | Cause | Next |
 |---|---|---|---|
-| clk_core insertion delay (own script) | 312.8 ps within 350 ps, skew 45.7 ps (r16, extracted); the check itself failed on 431 nets without parasitics | r15: 237.3 ps to the tap output and 171.2 ps below the tap, where each gate stood at its tap while its registers spread over several tap cells; r16 keeps each subtree in its tap cell (66.6 ps below the tap) | the tree builder's clustering (r10, r11), gate clustering with the balancer (r11), the hand-built top level (r12 to r15), the tree below the taps kept in each tap cell (r16) |
-| r16 netlist names | Yosys and Icarus could not read r16's final netlist (rtl, structure, crossings, equiv, gatesim, power, ir, own scan shift) | gate copies and their output nets had the same names | nets renamed with a _gclk suffix (commit cba5b39), to be shown by r17 |
-| clock pin slew at TT | 62.9 ps against 60 ps on 11 pins (r16) | BUFx12f leaves of up to 32 registers | BUFx16f leaves (commit e1c6865), to be shown by r17 |
+| release 1.1 | not run | r18 ran on a commit whose pending list still held r16's rows | one `make signoff` from an empty build folder on de58eee or later, in one make process |
+| clock pin slew at TT | 59.96 ps against 60 ps at u_mesh_store.mesh_n00[16] (r17) | BUFx16f leaves of up to 32 registers; passes by 0.04 ps | none before release 1.1; a placement change near that leaf can break it |
+| hclk mean arrival | 27 ps after clk_core's at SS (r17) | the hclk chain is sized on the tree stage's estimate, which runs above extraction | left as it is; shift hold between the clocks passes |
 
 ## Layout of the repository
 
