@@ -157,8 +157,8 @@ the spoiled-input tests of the layout and scan checks. On run r15 at 8
 threads the flow to the GDS took 2 hours 46 minutes (synthesis to detailed
 routing 82 minutes, with other work sharing the machine, the ECO stage 45,
 the hold stage 39), the views 14, the sign-off command 54 and the own
-scripts 11. `.ci/run` took 6 minutes 2 seconds and exited 0 on 7 of the 15 cores (the
-rest ran run r17), from a clean clone of commit d51d292 with an empty HOME.
+scripts 11. `.ci/run` took 5 minutes 51 seconds and exited 0 on 7 of the 15 cores (the
+rest ran run r18), from a clean clone of commit 77b95b9 with an empty HOME.
 
 RTL freeze: the RTL is that of commit 485f110 with two changes, the hresetn
 gate on ahb_hreadyout and ahb_hresp (review item C6, commit 267f045) and the
