@@ -11,7 +11,8 @@ in track_share.txt, and its clock paths in r15_clock_paths.txt. The attempts
 at the tree below the taps and r16, the
 first routed run of that tree, are in r16_clock_tree.rst and r16_flow.rst,
 with r16's sign-off output in r16_signoff.txt. r17, the same tree with the
-fixes of r16's misses, is in r17_flow.rst and r17_signoff.txt. The table
+fixes of r16's misses, is in r17_flow.rst and r17_signoff.txt, and its
+repeat from an empty folder, r18, in r18_flow.rst and r18_signoff.txt. The table
 gives the stage reached and the figures at the slow corner (SS, 0.63 V,
 100 C) with the func SDC and 5% derates. Runs r01 to r05 have ideal clocks, r06
 on propagated clocks. Hold is the worse of SS and FF from r08 on. Figures up to
@@ -191,6 +192,17 @@ global routing rest on estimated parasitics.
      - de58eee (flow of e1c6865, started on cba5b39)
      - GDS, views, sign-off (SIGNOFF FAIL on stale pending rows only), own
        scripts pass
+     - +31.9
+     - 0.0
+     - +11.5 (FF, func and shift)
+     - 0
+     - 0 router markers, 0 deck markers in judged rules
+     - 15,231 (115,524 cells, 52.7%)
+   * - r18 make signoff from an empty build folder, one process, as the
+       release run
+     - 09b890b
+     - GDS, views, sign-off (SIGNOFF FAIL on stale pending rows only), own
+       scripts pass; byte-identical to r17
      - +31.9
      - 0.0
      - +11.5 (FF, func and shift)

@@ -28,8 +28,11 @@ empty pending list (de58eee or a later commit that changes documents only).
 
 Run r18 was started as that run at 21:00 on 09b890b, which holds r17's views
 but still listed r16's misses in signoff/pending. Sign-off fails any pending
-row under which nothing fails, so r18 cannot be the release; it was left
-running as a repeat of r17 from an empty folder (run record r18).
+row under which nothing fails, so r18 is not the release (run record r18).
+It repeated r17 byte for byte from an empty build folder (every checkpoint,
+the netlist, LEF and Liberty; the SPEF but for its date line, the GDS but for
+its time stamps), its own scripts all passed, and its sign-off failed only
+on those rows, nine checks with "remove the row" as their one failed item.
 
 ## Release 1.0
 
@@ -96,7 +99,7 @@ synthesized figure (run record r01 and r02).
 
 | Item | Figure | Cause | Next |
 |---|---|---|---|
-| release 1.1 | not run | r18 ran on a commit whose pending list still held r16's rows | one `make signoff` from an empty build folder on de58eee or later, in one make process |
+| release 1.1 | not run | r18 ran on 09b890b, whose pending list still held r16's rows, and failed on them alone | one `make signoff` from an empty build folder on de58eee or later, in one make process |
 | clock pin slew at TT | 59.96 ps against 60 ps at u_mesh_store.mesh_n00[16] (r17) | BUFx16f leaves of up to 32 registers; passes by 0.04 ps | none before release 1.1; a placement change near that leaf can break it |
 | hclk mean arrival | 27 ps after clk_core's at SS (r17) | the hclk chain is sized on the tree stage's estimate, which runs above extraction | left as it is; shift hold between the clocks passes |
 
@@ -153,11 +156,11 @@ checkout to 6_final.gds and the views, runs `signoff run
 signoff/slice_compositor.toml --record` and then the own scripts: the four-state reset simulation, the scan shift
 simulation, the removed-layer check, clk_core insertion delay and skew, the
 SLVT share and utilization, the grid track share on the final database, and
-the spoiled-input tests of the layout and scan checks. On run r15 at 8
-threads the flow to the GDS took 2 hours 46 minutes (synthesis to detailed
-routing 82 minutes, with other work sharing the machine, the ECO stage 45,
-the hold stage 39), the views 14, the sign-off command 54 and the own
-scripts 11. `.ci/run` took 5 minutes 51 seconds and exited 0 on 7 of the 15 cores (the
+the spoiled-input tests of the layout and scan checks. On run r18 at 8
+threads, with other work on the remaining cores, make signoff took 3 hours
+33 minutes: the flow to the GDS 2 hours 23 minutes (synthesis to detailed
+routing 71 minutes, the ECO stage 36, the hold stage 36), the views 10, the
+sign-off command about 50 and the own scripts about 10. `.ci/run` took 5 minutes 51 seconds and exited 0 on 7 of the 15 cores (the
 rest ran run r18), from a clean clone of commit 77b95b9 with an empty HOME.
 
 RTL freeze: the RTL is that of commit 485f110 with two changes, the hresetn
