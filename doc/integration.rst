@@ -114,12 +114,12 @@ Resets
 
 rst_core_n and hresetn are active low and may be asserted asynchronously. Both
 are synchronized inside the block and act as synchronous resets, so both clocks
-must run while either reset is asserted. Each reset must be held for at least
-20 ns, which is 18 clk_core cycles and 6 hclk cycles at speed, alone or
-together. That is the length at which the bench's reset runs (test=reset_core,
-test=reset_host, test=reset_both and test=reset_bus) assert them. The logic
-itself needs less, as the table gives, so the 20 ns minimum has a margin of
-more than half its length.
+must run while either reset is asserted. Each reset must be held for at least 20
+ns and at least 6 hclk cycles, which is 18 clk_core cycles and 6 hclk cycles at
+speed, alone or together. That is the length at which the bench's reset runs
+(test=reset_core, test=reset_host, test=reset_both and test=reset_bus) assert
+them. The logic itself needs less, as the table gives, so the 20 ns minimum has
+a margin of more than half its length.
 
 .. list-table::
    :header-rows: 1
@@ -246,7 +246,7 @@ After reset, software brings the block up in this order:
    least RELEASE_LEAD ahead of the timebase when the generator is enabled, so
    that band 0 passes its release, cutoff and start points in order.
 4. Write the lead, age and margin registers where their reset values do not
-   suit the system. With LANES = 1 the leads must be raised.
+   suit the system.
 5. Write MESH_NODE 0 to 288 in ascending order, then MESH_COMMIT, and check
    that STATUS shows MESH_PENDING set and MESH_REFUSED clear.
 6. Set CTRL.GEN_ENABLE.

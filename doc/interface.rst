@@ -188,7 +188,9 @@ Clocks and resets
      - 300 MHz
      - 3.333 ns
 
-The two clocks are asynchronous to each other.
+The two clocks are asynchronous to each other. hclk may run at any frequency up
+to 300 MHz, and it may be stopped while no access is in flight and neither reset
+is asserted.
 
 rst_core_n and hresetn each pass through a two-flop synchronizer in their own
 domain and then act as synchronous resets (rst_core and rst_h). Each synchronized
@@ -196,16 +198,16 @@ reset is also passed through a two-flop synchronizer into the other domain
 (rst_h_in_core and rst_core_in_h). A reset therefore takes effect, and ends, two
 edges of its own clock after the pin changes.
 
-Each reset must be held low for at least 20 ns with both clocks running, which
-is 18 clk_core cycles and 6 hclk cycles at speed, whether the resets are
-asserted alone or together. The logic needs rst_core_n low at 7 or more clk_core
-rising edges (7.8 ns) and hresetn at 3 or more hclk rising edges (10.0 ns). A
-shorter core reset can let a write that the hclk side passes to the crossing as
-the reset reaches it be executed after the reset, or leave the crossing waiting
-for an acknowledge. A shorter bus reset lets ahb_hreadyout rise while rst_h is
-still asserted. The derivation is given in *Slice compositor integration
-notes*, section Resets.
-The resets may be asserted alone or together, in any order and any overlap.
+Each reset must be held low with both clocks running for at least 20 ns and at
+least 6 hclk cycles, whether the resets are asserted alone or together. That is
+18 clk_core cycles and 6 hclk cycles at speed, where the logic needs rst_core_n
+low at 7 or more clk_core rising edges (7.8 ns) and hresetn at 3 or more hclk
+rising edges (10.0 ns). A shorter core reset can let a write that the hclk side
+passes to the crossing as the reset reaches it be executed after the reset, or
+leave the crossing waiting for an acknowledge. A shorter bus reset lets
+ahb_hreadyout rise while rst_h is still asserted. The derivation is given in
+*Slice compositor integration notes*, section Resets. The resets may be asserted
+alone or together, in any order and any overlap.
 
 .. list-table::
    :header-rows: 1
@@ -300,8 +302,9 @@ rows 256 CbCr beats. cam_last marks the final beat of the row.
      - [16k+15:16k+8]
      - Cr of chroma pair 4i + k
 
-Other header bits are ignored. Chroma pair m of even row r covers luma columns 2m
-and 2m+1 of luma rows r and r+1. Its chroma row number is r/2 (0 to 1023).
+Other header bits, and cam_last on a header beat, are ignored. Chroma pair m of
+even row r covers luma columns 2m and 2m+1 of luma rows r and r+1. Its chroma
+row number is r/2 (0 to 1023).
 
 Luma row r is written to luma slot r mod 8, with Y beat i at word i. The chroma of
 even row r is written to chroma slot (r/2) mod 4, with CbCr beat i at word i.
@@ -387,10 +390,11 @@ ovl_last on the final beat. Overlay pixels are RGBA8 at half resolution.
      - [63:32]
      - overlay pixel 2i + 1
 
-Within a pixel, R is in bits [7:0], G in [15:8], B in [23:16] and A in [31:24].
-Overlay row q goes to overlay slot q mod 4. Beats 0 to 255 are written to macro
-2(q mod 4) at word i, and beats 256 to 511 to macro 2(q mod 4) + 1 at word
-i - 256. Output pixel (x, y) uses overlay pixel x >> 1 of overlay row y >> 1.
+Other header bits, and ovl_last on a header beat, are ignored. Within a pixel, R
+is in bits [7:0], G in [15:8], B in [23:16] and A in [31:24]. Overlay row q goes
+to overlay slot q mod 4. Beats 0 to 255 are written to macro 2(q mod 4) at word
+i, and beats 256 to 511 to macro 2(q mod 4) + 1 at word i - 256. Output pixel
+(x, y) uses overlay pixel x >> 1 of overlay row y >> 1.
 
 Residency, the wait after the header, abandoned rows and dropped beats follow the
 camera rules, with 512 data beats in every row. For status, ingest records the
@@ -400,9 +404,9 @@ Hold rule
 ~~~~~~~~~
 
 The earliest unfinished band is the band in process, if there is one. Otherwise
-it is the valid entry of the deadline table with the earliest deadline, released
-or not. If there is no such band, nothing is held. For that band n the floors are
-as follows.
+it is the valid entry of the deadline table with the earliest deadline (on a
+tie, the lowest index), released or not. If there is no such band, nothing is
+held. For that band n the floors are as follows.
 
 .. list-table::
    :header-rows: 1
@@ -496,7 +500,8 @@ The start at enable counts as a frame boundary. The generator fills the table,
 so it runs ahead of the display by as many bands as the table has free entries,
 and a new FRAME_BASE applies to the next frame whose band 0 it writes. Clearing
 GEN_ENABLE stops the generator and leaves the entries already written. Setting it
-again restarts at band 0 from FRAME_BASE.
+again restarts at band 0 from FRAME_BASE, and a write of 1 while it is 1 changes
+nothing.
 
 FRAME_PERIOD may be written while the generator runs. The frame in progress
 keeps its period up to and including the next band 0, and the new period applies
@@ -512,23 +517,26 @@ Pick and retire
 ~~~~~~~~~~~~~~~
 
 When no band is in process, the pick-and-retire loop, which takes two cycles,
-selects the valid, released entry with the earliest deadline (on a tie, the lowest
-index), clears its valid bit and makes it the band in process. An entry that
-software writes in the cycle of the pick is left out of that pick. A band stays
-in process until its last tap read has been issued, and the next pick may follow
-at once. When the picked band has n = 0, a pending mesh commit takes effect three
-cycles after the pick, before the band reads the mesh.
+selects the valid, released entry with the earliest deadline (on a tie, the
+lowest index), clears its valid bit and makes it the band in process. While no
+band is in process, an entry is picked in the first cycle in which it is valid
+and released. An entry that software writes in the cycle of the pick is left out
+of that pick. A band stays in process until its last tap read has been issued,
+and the next pick may follow at once. When the last tap read is issued, at most
+32 of the band's beats remain to be accepted. When the picked band has n = 0, a
+pending mesh commit takes effect three cycles after the pick, before the band
+reads the mesh.
 
 Binding
 ~~~~~~~
 
-A band binds in the cycle in which the timebase equals its cutoff T. A band
-picked after that binds in the first cycle in which it is ready to, at most 40
-cycles after its pick. Binding looks at the pose table entries whose stamp is not
-after T, that is (stamp - T) <= 0 as a signed difference. Among them P1 is the
-entry with the newest stamp (t1) and P0 the next newest (t0). Of two equal stamps
-the later arrival counts as newer. The binding uses the table as it stands in the
-cycle in which the band binds.
+A band binds in the first cycle in which the timebase is at or past its cutoff
+T. A band picked after that binds in the first cycle in which it is ready to, at
+most 40 cycles after its pick. Binding looks at the pose table entries whose
+stamp is not after T, that is (stamp - T) <= 0 as a signed difference. Among
+them P1 is the entry with the newest stamp (t1) and P0 the next newest (t0). Of
+two equal stamps the later arrival counts as newer. The binding uses the table
+as it stands in the cycle in which the band binds.
 
 .. list-table::
    :header-rows: 1
@@ -719,8 +727,14 @@ Throughput and latency
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Inside a band the block produces LANES pixels per cycle. With disp_ready held at
-1 and the band's rows resident, a band takes band_cycles from its first to its
-last beat, and band_cycles * LANES / 8192 must not exceed 1.01.
+1, a band's first beat comes at most 24 cycles after its start. With the band's
+rows resident as well, a band takes band_cycles from its first to its last beat.
+With held_jobs the number of the band's tap jobs that are held for one cycle for
+a word (see Concurrent requests, tap reads of one job and the read of the next
+row's first word on one ring macro), (band_cycles - held_jobs) * LANES / 8192
+must not exceed 1.01. Tap jobs are held, for example, where the source moves by
+more than 8 / LANES pixels from one output pixel to the next, or where the taps
+come back to a row at a column far from its last read.
 
 For a band that is picked, whose rows are resident and whose cutoff is T, the
 first disp_valid comes at most 24 cycles after the last beat of a sample accepted
@@ -740,7 +754,9 @@ with hresp 1, then hreadyout 1 with hresp 1). Unmapped addresses read 0, ignore
 writes and answer OKAY.
 
 ahb_hrdata changes only when an access through the crossing completes or rst_h
-clears it to 0. It then holds the value read, or 0 after a write.
+clears it to 0. It then holds the value read, or 0 after a write. A read that
+completes in the crossing after hresetn has fallen and before rst_h takes effect
+also loads ahb_hrdata, although it gets no response.
 
 Registers
 ~~~~~~~~~
