@@ -63,7 +63,9 @@ set_input_delay {*}$core_outside -max 450 [get_ports disp_ready]
 set_input_delay {*}$core_outside -min 0 [get_ports disp_ready]
 
 # ahb
-set bus_inputs [get_ports {ahb_hsel ahb_hwrite ahb_hready ahb_haddr[*] ahb_htrans[*] ahb_hsize[*] ahb_hwdata[*]}]
+# hresetn is the bus reset and gates ahb_hreadyout and ahb_hresp, so it takes
+# the bus input budget. That leaves 100 ps from pin to pin through the gate.
+set bus_inputs [get_ports {hresetn ahb_hsel ahb_hwrite ahb_hready ahb_haddr[*] ahb_htrans[*] ahb_hsize[*] ahb_hwdata[*]}]
 set bus_outputs [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp}]
 set_input_delay {*}$bus_outside -max 1600 $bus_inputs
 set_input_delay {*}$bus_outside -min 0 $bus_inputs
@@ -80,18 +82,14 @@ set_output_delay {*}$core_outside -max [expr {0.3 * $core_period}] $scan_outputs
 set_output_delay {*}$core_outside -min 0 $scan_outputs
 
 # resets
-# Each reset pin is launched by its own clock at the pin, so that the bound
-# below applies to a timed path.
+# rst_core_n is launched by clk_core at the pin, so that the bound below
+# applies to a timed path. hresetn is timed with the bus inputs above, and its
+# path to its synchronizer is an ordinary hclk path.
 set reset_inputs [get_ports {rst_core_n hresetn}]
 set_input_delay {*}$core_outside 0 [get_ports rst_core_n]
-# hresetn also gates ahb_hreadyout and ahb_hresp, so it has a port budget:
-# 100 ps after the hclk edge at the pin, well inside the reset bound below.
-set_input_delay {*}$bus_outside -max 100 [get_ports hresetn]
-set_input_delay {*}$bus_outside -min 0 [get_ports hresetn]
-# Asynchronous reset pins end on two-flop synchronizers, so only the wire to
-# the registers is bounded. hresetn also gates ahb_hreadyout and ahb_hresp,
-# and that path to the outputs stays an ordinary hclk port path.
-set_max_delay $core_period -ignore_clock_latency -from $reset_inputs -to [all_registers -data_pins]
+# The core reset pin ends on a two-flop synchronizer, so only the wire to the
+# registers is bounded.
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_core_n] -to [all_registers -data_pins]
 # no hold check on an asynchronous reset pin at a register
 set_false_path -hold -from $reset_inputs -to [all_registers -data_pins]
 

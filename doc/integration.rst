@@ -197,6 +197,12 @@ ahb_hreadyout and ahb_hresp low. The bus must fold ahb_hreadyout into its hready
 so no address phase completes while the slave is in reset. Note that
 ahb_hreadyout resets to 0, where many AHB slaves reset it to 1.
 
+hresetn is timed as a bus input with the AHB budget of 1.6 ns after the hclk
+edge, and its gate on ahb_hreadyout and ahb_hresp is held to the 0.1 ns that the
+input and output budgets leave from pin to pin. A fall of hresetn that reaches
+the pin later than 1.6 ns after an edge can reach the bus only after the next
+edge.
+
 Streams
 -------
 

@@ -912,7 +912,7 @@ Targets
    * - output delay
      - display 450 ps, also the input delay of disp_ready
    * - AHB
-     - 1.6 ns in and out
+     - 1.6 ns in and out, hresetn included
    * - scan ports
      - 30% of the period in and out
    * - port driver and load

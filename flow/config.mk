@@ -11,8 +11,9 @@ export MACRO_NAMES     = fakeram_256x64
 export LIB_CORNERS     = SS TT FF
 
 # synthesis
-# Flops and clock cells are LVT. Logic is mapped to LVT only and repair may
-# swap a path to SLVT later, within the specification's 25% share.
+# Flops and the clock tree below the taps are LVT. Logic is mapped to LVT only
+# and repair may swap a path to SLVT later, within the specification's 25%
+# share.
 export SYNTH_CORNER    = SS
 export SYNTH_VT        = L
 export SYNTH_PERIOD_PS = 1111

@@ -139,7 +139,8 @@ foreach inst [dict values $macros] {
 # spread evenly over its range on the pin layer's tracks. West and east pins
 # stay in the band between the macro rows, north and south pins in the gaps.
 # The core clock enters at the southwest corner, in the channel west of
-# mesh_0, where the trunk starts.
+# mesh_0, where the trunk starts. hresetn sits between ahb_hreadyout and
+# ahb_hresp, because its gate on them has 100 ps from pin to pin.
 set band_bottom [expr {$core_bottom + $macro_height}]
 set band_top [expr {$core_top - $macro_height}]
 proc pins_of {patterns} {
@@ -163,8 +164,8 @@ set edges [list \
                                          pose_valid pose_ready pose_last pose_data* rst_core_n} \
   right  [list $band_bottom $band_top] {disp_valid disp_ready disp_first disp_last disp_data*} \
   top    [dict get $gaps NORTH] {ovl_valid ovl_ready ovl_first ovl_last ovl_data*} \
-  bottom [dict get $gaps SOUTH] {hclk hresetn ahb_hsel ahb_hwrite ahb_hready ahb_htrans* ahb_hsize* \
-                                  ahb_haddr* ahb_hwdata* ahb_hrdata* ahb_hreadyout ahb_hresp \
+  bottom [dict get $gaps SOUTH] {hclk ahb_hsel ahb_hwrite ahb_hready ahb_htrans* ahb_hsize* \
+                                  ahb_haddr* ahb_hwdata* ahb_hrdata* ahb_hreadyout hresetn ahb_hresp \
                                   scan_en scan_in* scan_out*} \
   corner [list $core_left [expr {$core_left + $channel}]] {clk_core}]
 set placed {}

@@ -18,13 +18,12 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
-# hresetn is asynchronous and its paths into registers are bounded by the
-# reset max delay of the func SDC. Its one timed path, through the gate on
-# ahb_hreadyout and ahb_hresp, counts from 0.1 ns after the hclk edge.
+# hresetn is the AHB-Lite bus reset and gates ahb_hreadyout and ahb_hresp, so
+# it takes the bus input budget, 1.6 ns, which leaves 0.1 ns from pin to pin.
 [[timing.port]]
 name = ["hresetn"]
 modes = ["func"]
-input_ns = [0.0, 0.1]
+input_ns = [0.0, 1.6]
 
 [[inserted]]
 hold = { scan_en = 0 }
