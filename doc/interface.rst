@@ -1069,8 +1069,16 @@ depends on that cycle, either of the outcomes given is correct.
        ring macro
      - each macro serves one read in a cycle. A job that needs two new words
        from one macro reads the even word first and is held for one cycle for
-       the odd word, and the read of the next row's first word waits for a
-       cycle in which that macro has no tap read
+       the odd word. With LANES = 2, a job whose two lanes need more than one
+       even or more than one odd word of one macro, which includes every job
+       that needs more than two new words of a macro, is served in two passes.
+       The second pass reads the new words of lane 1 in the macros where the
+       lanes need more than one word of a parity, and the first pass reads all
+       other new words. Each pass takes one cycle, or two where it needs two
+       new words of one macro, so the job is held for one to three cycles.
+       With LANES = 1 a job needs at most two words of a macro. The read of
+       the next row's first word waits for a cycle in which that macro has no
+       tap read
    * - binding of a band and the pixels of the band before it
      - they never meet on the warp, the mesh cell or the deadline, because a
        band is picked only after the last tap read of the band before, whose

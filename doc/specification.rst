@@ -289,6 +289,15 @@ it each of the three row turns in a band needs two reads of one bank in one
 cycle and costs a cycle. With it the lanes keep one pixel per cycle across row
 turns.
 
+With two lanes both select their taps from the same even and odd word of a
+bank, placed at the lower lane's word. This covers both lanes when their words
+are equal, or adjacent with the higher lane's taps inside its own word. Lanes
+further apart in some bank, as at horizontal scales above about six or across
+steep mesh cells, make the job take two passes through the read stage. In the
+banks where the lanes are apart the first pass places the pair at lane 0's word
+and the second at lane 1's, and each lane's first select stage registers load
+only in its own pass.
+
 Memories
 --------
 

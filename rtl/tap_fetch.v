@@ -291,7 +291,7 @@ module tap_fetch #(
     end
   endgenerate
 
-  // words each bank needs for the job
+  // words each bank needs for the job, for two lanes set in the lane pairing section
 
   wire [BANKS-1:0]   need_even;
   wire [BANKS-1:0]   need_odd;
@@ -300,36 +300,7 @@ module tap_fetch #(
   wire [7:0]         low_word;
 
   generate
-    if (LANES == 2) begin : pick_pair
-      wire lane1_lower;
-      wire words_differ;
-
-      assign lane1_lower = lane_word[15:8] < lane_word[7:0];
-      assign words_differ = lane_word[15:8] != lane_word[7:0];
-      assign low_word = lane1_lower ? lane_word[15:8] : lane_word[7:0];
-
-      for (k = 0; k < BANKS; k = k + 1) begin : bank
-        localparam CHROMA = (k < 8) ? 0 : 1;
-        wire hit0;
-        wire hit1;
-        wire both;
-        wire pick1;
-        wire need_pair;
-        wire low_odd;
-
-        assign hit0 = lane_hit[k];
-        assign hit1 = lane_hit[BANKS + k];
-        assign both = hit0 & hit1;
-        assign pick1 = both ? lane1_lower : hit1;
-        assign need_pair = both ? (words_differ | lane_straddle[CHROMA] | lane_straddle[2 + CHROMA])
-                                : (pick1 ? lane_straddle[2 + CHROMA] : lane_straddle[CHROMA]);
-        assign low_odd = pick1 ? lane_word[8] : lane_word[0];
-        assign need_even[k] = (hit0 | hit1) & (~low_odd | need_pair);
-        assign need_odd[k] = (hit0 | hit1) & (low_odd | need_pair);
-        assign even_index[7*k +: 7] = pick1 ? lane_even_index[13:7] : lane_even_index[6:0];
-        assign odd_index[7*k +: 7] = pick1 ? lane_word[15:9] : lane_word[7:1];
-      end
-    end else begin : pick_single
+    if (LANES == 1) begin : pick_single
       assign low_word = lane_word[7:0];
 
       for (k = 0; k < BANKS; k = k + 1) begin : bank
@@ -357,6 +328,7 @@ module tap_fetch #(
   reg  [JOB_BITS-1:0] r_job;
   wire                r_gclk;
   wire                r_advance;
+  wire                r_emit;
   wire                stall;
 
   assign r_advance = r_valid & ~stall;
@@ -443,9 +415,17 @@ module tap_fetch #(
   wire [BANKS-1:0]   copy_odd;
   wire [BANKS-1:0]   prefetch;
   wire               row_begin;
+  wire [BANKS-1:0]   pass_need_even;
+  wire [BANKS-1:0]   pass_need_odd;
+  wire [BANKS*7-1:0] pass_even_index;
+  wire [BANKS*7-1:0] pass_odd_index;
 
   // a bank that needs two new words holds the job for one more cycle
-  assign stall = |(read_even & read_odd);
+  generate
+    if (LANES == 1) begin : single_stall
+      assign stall = |(read_even & read_odd);
+    end
+  endgenerate
 
   generate
     for (k = 0; k < BANKS; k = k + 1) begin : bank
@@ -464,10 +444,10 @@ module tap_fetch #(
       wire       turn_odd;
       wire       tag_gclk;
 
-      assign want_even = r_even_index[7*k +: 7];
-      assign want_odd = r_odd_index[7*k +: 7];
-      assign miss_even = r_valid & r_need_even[k] & ~(even_valid & (even_tag == want_even));
-      assign miss_odd = r_valid & r_need_odd[k] & ~(odd_valid & (odd_tag == want_odd));
+      assign want_even = pass_even_index[7*k +: 7];
+      assign want_odd = pass_odd_index[7*k +: 7];
+      assign miss_even = r_valid & pass_need_even[k] & ~(even_valid & (even_tag == want_even));
+      assign miss_odd = r_valid & pass_need_odd[k] & ~(odd_valid & (odd_tag == want_odd));
       assign turn_even = turn_valid & (turn_tag == {want_even, 1'b0});
       assign turn_odd = turn_valid & (turn_tag == {want_odd, 1'b1});
 
@@ -647,7 +627,7 @@ module tap_fetch #(
       d3_valid <= 1'b0;
       d4_valid <= 1'b0;
     end else begin
-      d2_valid <= r_advance;
+      d2_valid <= r_emit;
       d3_valid <= d2_valid;
       d4_valid <= d3_valid;
     end
@@ -655,7 +635,7 @@ module tap_fetch #(
 
   clock_gate d2_gate (
     .clk         (clk),
-    .enable      (r_advance | rst),
+    .enable      (r_emit | rst),
     .test_enable (scan_en),
     .gclk        (d2_gclk)
   );
@@ -691,8 +671,12 @@ module tap_fetch #(
   reg  [LANES*26-1:0]   s1_fields;
   reg  [4:0]            s1_flags;
   reg                   s1_valid;
+  wire                  d4_final;
   wire [8*LANES*16-1:0] luma_pick;
   wire [4*LANES*32-1:0] chroma_pick;
+  wire [8*LANES*16-1:0] luma_update;
+  wire [4*LANES*32-1:0] chroma_update;
+  wire [LANES*26-1:0]   fields_update;
   wire [63:0]           ovl_word;
   wire                  s1_gclk;
 
@@ -770,7 +754,7 @@ module tap_fetch #(
     if (rst)
       s1_valid <= 1'b0;
     else
-      s1_valid <= d4_valid;
+      s1_valid <= d4_final;
   end
 
   clock_gate s1_gate (
@@ -781,8 +765,8 @@ module tap_fetch #(
   );
 
   always @(posedge s1_gclk) begin
-    s1_luma <= luma_pick;
-    s1_chroma <= chroma_pick;
+    s1_luma <= luma_update;
+    s1_chroma <= chroma_update;
     s1_ovl <= d4_job[8] ? ovl_word[63:32] : ovl_word[31:0];
     s1_flags <= d4_job[4:0];
   end
@@ -790,7 +774,144 @@ module tap_fetch #(
   generate
     for (i = 0; i < LANES; i = i + 1) begin : late_fields
       always @(posedge s1_gclk)
-        s1_fields[26*i +: 26] <= d4_job[9 + LANE_BITS*i +: 26];
+        s1_fields[26*i +: 26] <= fields_update[26*i +: 26];
+    end
+  endgenerate
+
+  // lane pairing
+
+  generate
+    if (LANES == 2) begin : lane_pair
+      wire [8:0]        word_step;
+      wire              lane1_lower;
+      wire              words_differ;
+      wire              adjacent;
+      wire              luma_shared;
+      wire              chroma_shared;
+      wire [BANKS-1:0]  apart;
+      wire [BANKS-1:0]  late_need_even;
+      wire [BANKS-1:0]  late_need_odd;
+      wire              double_read;
+      wire              pass_switch;
+      reg               first_pass;
+      reg               second_pass;
+      reg  [BANKS-1:0]  r_late_need_even;
+      reg  [BANKS-1:0]  r_late_need_odd;
+      reg  [6:0]        r_late_even_index;
+      reg  [6:0]        r_late_odd_index;
+      reg  [1:0]        d2_lanes;
+      reg  [1:0]        d3_lanes;
+      reg  [1:0]        d4_lanes;
+
+      assign word_step = {1'b0, lane_word[15:8]} - {1'b0, lane_word[7:0]};
+      assign lane1_lower = word_step[8];
+      assign words_differ = |word_step;
+      assign adjacent = (word_step == 9'h001) | (word_step == 9'h1ff);
+      assign low_word = lane1_lower ? lane_word[15:8] : lane_word[7:0];
+
+      // both lanes fit one even and one odd word unless the higher lane straddles or is further off
+      assign luma_shared = ~words_differ | (adjacent & ~(lane1_lower ? lane_straddle[0] : lane_straddle[2]));
+      assign chroma_shared = ~words_differ | (adjacent & ~(lane1_lower ? lane_straddle[1] : lane_straddle[3]));
+
+      // words of the first pass, then those of lane 1 for a second pass
+      for (k = 0; k < BANKS; k = k + 1) begin : bank
+        localparam CHROMA = (k < 8) ? 0 : 1;
+        wire hit0;
+        wire hit1;
+        wire both;
+        wire shared;
+        wire pick1;
+        wire need_pair;
+        wire low_odd;
+
+        assign hit0 = lane_hit[k];
+        assign hit1 = lane_hit[BANKS + k];
+        assign both = hit0 & hit1;
+        assign shared = (CHROMA == 1) ? chroma_shared : luma_shared;
+        assign apart[k] = both & ~shared;
+        assign pick1 = both ? (shared & lane1_lower) : hit1;
+        assign need_pair = (both & shared) ? (words_differ | lane_straddle[CHROMA] | lane_straddle[2 + CHROMA])
+                                           : (pick1 ? lane_straddle[2 + CHROMA] : lane_straddle[CHROMA]);
+        assign low_odd = pick1 ? lane_word[8] : lane_word[0];
+        assign need_even[k] = (hit0 | hit1) & (~low_odd | need_pair);
+        assign need_odd[k] = (hit0 | hit1) & (low_odd | need_pair);
+        assign even_index[7*k +: 7] = pick1 ? lane_even_index[13:7] : lane_even_index[6:0];
+        assign odd_index[7*k +: 7] = pick1 ? lane_word[15:9] : lane_word[7:1];
+
+        assign late_need_even[k] = hit1 & (~lane_word[8] | lane_straddle[2 + CHROMA]);
+        assign late_need_odd[k] = hit1 & (lane_word[8] | lane_straddle[2 + CHROMA]);
+      end
+
+      always @(posedge r_gclk) begin
+        r_late_need_even <= late_need_even;
+        r_late_need_odd <= late_need_odd;
+        r_late_even_index <= lane_even_index[13:7];
+        r_late_odd_index <= lane_word[15:9];
+      end
+
+      // A job whose lanes are apart in some bank is served in two passes. The first
+      // reads the words of lane 0 where the lanes are apart and carries lane 0 to the
+      // select, the second reads the words of lane 1 and carries lane 1.
+      assign double_read = |(read_even & read_odd);
+      assign pass_switch = first_pass & ~double_read;
+      assign stall = double_read | first_pass;
+      assign r_emit = r_advance | pass_switch;
+
+      always @(posedge clk) begin
+        if (rst) begin
+          first_pass <= 1'b0;
+          second_pass <= 1'b0;
+        end else if (coord_pop) begin
+          first_pass <= |apart;
+          second_pass <= 1'b0;
+        end else if (pass_switch) begin
+          first_pass <= 1'b0;
+          second_pass <= 1'b1;
+        end
+      end
+
+      assign pass_need_even = second_pass ? r_late_need_even : r_need_even;
+      assign pass_need_odd = second_pass ? r_late_need_odd : r_need_odd;
+      assign pass_even_index = second_pass ? {BANKS{r_late_even_index}} : r_even_index;
+      assign pass_odd_index = second_pass ? {BANKS{r_late_odd_index}} : r_odd_index;
+
+      // lanes that a pass carries
+      always @(posedge d2_gclk)
+        d2_lanes <= first_pass ? 2'b01 : {1'b1, ~second_pass};
+
+      always @(posedge d3_gclk)
+        d3_lanes <= d2_lanes;
+
+      always @(posedge d4_gclk)
+        d4_lanes <= d3_lanes;
+
+      // lane 1 rides in the last pass of every job
+      assign d4_final = d4_valid & d4_lanes[1];
+
+      // a pass loads the first select stage registers of its own lanes only
+      for (i = 0; i < 2; i = i + 1) begin : s1_lane
+        for (k = 0; k < 8; k = k + 1) begin : luma_bank
+          assign luma_update[(2*k + i)*16 +: 16] = d4_lanes[i] ? luma_pick[(2*k + i)*16 +: 16]
+                                                             : s1_luma[(2*k + i)*16 +: 16];
+        end
+
+        for (k = 0; k < 4; k = k + 1) begin : chroma_bank
+          assign chroma_update[(2*k + i)*32 +: 32] = d4_lanes[i] ? chroma_pick[(2*k + i)*32 +: 32]
+                                                               : s1_chroma[(2*k + i)*32 +: 32];
+        end
+
+        assign fields_update[26*i +: 26] = d4_lanes[i] ? d4_job[9 + LANE_BITS*i +: 26] : s1_fields[26*i +: 26];
+      end
+    end else begin : lane_single
+      assign r_emit = r_advance;
+      assign pass_need_even = r_need_even;
+      assign pass_need_odd = r_need_odd;
+      assign pass_even_index = r_even_index;
+      assign pass_odd_index = r_odd_index;
+      assign d4_final = d4_valid;
+      assign luma_update = luma_pick;
+      assign chroma_update = chroma_pick;
+      assign fields_update = d4_job[9 +: 26];
     end
   endgenerate
 
