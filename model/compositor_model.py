@@ -267,38 +267,38 @@ def band_deadline(frame_base, frame_period, band):
 
 
 class DeadlineGenerator:
-    """Band generator. Enabling starts a frame, which also clears the record of a
-    FRAME_BASE write, so only a write after the enable re-anchors a later frame.
-    FRAME_PERIOD is sampled as band 0 is written and holds for that frame and for
-    the next frame's band 0."""
+    """Band generator. The start at enable is a frame boundary that waits, like a
+    FRAME_BASE write, for the next band 0, which takes FRAME_BASE as it is then.
+    A band 0 that takes FRAME_BASE leaves nothing waiting, so the frame after it
+    starts from D0 + P unless FRAME_BASE is written again. FRAME_PERIOD is sampled
+    as band 0 is written and holds for that frame and for the next frame's band 0."""
 
     def __init__(self, frame_base, frame_period):
         self.frame_base_register = frame_base & MASK32
         self.frame_period_register = frame_period & MASK32
         self.frame_period = self.frame_period_register
-        self.frame_start = frame_base & MASK32
+        self.frame_start = self.frame_base_register
         self.band = 0
-        self.base_written = False
+        self.base_pending = True
 
     def write_frame_base(self, value):
         self.frame_base_register = value & MASK32
-        self.base_written = True
+        self.base_pending = True
 
     def write_frame_period(self, value):
         self.frame_period_register = value & MASK32
 
     def next(self):
         if self.band == 0:
+            if self.base_pending:
+                self.frame_start = self.frame_base_register
+                self.base_pending = False
             self.frame_period = self.frame_period_register
         entry = (self.band, band_deadline(self.frame_start, self.frame_period, self.band))
         self.band += 1
         if self.band == BANDS_PER_FRAME:
             self.band = 0
-            if self.base_written:
-                self.frame_start = self.frame_base_register
-            else:
-                self.frame_start = (self.frame_start + self.frame_period) & MASK32
-            self.base_written = False
+            self.frame_start = (self.frame_start + self.frame_period) & MASK32
         return entry
 
 

@@ -11,7 +11,7 @@ import numpy as np
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import compositor_model as model  # noqa: E402
-from timeline import Entry, PoseSend, ReadyMode, Row, ScenarioError, Timeline  # noqa: E402
+from timeline import BAND_CYCLES, BandPlan, Entry, PoseSend, ReadyMode, Row, ScenarioError, Timeline  # noqa: E402
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases")
@@ -44,6 +44,9 @@ OP_ARRIVAL = 20
 OP_PAIR = 21
 OP_DEADLINE = 22
 OP_SHORT_ROW = 23
+OP_HELD_ROW = 24
+OP_STALL = 25
+OP_WRITE_RELEASE = 26
 OP_END = 0xFF
 
 # estimated clk_core cycles of one register access through the crossing
@@ -374,6 +377,165 @@ class DeadlineDrain:
         self.run.write("BAND_ENTRY", self.PROBE_ENTRY << 16)
         self.produced.append(self.generator.next())
         return self.produced
+
+
+class FrameBaseTrials:
+    """FRAME_BASE written within a few cycles of a generator frame boundary.
+
+    The boundary is the generator's write of band 0 into the entry that a pick
+    frees. The band in process before that pick is held on the display 16 beats
+    before its end. The bench lets it go a set number of clk_core edges after
+    an hclk edge and starts the FRAME_BASE write a set number of hclk edges
+    after the same edge, so that each trial puts the write at its own offset
+    from the boundary, whatever the phase of hclk. With B = A + P, whichever
+    side of the boundary the write falls, the frame after the one that the
+    boundary starts must begin a whole period after it.
+
+    The generator is drained by removing its entries in band order, so band b
+    of every frame sits in entry b mod 16. Once band 0 of the next frame is
+    written, entry 1 holds band 497 of the frame, which must be the earliest
+    entry. Luma slot 3 holds row 1987, at or above the floor of band 497 and
+    below those of band 498 and band 0, so a short row for that slot must wait
+    until entry 1 is removed."""
+
+    PROBE_ROW = 1987
+    BAND = 301
+    FILLER_BAND = 100
+    HOLD_BEAT = 4096 - 16
+    LEAD = 7
+    LEADS = {"RELEASE_LEAD": 150_000, "CUTOFF_LEAD": 100_500, "START_LEAD": 100_400}
+
+    def __init__(self, run, mesh, period):
+        self.run = run
+        self.mesh = mesh
+        self.period = period
+        self.plans = []
+        run.program(FRAME_PERIOD=period, **self.LEADS)
+        self.margin = run.registers["ROW_MARGIN"]
+        # the table is empty and no band is in process, so nothing is held
+        run.op(OP_SHORT_ROW, self.PROBE_ROW, cost=20)
+
+    def remove(self, index):
+        self.run.write("BAND_ENTRY", index << 16)
+
+    def band(self, index):
+        """A software entry released at once, so it is picked as soon as no band
+        is in process. Its cutoff and latest start have passed, so it starts at
+        once, and none of its rows are resident."""
+        run = self.run
+        deadline = (run.now + 100_000) & model.MASK32
+        run.write("BAND_DEADLINE", deadline)
+        run.write("BAND_ENTRY", 1 << 31 | index << 16 | self.BAND)
+        table = model.PoseTable()
+        for p in run.poses:
+            if p.epoch == run.epoch and p.beats == 3:
+                table.add(p.time, p.stamp, p.warp)
+        nothing = (lambda row: False)
+        result = model.band_outcome(self.BAND, deadline, run.registers["CUTOFF_LEAD"], table.samples,
+                                    run.registers, model.IDENTITY, self.mesh, nothing, nothing, nothing)
+        if result.binding.case != "normal":
+            raise ScenarioError(f"frame base trial: band binds through case {result.binding.case}")
+        plan = BandPlan(self.BAND, deadline, result.cutoff, result=result)
+        run.expect(plan, self.mesh)
+        self.plans.append(plan)
+        return len(run.bands) - 1
+
+    def release(self, picked, base, delay):
+        run = self.run
+        run.wait_time(picked + self.HOLD_BEAT * BAND_CYCLES // 4096 + 1000, check=False)
+        run.op(OP_WRITE_RELEASE, R["FRAME_BASE"], base, delay, self.LEAD, cost=ACCESS_CYCLES + 3 * self.LEAD)
+        run.registers["FRAME_BASE"] = base
+
+    def observe(self, outcomes):
+        """Checks in the model that the short row tells every allowed outcome
+        from the faulty one, then waits for the band in process to leave and
+        probes the table."""
+        slots = [None] * 8
+        slots[self.PROBE_ROW % 8] = self.PROBE_ROW
+        chroma = [None] * 4
+
+        def probe_writable(table):
+            first = min(table, key=lambda entry: model.s32(entry[1] - table[0][1]))
+            floors = model.hold_floor(first[0], self.margin)
+            return model.camera_row_writable(self.PROBE_ROW, slots, chroma, floors)
+
+        for name, (frame, following) in outcomes.items():
+            table = frame[497:512] + following[:1]
+            held = not probe_writable(table)
+            after = probe_writable(frame[498:512] + following[:2])
+            if held != (name != "faulty") or not after:
+                raise ScenarioError(f"frame base trial: the short row does not show outcome {name}")
+        run = self.run
+        run.wait_bands(len(run.bands))
+        run.op(OP_HELD_ROW, self.PROBE_ROW, 1, 497, cost=ACCESS_CYCLES + 60)
+
+    def frames(self, first_base, write_early, base):
+        """Bands 0 to 511 of the frame that the boundary starts and bands 0 and 1
+        of the next, with B written before or after the boundary."""
+        generator = model.DeadlineGenerator(first_base, self.period)
+        if write_early:
+            generator.write_frame_base(base)
+        frame = [generator.next()]
+        if not write_early:
+            generator.write_frame_base(base)
+        frame += [generator.next() for _ in range(511)]
+        following = [generator.next() for _ in range(2)]
+        return frame, following
+
+    def outcomes(self, first_base, base):
+        """The two allowed outcomes, and the faulty one that starts the next
+        frame from B again."""
+        early = self.frames(first_base, True, base)
+        late = self.frames(first_base, False, base)
+        faulty = (early[0], self.frames(base, False, base)[0][:2])
+        return {"early": early, "late": late, "faulty": faulty}
+
+    def enable_trial(self, delay, frame_base):
+        """The start at enable waits for a free entry when the write comes."""
+        run = self.run
+        held = self.band(0)
+        picked = run.now
+        run.op(OP_STALL, held, self.HOLD_BEAT)
+        run.write("BAND_DEADLINE", (run.now + (1 << 30)) & model.MASK32)
+        for index in range(1, 16):
+            run.write("BAND_ENTRY", 1 << 31 | index << 16 | self.FILLER_BAND)
+        self.band(0)
+        run.write("FRAME_BASE", frame_base)
+        run.write("CTRL", 1)
+        base = frame_base + self.period
+        self.release(picked, base, delay)
+
+        for index in range(1, 16):
+            self.remove(index)
+        for band in range(497):
+            self.remove(band % 16)
+        self.observe(self.outcomes(frame_base, base))
+
+    def pending_trial(self, delay, frame_base):
+        """An earlier FRAME_BASE write waits for the boundary when the write
+        comes. It follows an enable trial, after which entry 1 holds band 1 of
+        the next frame and entry 2 band 498 of the frame before."""
+        run = self.run
+        run.write("FRAME_BASE", frame_base)
+        held = self.band(2)
+        picked = run.now
+        run.op(OP_STALL, held, self.HOLD_BEAT)
+        for band in range(499, 512):
+            self.remove(band % 16)
+        for band in range(496):
+            self.remove(band % 16)
+        self.band(0)
+        base = frame_base + self.period
+        self.release(picked, base, delay)
+
+        for band in range(497, 512):
+            self.remove(band % 16)
+        for band in range(497):
+            self.remove(band % 16)
+        self.observe(self.outcomes(frame_base, base))
+        run.write("CTRL", 0)
+        for index in range(16):
+            self.remove(index)
 
 
 def generator_entries(frame_base, frame_period, count, available):
@@ -956,7 +1118,19 @@ def entries(store):
     run.wait_bands(4)
     run.read_counters(run.counters)
     run.read("STATUS", 0b000, mask=0xF)
-    return run, plans
+
+    # FRAME_BASE written next to a frame boundary, after an enable and after an
+    # earlier write. In simulation the boundary follows the write's execution by
+    # 0, 1 and 2 cycles at these delays.
+    run.wait_time(plans[-1].leave + 2000, check=False)
+    trials = FrameBaseTrials(run, mesh, 512 * 20000 + 77)
+    for delay in (6, 7, 8):
+        frame_base = run.now + 2_000_000
+        trials.enable_trial(delay, frame_base)
+        trials.pending_trial(delay, frame_base + 4 * trials.period)
+    run.read_counters(run.counters)
+    run.read("STATUS", 0b000, mask=0xF)
+    return run, plans + trials.plans
 
 
 def late(store):

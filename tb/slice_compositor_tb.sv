@@ -111,6 +111,9 @@ module slice_compositor_tb;
   localparam int OP_PAIR = 21;
   localparam int OP_DEADLINE = 22;
   localparam int OP_SHORT_ROW = 23;
+  localparam int OP_HELD_ROW = 24;
+  localparam int OP_STALL = 25;
+  localparam int OP_WRITE_RELEASE = 26;
   localparam int OP_END = 255;
 
   localparam int RESP_OKAY = 0;
@@ -496,6 +499,8 @@ module slice_compositor_tb;
   bit          first_valid_seen;
   bit          stall_pending = 1'b0;
   logic [65:0] stall_beat;
+  int          hold_band = -1;
+  int          hold_beat;
 
   task automatic load_band();
     string path;
@@ -582,6 +587,8 @@ module slice_compositor_tb;
     #0.05;
     if (stimulus_random) begin
       disp_ready = $urandom_range(0, 1);
+    end else if (band_loaded && band_index == hold_band && beat_index >= hold_beat) begin
+      disp_ready = 1'b0;
     end else if (band_loaded && hold_left > 0) begin
       hold_left--;
       disp_ready = 1'b0;
@@ -778,6 +785,49 @@ module slice_compositor_tb;
     done = !probe_request;
     if (done)
       camera_probe = 1'b0;
+  endtask
+
+  // A short camera row whose slot holds a row at or above the floor of the
+  // given entry, and below the floor of every band that may follow it, must
+  // wait while that entry is the earliest and go in once it is removed.
+  task automatic held_row_check(input int row, input int index, input int band);
+    bit done;
+    probe_begin(row);
+    repeat (PROBE_HELD)
+      core_step();
+    if (!probe_request)
+      fail($sformatf("camera row %0d let in while entry %0d (band %0d) should be the earliest entry", row, index,
+                     band));
+    ahb_write(12'h044, index << 16, RESP_OKAY);
+    probe_end(done);
+    if (!done)
+      fail($sformatf("camera row %0d still held after entry %0d (band %0d) was removed", row, index, band));
+  endtask
+
+  // The display is held at a beat of a band, so that the band's last tap reads
+  // wait, and let go a set number of clk_core edges after an hclk edge. A
+  // register write starts its address phase a set number of hclk edges after
+  // the same edge. The end of the band, and the pick that follows it, then
+  // move by one cycle against the execution of the write for each edge of
+  // delay, whatever the phase of hclk.
+  task automatic write_and_release(input logic [11:0] address, input logic [31:0] data, input int delay,
+                                   input int lead);
+    if (!(band_loaded && band_index == hold_band && beat_index == hold_beat && disp_valid === 1'b1))
+      fail($sformatf("display not held at beat %0d of band %0d of the list before a write to 0x%03x", hold_beat,
+                     hold_band, address));
+    host_step();
+    fork
+      begin
+        repeat (delay)
+          @(posedge clk_core);
+        hold_band = -1;
+      end
+      begin
+        repeat (lead)
+          host_step();
+        ahb_write(address, data, RESP_OKAY);
+      end
+    join
   endtask
 
   // Every deadline that the generator writes is checked against the table's
@@ -1205,6 +1255,12 @@ module slice_compositor_tb;
         OP_ARRIVAL: ahb_read(a[11:0], header_arrival[b], 32'hffffffff, RESP_OKAY);
         OP_PAIR: ahb_pair(a, b, c, d[3:0]);
         OP_DEADLINE: deadline_check(a, b, c, d);
+        OP_HELD_ROW: held_row_check(a, b, c);
+        OP_STALL: begin
+          hold_band = a;
+          hold_beat = b;
+        end
+        OP_WRITE_RELEASE: write_and_release(a[11:0], b, c, d);
         OP_SHORT_ROW: begin
           bit done;
           probe_begin(a);

@@ -47,6 +47,38 @@ def test_frame_base_written_during_a_frame_anchors_the_next_frame():
     assert generator.next() == (0, 77_000_000 + period)
 
 
+def test_band_0_that_takes_frame_base_leaves_nothing_waiting():
+    period = 512 * 2_000_000
+    generator = model.DeadlineGenerator(1000, period)
+    bands = [generator.next() for _ in range(512)]
+    generator.write_frame_base(50_000_000)
+    generator.write_frame_base(50_003_000)
+    bands += [generator.next() for _ in range(513)]
+    assert bands[512] == (0, 50_003_000)
+    assert bands[1024] == (0, 50_003_000 + period)
+
+
+def test_frame_base_written_after_the_enable_is_taken_by_its_band_0():
+    period = 512 * 9000 + 5
+    generator = model.DeadlineGenerator(7000, period)
+    generator.write_frame_base(90_000)
+    bands = [generator.next() for _ in range(513)]
+    assert bands[0] == (0, 90_000)
+    assert bands[511] == (511, 90_000 + 511 * period // 512)
+    assert bands[512] == (0, 90_000 + period)
+
+
+def test_frame_base_written_after_band_0_waits_for_the_next_frame():
+    period = 512 * 9000 + 5
+    generator = model.DeadlineGenerator(7000, period)
+    bands = [generator.next()]
+    generator.write_frame_base(90_000_000)
+    bands += [generator.next() for _ in range(512)]
+    assert bands[0] == (0, 7000)
+    assert bands[1] == (1, 7000 + period // 512)
+    assert bands[512] == (0, 90_000_000)
+
+
 def exact_frame(base, period):
     return [(band, (base + floor(Fraction(band * period, 512))) & model.MASK32) for band in range(512)]
 
