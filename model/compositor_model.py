@@ -346,9 +346,12 @@ def row_range(warp, band, mesh):
     luma_high = min(max((vmax >> 20) + 1, 0), 2047)
     chroma_low = min(max(vmin >> 21, 0), 1023)
     chroma_high = min(max((vmax >> 21) + 1, 0), 1023)
+    # Row Llo + 7 of an odd Llo is even and writes chroma row Clo + 4 over Clo,
+    # which the hold rule keeps out, so such a range is capped one row lower.
+    luma_cap = 6 if luma_low % 2 else 7
     clamp_applied = False
-    if luma_high - luma_low > 7:
-        luma_high = luma_low + 7
+    if luma_high - luma_low > luma_cap:
+        luma_high = luma_low + luma_cap
         clamp_applied = True
     if chroma_high - chroma_low > 3:
         chroma_high = chroma_low + 3

@@ -843,12 +843,51 @@ def rows(store):
     if not reaches_chroma_edge(plans[5].result.binding.warp, mesh, plans[5].band):
         raise ScenarioError("rows run: band 5 does not reach chroma pair 1023")
     finish(run, plans, lambda plan: mesh)
+
+    # no band after band 5 is picked
+    run.wait_time(plans[5].pick + 1000)
+    run.write("CTRL", 0)
+    for index in range(16):
+        run.write("BAND_ENTRY", index << 16)
     run.wait_bands(bands)
     run.read_counters(run.counters)
     run.read("CAM_ROW", 25)
     run.read("CAM_STAMP", run.camera[-1].stamp)
     run.read_arrival("CAM_ARRIVAL", 0)
-    return run, plans
+
+    # Ranges with an odd Llo: band 8 is capped, band 9 ends at Llo + 7. Row
+    # Llo + 7 is even, and the hold rule keeps it out while the band needs
+    # chroma row Clo, so neither band may wait for it.
+    begin = plans[5].leave + 2000
+    run.wait_time(begin)
+    run.program(RELEASE_LEAD=30000, CUTOFF_LEAD=12000, START_LEAD=10000)
+    odd = [Entry(begin, 8, begin + 32000), Entry(begin, 9, begin + 44000)]
+    for index, entry in enumerate(odd):
+        run.write("BAND_DEADLINE", entry.deadline)
+        run.write("BAND_ENTRY", 1 << 31 | index << 16 | entry.band)
+    rows_from = begin + 8000
+    camera_from = len(run.camera)
+    overlay_from = len(run.overlay)
+    run.camera_rows(range(32, 45), rows_from)
+    run.overlay_rows(range(16, 20), rows_from)
+    slopes = {8: 0x1000, 9: 1537}
+    for entry in odd:
+        cutoff = cutoff_of(run, entry)
+        run.pose(cutoff - 300, cutoff - 20, (q20(1.0), 0, 0, slopes[entry.band], q20(1.0), q10(1.3)))
+    more = run.timeline(lambda plan: mesh, odd, camera_from=camera_from, overlay_from=overlay_from).run(
+        begin, begin + 60000, 2, resident=list(range(18, 26)))
+    summary = [(p.band, p.result.rows.luma_low, p.result.rows.luma_high, p.result.rows.envelope_clamp,
+                p.result.bounds.residency_clamp) for p in more]
+    if summary != [(8, 33, 39, True, False), (9, 37, 43, True, False)]:
+        raise ScenarioError(f"rows run: odd ranges {summary}")
+    clamps = sum(p.result.bounds.residency_clamp for p in plans + more[:1])
+    finish(run, more, lambda plan: mesh)
+    run.wait_bands(bands + 1)
+    run.read("RESIDENCY_CLAMP_COUNT", clamps)
+    run.wait_bands(bands + 2)
+    run.read_counters(run.counters)
+    run.read("CAM_ROW", 44)
+    return run, plans + more
 
 
 def outcome(plans):

@@ -240,6 +240,20 @@ def test_row_range_identity_and_envelope():
     assert bottom.luma_high == 2047 and bottom.chroma_high == 1023
 
 
+def test_row_range_with_an_odd_first_row_is_capped_one_row_lower():
+    mesh = model.zero_mesh()
+    rolled = model.row_range(warp_with(d=0x1000, f=0x464), 8, mesh)
+    assert (rolled.luma_low, rolled.luma_high, rolled.chroma_low, rolled.chroma_high) == (33, 39, 16, 19)
+    assert rolled.envelope_clamp
+    even = model.row_range(warp_with(d=0x1000, f=0x064), 8, mesh)
+    assert (even.luma_low, even.luma_high, even.envelope_clamp) == (32, 39, True)
+    # an odd range that ends at Llo + 7 without the cap
+    seven = model.row_range(warp_with(d=1640, f=0x464), 7, mesh)
+    assert (seven.luma_low, seven.luma_high, seven.chroma_low, seven.chroma_high) == (29, 35, 14, 17)
+    six = model.row_range(warp_with(d=600, f=0x464), 7, mesh)
+    assert (six.luma_low, six.luma_high, six.envelope_clamp) == (29, 34, False)
+
+
 def test_row_range_uses_mesh_rows_of_the_band():
     mesh = list(model.zero_mesh())
     mesh[17 * 1 + 3] = (-24, 0)
