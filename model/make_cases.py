@@ -99,6 +99,16 @@ def strong_mesh():
     return mesh
 
 
+def lifted_mesh():
+    """The standard mesh with one node of mesh row 1 three quarters of a row
+    lower and one of row 0 half a row higher, which widens the row range of
+    the bands of mesh row 0."""
+    mesh = standard_mesh()
+    mesh[17 * 1 + 3] = (12, mesh[17 * 1 + 3][1])
+    mesh[17 * 0 + 5] = (-8, mesh[17 * 0 + 5][1])
+    return mesh
+
+
 def first_cell_changes(seed, result, mesh, previous_band, nodes):
     """Beats of the first 128 pixels of a band's first row that change when the
     given first-cell nodes, (k, dj) with k and dj 0 or 1, hold the nodes of the
@@ -1226,7 +1236,64 @@ def late(store):
     run.wait_bands(len(bands))
     run.read_counters(run.counters)
     run.read("STATUS", 0b000, mask=0xF)
-    return run, plans
+
+    # bands picked shortly before their cutoff: the first pixel must follow the
+    # sample at T - 2 by at most 24 cycles whatever the pick
+    begin = plans[-1].leave + 1000
+    run.wait_time(begin)
+    sweep = pick_sweep(run, mesh, 170, (64, 23, 22, 21, 20, 19, 14, 6, 1, 0), begin, list(range(680, 686)))
+    finish(run, sweep, lambda plan: mesh, probe=True)
+
+    # band 0 picked 6 cycles before its cutoff with a commit pending, so its
+    # nodes come from the mesh that its pick makes active
+    rows_from = sweep[-1].leave + 500
+    run.wait_time(sweep[-1].cutoff + 1000)
+    second = lifted_mesh()
+    run.load_mesh(second)
+    run.write("MESH_COMMIT", 1)
+    camera_from = len(run.camera)
+    overlay_from = len(run.overlay)
+    run.camera_rows(range(0, 8), rows_from)
+    run.overlay_rows(range(0, 4), rows_from)
+    line = run.timeline(lambda plan: second, [], camera_from=camera_from, overlay_from=overlay_from)
+    line.run(rows_from, rows_from + 8000, 0, resident=list(range(680, 686)))
+    begin = max(line.luma_since[7], line.chroma_since[3], line.overlay_since[3]) + 1000
+    run.wait_time(begin)
+    swapped = pick_sweep(run, second, 0, (6,), begin, list(range(0, 8)), column_offset=-7.5)
+    stale = model.row_range(swapped[0].result.binding.warp, 0, mesh)
+    if stale == swapped[0].result.rows:
+        raise ScenarioError("late run: band 0 has the same row range on both meshes")
+    finish(run, swapped, lambda plan: second, probe=True)
+    run.wait_bands(len(run.bands))
+    run.op(OP_FIGURES)
+    run.read_counters(run.counters)
+    run.read("STATUS", 0b000, mask=0xF)
+    return run, plans + sweep + swapped
+
+
+def pick_sweep(run, mesh, band, leads, begin, resident, column_offset=-2.0):
+    """One software band for each k in leads, released and picked k cycles
+    before its cutoff T with no band in process. Its rows are resident, and a
+    sample whose last beat is accepted at T - 2 is the one it binds. The bench
+    measures the first disp_valid from that beat."""
+    cutoff_lead = run.registers["CUTOFF_LEAD"]
+    cutoff = begin + cutoff_lead
+    plans = []
+    for index, k in enumerate(leads):
+        run.write("RELEASE_LEAD", cutoff_lead + k)
+        deadline = cutoff + cutoff_lead
+        run.write("BAND_DEADLINE", deadline)
+        run.write("BAND_ENTRY", 1 << 31 | band)
+        run.pose(cutoff - 2, cutoff - 37, normal_warp(band, column_offset + 0.375 * index), probe=True)
+        line = run.timeline(lambda plan: mesh, [Entry(run.now, band, deadline)], camera_from=len(run.camera),
+                            overlay_from=len(run.overlay))
+        plan = line.run(run.now, cutoff + 2 * BAND_CYCLES, 1, resident=resident)[0]
+        if plan.pick != cutoff - k or plan.started_by_latest or plan.result.binding.case != "normal":
+            raise ScenarioError(f"band {band} picked at T - {cutoff - plan.pick}, wanted T - {k}")
+        plans.append(plan)
+        run.wait_time(cutoff + 500)
+        cutoff += BAND_CYCLES + 1000
+    return plans
 
 
 def main():

@@ -224,9 +224,11 @@ class Timeline:
                     plans.append(current)
             if current is not None and current.result is None and t == current.bind:
                 if current.late_pick:
+                    # a band never binds before its cutoff, so every binding sees a
+                    # sample whose last beat comes by T - 2
                     window = range(current.pick - 3, current.pick + LATE_BIND_WINDOW + 3)
                     for p in poses:
-                        if p.time in window:
+                        if p.time in window and model.s32(p.time - current.cutoff) > -2:
                             raise ScenarioError(f"band {current.band}: pose at {p.time} inside the late binding window")
                 for p in poses:
                     if p.time in (current.cutoff - 1, current.cutoff) or (

@@ -496,6 +496,7 @@ module slice_compositor_tb;
   int          band_cycles_count = 0;
   int unsigned pose_to_pixel_max = 0;
   int          pose_to_pixel_count = 0;
+  int          pose_to_pixel_over = 0;
   bit          first_valid_seen;
   bit          stall_pending = 1'b0;
   logic [65:0] stall_beat;
@@ -536,8 +537,14 @@ module slice_compositor_tb;
       if (disp_valid && band_loaded && beat_index == 0 && !first_valid_seen) begin
         first_valid_seen = 1'b1;
         if (probe_time != 0) begin
-          if (tb_now - probe_time > pose_to_pixel_max)
-            pose_to_pixel_max = tb_now - probe_time;
+          int unsigned latency;
+          latency = tb_now - probe_time;
+          $display("band %0d first disp_valid %0d cycles after the last pose beat at its cutoff - 2", band_number,
+                   latency);
+          if (latency > pose_to_pixel_max)
+            pose_to_pixel_max = latency;
+          if (latency > 24)
+            pose_to_pixel_over++;
           pose_to_pixel_count++;
         end
       end
@@ -1278,8 +1285,9 @@ module slice_compositor_tb;
           $display("FIGURE pose_to_pixel_cycles %0d", pose_to_pixel_max);
           if (band_cycles * LANES * 100 > 8192 * 101)
             fail($sformatf("band of %0d cycles at %0d lanes is below the specified rate", band_cycles, LANES));
-          if (pose_to_pixel_max > 24)
-            fail($sformatf("pose to pixel latency %0d cycles exceeds 24", pose_to_pixel_max));
+          if (pose_to_pixel_over != 0)
+            fail($sformatf("pose to pixel latency over 24 cycles in %0d of %0d bands, at most %0d", pose_to_pixel_over,
+                           pose_to_pixel_count, pose_to_pixel_max));
         end
         OP_END: begin
           if (band_index != band_count)
