@@ -310,15 +310,41 @@ FORCE:
 SIGNOFF_CONFIG = signoff/slice_compositor.toml
 SIGNOFF_OUT   ?= build/signoff
 
-.PHONY: test test-model test-signoff test-early signoff reset-x test-reset-x
+.PHONY: test test-model test-signoff test-lanes test-early signoff reset-x test-reset-x
 
-test: test-model test-signoff test-reset-x ci-place test-early test-checks
+test: test-model test-signoff test-lanes test-reset-x ci-place test-early test-checks
 
 test-model:
 	python3 -m pytest -q tests
 
 test-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/function
+
+# two-lane build
+# Sign-off builds the bench at LANES = 1 only. Here the same bench is built
+# with Verilator on a copy of the RTL whose LANES default is 2, with the SRAM
+# and clock gate models of the reset simulation, and runs test=lanes: the
+# taps of two lanes far apart in one ring macro and picks shortly before the
+# cutoff. The run must end with BENCH PASS and no failure.
+LANES_DIR     = build/lanes
+LANES_TIMEOUT = 300
+
+test-lanes:
+	@mkdir -p $(LANES_DIR)/rtl
+	cp $(RTL_FILES) $(LANES_DIR)/rtl/
+	sed -i 's/^  parameter LANES = 1$$/  parameter LANES = 2/' $(LANES_DIR)/rtl/slice_compositor.v
+	grep -q '^  parameter LANES = 2$$' $(LANES_DIR)/rtl/slice_compositor.v
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	  -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique --build-jobs $(THREADS) \
+	  --Mdir $(LANES_DIR)/obj --top-module slice_compositor_tb -o bench \
+	  tests/reset_x/ICGx1_ASAP7_75t_L.v tests/reset_x/fakeram_256x64.v \
+	  $(addprefix $(LANES_DIR)/rtl/,$(notdir $(RTL_FILES))) tb/slice_compositor_tb.sv \
+	  > $(LANES_DIR)/build.log 2>&1 || { tail -n 20 $(LANES_DIR)/build.log; exit 1; }
+	{ timeout $(LANES_TIMEOUT) $(LANES_DIR)/obj/bench +test=lanes +period_ns=1.111 || \
+	    echo "BENCH FAIL: the bench ended with status $$?"; } > $(LANES_DIR)/lanes.log 2>&1
+	grep -E 'MISMATCH|ERROR|first disp_valid|BENCH' $(LANES_DIR)/lanes.log
+	grep -q '^BENCH PASS$$' $(LANES_DIR)/lanes.log
+	! grep -q -E 'BENCH FAIL|%Error|Assertion failed' $(LANES_DIR)/lanes.log
 
 test-early: $(FLOW_DIR)/4_2_scan_stitch.odb
 	signoff run $(SIGNOFF_CONFIG) --early $< --out $(SIGNOFF_OUT)/early

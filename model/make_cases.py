@@ -47,6 +47,7 @@ OP_SHORT_ROW = 23
 OP_HELD_ROW = 24
 OP_STALL = 25
 OP_WRITE_RELEASE = 26
+OP_LATENCY = 27
 OP_END = 0xFF
 
 # estimated clk_core cycles of one register access through the crossing
@@ -229,6 +230,8 @@ class Run:
     # streams
 
     def pose(self, time, stamp, warp, beats=3, probe=False, gap=False):
+        if any(model.sign_extend(k, 24) != k for k in warp):
+            raise ScenarioError(f"{self.name}: warp {warp} does not fit 24-bit coefficients")
         sample = PoseSend(time & model.MASK32, stamp & model.MASK32, tuple(warp), beats, probe, gap)
         sample.epoch = self.epoch
         self.poses.append(sample)
@@ -1271,11 +1274,12 @@ def late(store):
     return run, plans + sweep + swapped
 
 
-def pick_sweep(run, mesh, band, leads, begin, resident, column_offset=-2.0):
+def pick_sweep(run, mesh, band, leads, begin, resident, column_offset=-2.0, warps=None):
     """One software band for each k in leads, released and picked k cycles
     before its cutoff T with no band in process. Its rows are resident, and a
     sample whose last beat is accepted at T - 2 is the one it binds. The bench
-    measures the first disp_valid from that beat."""
+    measures the first disp_valid from that beat. The bands are spaced for one
+    lane, so a build with two lanes meets the same schedule."""
     cutoff_lead = run.registers["CUTOFF_LEAD"]
     cutoff = begin + cutoff_lead
     plans = []
@@ -1284,7 +1288,8 @@ def pick_sweep(run, mesh, band, leads, begin, resident, column_offset=-2.0):
         deadline = cutoff + cutoff_lead
         run.write("BAND_DEADLINE", deadline)
         run.write("BAND_ENTRY", 1 << 31 | band)
-        run.pose(cutoff - 2, cutoff - 37, normal_warp(band, column_offset + 0.375 * index), probe=True)
+        warp = warps[index] if warps else normal_warp(band, column_offset + 0.375 * index)
+        run.pose(cutoff - 2, cutoff - 37, warp, probe=True)
         line = run.timeline(lambda plan: mesh, [Entry(run.now, band, deadline)], camera_from=len(run.camera),
                             overlay_from=len(run.overlay))
         plan = line.run(run.now, cutoff + 2 * BAND_CYCLES, 1, resident=resident)[0]
@@ -1292,14 +1297,72 @@ def pick_sweep(run, mesh, band, leads, begin, resident, column_offset=-2.0):
             raise ScenarioError(f"band {band} picked at T - {cutoff - plan.pick}, wanted T - {k}")
         plans.append(plan)
         run.wait_time(cutoff + 500)
-        cutoff += BAND_CYCLES + 1000
+        if index + 1 < len(leads):
+            cutoff += BAND_CYCLES + 1000 + max(leads[index + 1] - 64, 0)
     return plans
+
+
+def zigzag_mesh():
+    """Horizontal offsets of alternating sign that grow from 300 to 1180 pixels
+    along and down the mesh, so that neighbouring nodes differ by 645 to 2315
+    pixels and the offset changes by 5 to 18 pixels from one output pixel to
+    the next, one way or the other."""
+    mesh = []
+    for j in range(17):
+        for k in range(17):
+            dx = (1 if k % 2 == 0 else -1) * (300 + 45 * k + 10 * j) * 16
+            mesh.append((0, dx))
+    return mesh
+
+
+def lanes(store):
+    """Band 0 under horizontal scales of 6.25 to 8 of both signs, where the
+    taps of two neighbouring pixels reach three words of one luma or chroma
+    ring macro, and under a mesh that puts them words apart, then picked
+    shortly before its cutoff. The run is made for a build with LANES = 2
+    (make test-lanes) and is not one of the sign-off runs."""
+    run = Run("lanes", 0x2C3D4E5F, store)
+    mesh = model.zero_mesh()
+    run.load_mesh(mesh)
+    run.write("MESH_COMMIT", 1)
+    begin = run.now + 300
+    run.camera_rows(range(0, 8), begin)
+    run.overlay_rows(range(0, 4), begin)
+    line = run.timeline(lambda plan: mesh, [])
+    line.run(begin, begin + 8000, 0)
+    begin = max(line.luma_since[7], line.chroma_since[3], line.overlay_since[3]) + 1000
+    resident = list(range(0, 8))
+
+    # scale and column offset (pixels) of band 0 on the zero mesh
+    scales = [(7.5, 0.5), (7.75, 0.4375), (-7.5, 2040.25), (6.5, 0.8), (-6.25, 2040.6875), (7.96875, 0.3),
+              (-7.96875, 2040.3)]
+    warps = [(q20(scale), 0, q10(offset), 0, q20(1.0), q10(0.3)) for scale, offset in scales]
+    wide = pick_sweep(run, mesh, 0, (2000,) * len(warps), begin, resident, warps=warps)
+    sweep = pick_sweep(run, mesh, 0, (64, 23, 22, 20, 14, 6, 1, 0), wide[-1].leave + 500, resident)
+    finish(run, wide + sweep, lambda plan: mesh, probe=True)
+
+    # a mesh whose nodes alternate by hundreds of pixels, active from the pick
+    # of a band picked 6 cycles before its cutoff
+    run.wait_time(sweep[-1].cutoff + 1000)
+    zigzag = zigzag_mesh()
+    run.load_mesh(zigzag)
+    run.write("MESH_COMMIT", 1)
+    swapped = pick_sweep(run, zigzag, 0, (6,), sweep[-1].leave + 500, resident,
+                         warps=[(q20(1.0), 0, q10(0.3), 0, q20(1.0), q10(0.3))])
+    finish(run, swapped, lambda plan: zigzag, probe=True)
+
+    # no rate check, since taps far apart may hold a job
+    run.wait_bands(len(run.bands))
+    run.op(OP_LATENCY)
+    run.read_counters(run.counters)
+    run.read("STATUS", 0b000, mask=0xF)
+    return run, wide + sweep + swapped
 
 
 def main():
     store = BeatStore()
     builders = [workload, fallback, frame, overlay_gap, rows, backpressure, reset_core, reset_host, reset_both,
-                entries, late]
+                entries, late, lanes]
     runs = []
     for builder in builders:
         run, plans = builder(store)

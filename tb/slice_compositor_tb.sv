@@ -114,6 +114,7 @@ module slice_compositor_tb;
   localparam int OP_HELD_ROW = 24;
   localparam int OP_STALL = 25;
   localparam int OP_WRITE_RELEASE = 26;
+  localparam int OP_LATENCY = 27;
   localparam int OP_END = 255;
 
   localparam int RESP_OKAY = 0;
@@ -1159,6 +1160,12 @@ module slice_compositor_tb;
 
   // script
 
+  task automatic check_latency();
+    if (pose_to_pixel_over != 0)
+      fail($sformatf("pose to pixel latency over 24 cycles in %0d of %0d bands, at most %0d", pose_to_pixel_over,
+                     pose_to_pixel_count, pose_to_pixel_max));
+  endtask
+
   task automatic run_script();
     for (int i = 0; i < SCRIPT_SIZE; i++) begin
       logic [159:0] line;
@@ -1285,9 +1292,12 @@ module slice_compositor_tb;
           $display("FIGURE pose_to_pixel_cycles %0d", pose_to_pixel_max);
           if (band_cycles * LANES * 100 > 8192 * 101)
             fail($sformatf("band of %0d cycles at %0d lanes is below the specified rate", band_cycles, LANES));
-          if (pose_to_pixel_over != 0)
-            fail($sformatf("pose to pixel latency over 24 cycles in %0d of %0d bands, at most %0d", pose_to_pixel_over,
-                           pose_to_pixel_count, pose_to_pixel_max));
+          check_latency();
+        end
+        OP_LATENCY: begin
+          if (pose_to_pixel_count == 0)
+            fail("no band measured for the pose to pixel latency");
+          check_latency();
         end
         OP_END: begin
           if (band_index != band_count)
