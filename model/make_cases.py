@@ -11,7 +11,7 @@ import numpy as np
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import compositor_model as model  # noqa: E402
-from timeline import Entry, PoseSend, ReadyMode, Row, ScenarioError, Timeline  # noqa: E402
+from timeline import BAND_CYCLES, BandPlan, Entry, PoseSend, ReadyMode, Row, ScenarioError, Timeline  # noqa: E402
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases")
@@ -44,6 +44,10 @@ OP_ARRIVAL = 20
 OP_PAIR = 21
 OP_DEADLINE = 22
 OP_SHORT_ROW = 23
+OP_HELD_ROW = 24
+OP_STALL = 25
+OP_WRITE_RELEASE = 26
+OP_LATENCY = 27
 OP_END = 0xFF
 
 # estimated clk_core cycles of one register access through the crossing
@@ -93,6 +97,16 @@ def strong_mesh():
             dx = ((k * 13 + j * 7) % 17 - 8) * 5
             dy = ((k * 3 + j * 5) % 7) - 3
             mesh.append((dy, dx))
+    return mesh
+
+
+def lifted_mesh():
+    """The standard mesh with one node of mesh row 1 three quarters of a row
+    lower and one of row 0 half a row higher, which widens the row range of
+    the bands of mesh row 0."""
+    mesh = standard_mesh()
+    mesh[17 * 1 + 3] = (12, mesh[17 * 1 + 3][1])
+    mesh[17 * 0 + 5] = (-8, mesh[17 * 0 + 5][1])
     return mesh
 
 
@@ -216,6 +230,8 @@ class Run:
     # streams
 
     def pose(self, time, stamp, warp, beats=3, probe=False, gap=False):
+        if any(model.sign_extend(k, 24) != k for k in warp):
+            raise ScenarioError(f"{self.name}: warp {warp} does not fit 24-bit coefficients")
         sample = PoseSend(time & model.MASK32, stamp & model.MASK32, tuple(warp), beats, probe, gap)
         sample.epoch = self.epoch
         self.poses.append(sample)
@@ -374,6 +390,165 @@ class DeadlineDrain:
         self.run.write("BAND_ENTRY", self.PROBE_ENTRY << 16)
         self.produced.append(self.generator.next())
         return self.produced
+
+
+class FrameBaseTrials:
+    """FRAME_BASE written within a few cycles of a generator frame boundary.
+
+    The boundary is the generator's write of band 0 into the entry that a pick
+    frees. The band in process before that pick is held on the display 16 beats
+    before its end. The bench lets it go a set number of clk_core edges after
+    an hclk edge and starts the FRAME_BASE write a set number of hclk edges
+    after the same edge, so that each trial puts the write at its own offset
+    from the boundary, whatever the phase of hclk. With B = A + P, whichever
+    side of the boundary the write falls, the frame after the one that the
+    boundary starts must begin a whole period after it.
+
+    The generator is drained by removing its entries in band order, so band b
+    of every frame sits in entry b mod 16. Once band 0 of the next frame is
+    written, entry 1 holds band 497 of the frame, which must be the earliest
+    entry. Luma slot 3 holds row 1987, at or above the floor of band 497 and
+    below those of band 498 and band 0, so a short row for that slot must wait
+    until entry 1 is removed."""
+
+    PROBE_ROW = 1987
+    BAND = 301
+    FILLER_BAND = 100
+    HOLD_BEAT = 4096 - 16
+    LEAD = 7
+    LEADS = {"RELEASE_LEAD": 150_000, "CUTOFF_LEAD": 100_500, "START_LEAD": 100_400}
+
+    def __init__(self, run, mesh, period):
+        self.run = run
+        self.mesh = mesh
+        self.period = period
+        self.plans = []
+        run.program(FRAME_PERIOD=period, **self.LEADS)
+        self.margin = run.registers["ROW_MARGIN"]
+        # the table is empty and no band is in process, so nothing is held
+        run.op(OP_SHORT_ROW, self.PROBE_ROW, cost=20)
+
+    def remove(self, index):
+        self.run.write("BAND_ENTRY", index << 16)
+
+    def band(self, index):
+        """A software entry released at once, so it is picked as soon as no band
+        is in process. Its cutoff and latest start have passed, so it starts at
+        once, and none of its rows are resident."""
+        run = self.run
+        deadline = (run.now + 100_000) & model.MASK32
+        run.write("BAND_DEADLINE", deadline)
+        run.write("BAND_ENTRY", 1 << 31 | index << 16 | self.BAND)
+        table = model.PoseTable()
+        for p in run.poses:
+            if p.epoch == run.epoch and p.beats == 3:
+                table.add(p.time, p.stamp, p.warp)
+        nothing = (lambda row: False)
+        result = model.band_outcome(self.BAND, deadline, run.registers["CUTOFF_LEAD"], table.samples,
+                                    run.registers, model.IDENTITY, self.mesh, nothing, nothing, nothing)
+        if result.binding.case != "normal":
+            raise ScenarioError(f"frame base trial: band binds through case {result.binding.case}")
+        plan = BandPlan(self.BAND, deadline, result.cutoff, result=result)
+        run.expect(plan, self.mesh)
+        self.plans.append(plan)
+        return len(run.bands) - 1
+
+    def release(self, picked, base, delay):
+        run = self.run
+        run.wait_time(picked + self.HOLD_BEAT * BAND_CYCLES // 4096 + 1000, check=False)
+        run.op(OP_WRITE_RELEASE, R["FRAME_BASE"], base, delay, self.LEAD, cost=ACCESS_CYCLES + 3 * self.LEAD)
+        run.registers["FRAME_BASE"] = base
+
+    def observe(self, outcomes):
+        """Checks in the model that the short row tells every allowed outcome
+        from the faulty one, then waits for the band in process to leave and
+        probes the table."""
+        slots = [None] * 8
+        slots[self.PROBE_ROW % 8] = self.PROBE_ROW
+        chroma = [None] * 4
+
+        def probe_writable(table):
+            first = min(table, key=lambda entry: model.s32(entry[1] - table[0][1]))
+            floors = model.hold_floor(first[0], self.margin)
+            return model.camera_row_writable(self.PROBE_ROW, slots, chroma, floors)
+
+        for name, (frame, following) in outcomes.items():
+            table = frame[497:512] + following[:1]
+            held = not probe_writable(table)
+            after = probe_writable(frame[498:512] + following[:2])
+            if held != (name != "faulty") or not after:
+                raise ScenarioError(f"frame base trial: the short row does not show outcome {name}")
+        run = self.run
+        run.wait_bands(len(run.bands))
+        run.op(OP_HELD_ROW, self.PROBE_ROW, 1, 497, cost=ACCESS_CYCLES + 60)
+
+    def frames(self, first_base, write_early, base):
+        """Bands 0 to 511 of the frame that the boundary starts and bands 0 and 1
+        of the next, with B written before or after the boundary."""
+        generator = model.DeadlineGenerator(first_base, self.period)
+        if write_early:
+            generator.write_frame_base(base)
+        frame = [generator.next()]
+        if not write_early:
+            generator.write_frame_base(base)
+        frame += [generator.next() for _ in range(511)]
+        following = [generator.next() for _ in range(2)]
+        return frame, following
+
+    def outcomes(self, first_base, base):
+        """The two allowed outcomes, and the faulty one that starts the next
+        frame from B again."""
+        early = self.frames(first_base, True, base)
+        late = self.frames(first_base, False, base)
+        faulty = (early[0], self.frames(base, False, base)[0][:2])
+        return {"early": early, "late": late, "faulty": faulty}
+
+    def enable_trial(self, delay, frame_base):
+        """The start at enable waits for a free entry when the write comes."""
+        run = self.run
+        held = self.band(0)
+        picked = run.now
+        run.op(OP_STALL, held, self.HOLD_BEAT)
+        run.write("BAND_DEADLINE", (run.now + (1 << 30)) & model.MASK32)
+        for index in range(1, 16):
+            run.write("BAND_ENTRY", 1 << 31 | index << 16 | self.FILLER_BAND)
+        self.band(0)
+        run.write("FRAME_BASE", frame_base)
+        run.write("CTRL", 1)
+        base = frame_base + self.period
+        self.release(picked, base, delay)
+
+        for index in range(1, 16):
+            self.remove(index)
+        for band in range(497):
+            self.remove(band % 16)
+        self.observe(self.outcomes(frame_base, base))
+
+    def pending_trial(self, delay, frame_base):
+        """An earlier FRAME_BASE write waits for the boundary when the write
+        comes. It follows an enable trial, after which entry 1 holds band 1 of
+        the next frame and entry 2 band 498 of the frame before."""
+        run = self.run
+        run.write("FRAME_BASE", frame_base)
+        held = self.band(2)
+        picked = run.now
+        run.op(OP_STALL, held, self.HOLD_BEAT)
+        for band in range(499, 512):
+            self.remove(band % 16)
+        for band in range(496):
+            self.remove(band % 16)
+        self.band(0)
+        base = frame_base + self.period
+        self.release(picked, base, delay)
+
+        for band in range(497, 512):
+            self.remove(band % 16)
+        for band in range(497):
+            self.remove(band % 16)
+        self.observe(self.outcomes(frame_base, base))
+        run.write("CTRL", 0)
+        for index in range(16):
+            self.remove(index)
 
 
 def generator_entries(frame_base, frame_period, count, available):
@@ -681,12 +856,51 @@ def rows(store):
     if not reaches_chroma_edge(plans[5].result.binding.warp, mesh, plans[5].band):
         raise ScenarioError("rows run: band 5 does not reach chroma pair 1023")
     finish(run, plans, lambda plan: mesh)
+
+    # no band after band 5 is picked
+    run.wait_time(plans[5].pick + 1000)
+    run.write("CTRL", 0)
+    for index in range(16):
+        run.write("BAND_ENTRY", index << 16)
     run.wait_bands(bands)
     run.read_counters(run.counters)
     run.read("CAM_ROW", 25)
     run.read("CAM_STAMP", run.camera[-1].stamp)
     run.read_arrival("CAM_ARRIVAL", 0)
-    return run, plans
+
+    # Ranges with an odd Llo: band 8 is capped, band 9 ends at Llo + 7. Row
+    # Llo + 7 is even, and the hold rule keeps it out while the band needs
+    # chroma row Clo, so neither band may wait for it.
+    begin = plans[5].leave + 2000
+    run.wait_time(begin)
+    run.program(RELEASE_LEAD=30000, CUTOFF_LEAD=12000, START_LEAD=10000)
+    odd = [Entry(begin, 8, begin + 32000), Entry(begin, 9, begin + 44000)]
+    for index, entry in enumerate(odd):
+        run.write("BAND_DEADLINE", entry.deadline)
+        run.write("BAND_ENTRY", 1 << 31 | index << 16 | entry.band)
+    rows_from = begin + 8000
+    camera_from = len(run.camera)
+    overlay_from = len(run.overlay)
+    run.camera_rows(range(32, 45), rows_from)
+    run.overlay_rows(range(16, 20), rows_from)
+    slopes = {8: 0x1000, 9: 1537}
+    for entry in odd:
+        cutoff = cutoff_of(run, entry)
+        run.pose(cutoff - 300, cutoff - 20, (q20(1.0), 0, 0, slopes[entry.band], q20(1.0), q10(1.3)))
+    more = run.timeline(lambda plan: mesh, odd, camera_from=camera_from, overlay_from=overlay_from).run(
+        begin, begin + 60000, 2, resident=list(range(18, 26)))
+    summary = [(p.band, p.result.rows.luma_low, p.result.rows.luma_high, p.result.rows.envelope_clamp,
+                p.result.bounds.residency_clamp) for p in more]
+    if summary != [(8, 33, 39, True, False), (9, 37, 43, True, False)]:
+        raise ScenarioError(f"rows run: odd ranges {summary}")
+    clamps = sum(p.result.bounds.residency_clamp for p in plans + more[:1])
+    finish(run, more, lambda plan: mesh)
+    run.wait_bands(bands + 1)
+    run.read("RESIDENCY_CLAMP_COUNT", clamps)
+    run.wait_bands(bands + 2)
+    run.read_counters(run.counters)
+    run.read("CAM_ROW", 44)
+    return run, plans + more
 
 
 def outcome(plans):
@@ -956,7 +1170,19 @@ def entries(store):
     run.wait_bands(4)
     run.read_counters(run.counters)
     run.read("STATUS", 0b000, mask=0xF)
-    return run, plans
+
+    # FRAME_BASE written next to a frame boundary, after an enable and after an
+    # earlier write. In simulation the boundary follows the write's execution by
+    # 0, 1 and 2 cycles at these delays.
+    run.wait_time(plans[-1].leave + 2000, check=False)
+    trials = FrameBaseTrials(run, mesh, 512 * 20000 + 77)
+    for delay in (6, 7, 8):
+        frame_base = run.now + 2_000_000
+        trials.enable_trial(delay, frame_base)
+        trials.pending_trial(delay, frame_base + 4 * trials.period)
+    run.read_counters(run.counters)
+    run.read("STATUS", 0b000, mask=0xF)
+    return run, plans + trials.plans
 
 
 def late(store):
@@ -1013,13 +1239,130 @@ def late(store):
     run.wait_bands(len(bands))
     run.read_counters(run.counters)
     run.read("STATUS", 0b000, mask=0xF)
-    return run, plans
+
+    # bands picked shortly before their cutoff: the first pixel must follow the
+    # sample at T - 2 by at most 24 cycles whatever the pick
+    begin = plans[-1].leave + 1000
+    run.wait_time(begin)
+    sweep = pick_sweep(run, mesh, 170, (64, 23, 22, 21, 20, 19, 14, 6, 1, 0), begin, list(range(680, 686)))
+    finish(run, sweep, lambda plan: mesh, probe=True)
+
+    # band 0 picked 6 cycles before its cutoff with a commit pending, so its
+    # nodes come from the mesh that its pick makes active
+    rows_from = sweep[-1].leave + 500
+    run.wait_time(sweep[-1].cutoff + 1000)
+    second = lifted_mesh()
+    run.load_mesh(second)
+    run.write("MESH_COMMIT", 1)
+    camera_from = len(run.camera)
+    overlay_from = len(run.overlay)
+    run.camera_rows(range(0, 8), rows_from)
+    run.overlay_rows(range(0, 4), rows_from)
+    line = run.timeline(lambda plan: second, [], camera_from=camera_from, overlay_from=overlay_from)
+    line.run(rows_from, rows_from + 8000, 0, resident=list(range(680, 686)))
+    begin = max(line.luma_since[7], line.chroma_since[3], line.overlay_since[3]) + 1000
+    run.wait_time(begin)
+    swapped = pick_sweep(run, second, 0, (6,), begin, list(range(0, 8)), column_offset=-7.5)
+    stale = model.row_range(swapped[0].result.binding.warp, 0, mesh)
+    if stale == swapped[0].result.rows:
+        raise ScenarioError("late run: band 0 has the same row range on both meshes")
+    finish(run, swapped, lambda plan: second, probe=True)
+    run.wait_bands(len(run.bands))
+    run.op(OP_FIGURES)
+    run.read_counters(run.counters)
+    run.read("STATUS", 0b000, mask=0xF)
+    return run, plans + sweep + swapped
+
+
+def pick_sweep(run, mesh, band, leads, begin, resident, column_offset=-2.0, warps=None):
+    """One software band for each k in leads, released and picked k cycles
+    before its cutoff T with no band in process. Its rows are resident, and a
+    sample whose last beat is accepted at T - 2 is the one it binds. The bench
+    measures the first disp_valid from that beat. The bands are spaced for one
+    lane, so a build with two lanes meets the same schedule."""
+    cutoff_lead = run.registers["CUTOFF_LEAD"]
+    cutoff = begin + cutoff_lead
+    plans = []
+    for index, k in enumerate(leads):
+        run.write("RELEASE_LEAD", cutoff_lead + k)
+        deadline = cutoff + cutoff_lead
+        run.write("BAND_DEADLINE", deadline)
+        run.write("BAND_ENTRY", 1 << 31 | band)
+        warp = warps[index] if warps else normal_warp(band, column_offset + 0.375 * index)
+        run.pose(cutoff - 2, cutoff - 37, warp, probe=True)
+        line = run.timeline(lambda plan: mesh, [Entry(run.now, band, deadline)], camera_from=len(run.camera),
+                            overlay_from=len(run.overlay))
+        plan = line.run(run.now, cutoff + 2 * BAND_CYCLES, 1, resident=resident)[0]
+        if plan.pick != cutoff - k or plan.started_by_latest or plan.result.binding.case != "normal":
+            raise ScenarioError(f"band {band} picked at T - {cutoff - plan.pick}, wanted T - {k}")
+        plans.append(plan)
+        run.wait_time(cutoff + 500)
+        if index + 1 < len(leads):
+            cutoff += BAND_CYCLES + 1000 + max(leads[index + 1] - 64, 0)
+    return plans
+
+
+def zigzag_mesh():
+    """Horizontal offsets of alternating sign that grow from 300 to 1180 pixels
+    along and down the mesh, so that neighbouring nodes differ by 645 to 2315
+    pixels and the offset changes by 5 to 18 pixels from one output pixel to
+    the next, one way or the other."""
+    mesh = []
+    for j in range(17):
+        for k in range(17):
+            dx = (1 if k % 2 == 0 else -1) * (300 + 45 * k + 10 * j) * 16
+            mesh.append((0, dx))
+    return mesh
+
+
+def lanes(store):
+    """Band 0 under horizontal scales of 6.25 to 8 of both signs, where the
+    taps of two neighbouring pixels reach three words of one luma or chroma
+    ring macro, and under a mesh that puts them words apart, then picked
+    shortly before its cutoff. The run is made for a build with LANES = 2
+    (make test-lanes) and is not one of the sign-off runs."""
+    run = Run("lanes", 0x2C3D4E5F, store)
+    mesh = model.zero_mesh()
+    run.load_mesh(mesh)
+    run.write("MESH_COMMIT", 1)
+    begin = run.now + 300
+    run.camera_rows(range(0, 8), begin)
+    run.overlay_rows(range(0, 4), begin)
+    line = run.timeline(lambda plan: mesh, [])
+    line.run(begin, begin + 8000, 0)
+    begin = max(line.luma_since[7], line.chroma_since[3], line.overlay_since[3]) + 1000
+    resident = list(range(0, 8))
+
+    # scale and column offset (pixels) of band 0 on the zero mesh
+    scales = [(7.5, 0.5), (7.75, 0.4375), (-7.5, 2040.25), (6.5, 0.8), (-6.25, 2040.6875), (7.96875, 0.3),
+              (-7.96875, 2040.3)]
+    warps = [(q20(scale), 0, q10(offset), 0, q20(1.0), q10(0.3)) for scale, offset in scales]
+    wide = pick_sweep(run, mesh, 0, (2000,) * len(warps), begin, resident, warps=warps)
+    sweep = pick_sweep(run, mesh, 0, (64, 23, 22, 20, 14, 6, 1, 0), wide[-1].leave + 500, resident)
+    finish(run, wide + sweep, lambda plan: mesh, probe=True)
+
+    # a mesh whose nodes alternate by hundreds of pixels, active from the pick
+    # of a band picked 6 cycles before its cutoff
+    run.wait_time(sweep[-1].cutoff + 1000)
+    zigzag = zigzag_mesh()
+    run.load_mesh(zigzag)
+    run.write("MESH_COMMIT", 1)
+    swapped = pick_sweep(run, zigzag, 0, (6,), sweep[-1].leave + 500, resident,
+                         warps=[(q20(1.0), 0, q10(0.3), 0, q20(1.0), q10(0.3))])
+    finish(run, swapped, lambda plan: zigzag, probe=True)
+
+    # no rate check, since taps far apart may hold a job
+    run.wait_bands(len(run.bands))
+    run.op(OP_LATENCY)
+    run.read_counters(run.counters)
+    run.read("STATUS", 0b000, mask=0xF)
+    return run, wide + sweep + swapped
 
 
 def main():
     store = BeatStore()
     builders = [workload, fallback, frame, overlay_gap, rows, backpressure, reset_core, reset_host, reset_both,
-                entries, late]
+                entries, late, lanes]
     runs = []
     for builder in builders:
         run, plans = builder(store)

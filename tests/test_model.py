@@ -47,6 +47,38 @@ def test_frame_base_written_during_a_frame_anchors_the_next_frame():
     assert generator.next() == (0, 77_000_000 + period)
 
 
+def test_band_0_that_takes_frame_base_leaves_nothing_waiting():
+    period = 512 * 2_000_000
+    generator = model.DeadlineGenerator(1000, period)
+    bands = [generator.next() for _ in range(512)]
+    generator.write_frame_base(50_000_000)
+    generator.write_frame_base(50_003_000)
+    bands += [generator.next() for _ in range(513)]
+    assert bands[512] == (0, 50_003_000)
+    assert bands[1024] == (0, 50_003_000 + period)
+
+
+def test_frame_base_written_after_the_enable_is_taken_by_its_band_0():
+    period = 512 * 9000 + 5
+    generator = model.DeadlineGenerator(7000, period)
+    generator.write_frame_base(90_000)
+    bands = [generator.next() for _ in range(513)]
+    assert bands[0] == (0, 90_000)
+    assert bands[511] == (511, 90_000 + 511 * period // 512)
+    assert bands[512] == (0, 90_000 + period)
+
+
+def test_frame_base_written_after_band_0_waits_for_the_next_frame():
+    period = 512 * 9000 + 5
+    generator = model.DeadlineGenerator(7000, period)
+    bands = [generator.next()]
+    generator.write_frame_base(90_000_000)
+    bands += [generator.next() for _ in range(512)]
+    assert bands[0] == (0, 7000)
+    assert bands[1] == (1, 7000 + period // 512)
+    assert bands[512] == (0, 90_000_000)
+
+
 def exact_frame(base, period):
     return [(band, (base + floor(Fraction(band * period, 512))) & model.MASK32) for band in range(512)]
 
@@ -206,6 +238,20 @@ def test_row_range_identity_and_envelope():
     assert top.luma_low == 0 and top.chroma_low == 0
     bottom = model.row_range(model.IDENTITY, 511, mesh)
     assert bottom.luma_high == 2047 and bottom.chroma_high == 1023
+
+
+def test_row_range_with_an_odd_first_row_is_capped_one_row_lower():
+    mesh = model.zero_mesh()
+    rolled = model.row_range(warp_with(d=0x1000, f=0x464), 8, mesh)
+    assert (rolled.luma_low, rolled.luma_high, rolled.chroma_low, rolled.chroma_high) == (33, 39, 16, 19)
+    assert rolled.envelope_clamp
+    even = model.row_range(warp_with(d=0x1000, f=0x064), 8, mesh)
+    assert (even.luma_low, even.luma_high, even.envelope_clamp) == (32, 39, True)
+    # an odd range that ends at Llo + 7 without the cap
+    seven = model.row_range(warp_with(d=1640, f=0x464), 7, mesh)
+    assert (seven.luma_low, seven.luma_high, seven.chroma_low, seven.chroma_high) == (29, 35, 14, 17)
+    six = model.row_range(warp_with(d=600, f=0x464), 7, mesh)
+    assert (six.luma_low, six.luma_high, six.envelope_clamp) == (29, 34, False)
 
 
 def test_row_range_uses_mesh_rows_of_the_band():
