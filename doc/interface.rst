@@ -729,10 +729,10 @@ Throughput and latency
 Inside a band the block produces LANES pixels per cycle. With disp_ready held at
 1, a band's first beat comes at most 24 cycles after its start. With the band's
 rows resident as well, a band takes band_cycles from its first to its last beat.
-With held_jobs the number of the band's tap jobs that are held for one cycle for
-a word (see Concurrent requests, tap reads of one job and the read of the next
-row's first word on one ring macro), (band_cycles - held_jobs) * LANES / 8192
-must not exceed 1.01. Tap jobs are held, for example, where the source moves by
+With held_cycles the number of cycles for which the band's tap jobs are held
+for a word (see Concurrent requests, tap reads of one job and the read of the
+next row's first word on one ring macro), (band_cycles - held_cycles) * LANES /
+8192 must not exceed 1.01. Tap jobs are held, for example, where the source moves by
 more than 8 / LANES pixels from one output pixel to the next, or where the taps
 come back to a row at a column far from its last read.
 

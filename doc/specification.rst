@@ -949,8 +949,8 @@ Targets
    * - cells
      - about 52,000 placed (estimate), corrected to about 107,000 after the first synthesis
    * - throughput
-     - band_cycles less one cycle for each held tap job, times LANES / 8192, at
-       most 1.01
+     - band_cycles less the cycles for which tap jobs are held, times LANES /
+       8192, at most 1.01
    * - pose to first pixel
      - at most 24 cycles
    * - pick and retire loop
