@@ -1087,14 +1087,14 @@ depends on that cycle, either of the outcomes given is correct.
      - the binding keeps the samples it started with
    * - FRAME_BASE write and a generator frame boundary
      - the first boundary that the generator reaches two or more cycles after
-       the core side executes the write starts from the new value, and the
-       boundaries after it continue from D0 + P unless FRAME_BASE is written
-       again. A boundary in the cycle just after the write starts from the new
-       value if a FRAME_BASE write or the start at enable was already waiting
-       for a boundary, and then the next boundary also starts from FRAME_BASE
-       instead of D0 + P. Otherwise it continues from D0 + P and leaves the new
-       value to the next boundary. A boundary in the cycle of the write or
-       earlier does not see the write, which then applies at the next boundary
+       the core side executes the write starts from the new value. A boundary
+       in the cycle just after the write starts from the new value if a
+       FRAME_BASE write or the start at enable was already waiting for a
+       boundary, and otherwise continues from D0 + P and leaves the new value
+       to the next boundary. A boundary in the cycle of the write or earlier
+       does not see the write, which then applies at the next boundary. The
+       boundaries after the one that takes the new value continue from D0 + P
+       unless FRAME_BASE is written again
    * - FRAME_PERIOD write and a generator write of band 0
      - a band 0 that the generator writes in a cycle after the one in which the
        core side executes the write takes the new period, and a band 0 written

@@ -116,7 +116,9 @@ module band_scheduler (
   wire [31:0] gen_step        = gen_frame_start ? base_step : running_step;
 
   // The frame boundary is the write of band 0, so a FRAME_BASE written while
-  // band 511 waits for a free entry still applies to the next frame.
+  // band 511 waits for a free entry still applies to the next frame. A write
+  // whose pulse arrives with a band 0 that already takes FRAME_BASE is used up
+  // by that band 0, so it must not set base_pending again.
   always @(posedge clk) begin
     if (rst) begin
       gen_running <= 1'b0;
@@ -134,7 +136,7 @@ module band_scheduler (
       gen_band <= gen_band + 9'd1;
       gen_fraction <= fraction_sum[8:0];
       if (gen_band == 9'd0)
-        base_pending <= frame_base_written;
+        base_pending <= frame_base_written & ~base_pending;
       else if (frame_base_written)
         base_pending <= 1'b1;
     end else if (frame_base_written) begin
