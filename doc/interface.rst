@@ -597,8 +597,10 @@ pixel, and d, e and f are the bound coefficients.
    Clo = clamp(vmin >>> 21, 0, 1023)
    Chi = clamp((vmax >>> 21) + 1, 0, 1023)
 
-The rings hold 8 luma rows and 4 chroma rows, and the range is capped to fit. If
-Lhi - Llo > 7, Lhi becomes Llo + 7. If Chi - Clo > 3, Chi becomes Clo + 3. If
+The rings hold 8 luma rows and 4 chroma rows, and the range is capped to fit.
+If Llo is even and Lhi - Llo > 7, Lhi becomes Llo + 7. If Llo is odd and
+Lhi - Llo > 6, Lhi becomes Llo + 6, since an even row Llo + 7 would carry chroma
+row Clo + 4 into the slot of Clo. If Chi - Clo > 3, Chi becomes Clo + 3. If
 either cap applies, ENVELOPE_CLAMP_COUNT increments. A band whose computed span
 vmax - vmin is less than four luma rows is never capped, and one whose span is
 six rows or more is always capped unless the range meets the edge of the image.

@@ -396,8 +396,11 @@ An unwarped band needs luma rows 4n to 4n + 4 (Lhi - Llo = 4 of the 7 the ring
 allows) and chroma rows 2n to 2n + 2 (2 of 3). The chroma ring sets the envelope.
 Chi - Clo = floor(vmax / 2^21) + 1 - floor(vmin / 2^21), so the cap of 3 never
 applies while vmax - vmin is below 2^22, four luma rows, and always applies from
-six luma rows on. The luma cap never applies below a span of six rows. An unwarped band spans three rows, so about one row
-remains for roll, scale and mesh bow together, and vertical translation is free.
+six luma rows on. The luma cap (Llo + 7 from an even Llo, Llo + 6 from an odd
+one) never applies to a span of five rows or less, and it applies only together
+with the chroma cap, so ENVELOPE_CLAMP_COUNT counts the bands whose chroma range
+is capped. An unwarped band spans three rows, so about one row remains for roll,
+scale and mesh bow together, and vertical translation is free.
 
 Before binding, the hold floor lies ROW_MARGIN rows below the band's first row,
 so with the reset value of 2 the camera can be at most at row 4n + 5 while band

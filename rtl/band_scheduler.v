@@ -369,10 +369,14 @@ module band_scheduler (
     end
 
   // envelope caps
+  // From an odd Llo, row Llo + 7 is even and carries chroma row Clo + 4, whose
+  // slot holds Clo, so the luma range stops at Llo + 6.
   wire [10:0] luma_span   = luma_hi - luma_lo;
   wire [9:0]  chroma_span = chroma_hi - chroma_lo;
-  wire        luma_cap    = |luma_span[10:3];
+  wire [2:0]  luma_limit  = luma_lo[0] ? 3'd6 : 3'd7;
+  wire        luma_cap    = (|luma_span[10:3]) | (luma_span[2:0] > luma_limit);
   wire        chroma_cap  = |chroma_span[9:2];
+  wire [2:0]  luma_reach  = luma_cap ? luma_limit : luma_span[2:0];
   reg  [7:0]  luma_in_range_next;
   reg  [3:0]  chroma_in_range_next;
   reg  [2:0]  luma_offset;
@@ -381,7 +385,7 @@ module band_scheduler (
   always @* begin
     for (k = 0; k < 8; k = k + 1) begin
       luma_offset = k[2:0] - luma_lo[2:0];
-      luma_in_range_next[k] = luma_cap | (luma_offset <= luma_span[2:0]);
+      luma_in_range_next[k] = luma_offset <= luma_reach;
     end
     for (k = 0; k < 4; k = k + 1) begin
       chroma_offset = k[1:0] - chroma_lo[1:0];
@@ -391,8 +395,8 @@ module band_scheduler (
 
   always @(posedge clk)
     if (state == ST_RANGE4) begin
-      luma_top <= luma_cap ? luma_lo + 11'd7 : luma_hi;
-      luma_extent <= luma_cap ? 3'd7 : luma_span[2:0];
+      luma_top <= luma_cap ? luma_lo + {8'd0, luma_limit} : luma_hi;
+      luma_extent <= luma_reach;
       chroma_top <= chroma_cap ? chroma_lo + 10'd3 : chroma_hi;
       chroma_extent <= chroma_cap ? 2'd3 : chroma_span[1:0];
       luma_in_range <= luma_in_range_next;
