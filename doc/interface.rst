@@ -517,7 +517,7 @@ index), clears its valid bit and makes it the band in process. An entry that
 software writes in the cycle of the pick is left out of that pick. A band stays
 in process until its last tap read has been issued, and the next pick may follow
 at once. When the picked band has n = 0, a pending mesh commit takes effect three
-cycles after the pick, before the band reads the mesh.
+cycles after the pick, and the band uses the new mesh.
 
 Binding
 ~~~~~~~
@@ -663,12 +663,13 @@ y = 4n + i. The band's warp is a to f, and mesh node N(k, j) = {dy, dx} has inde
 17j + k, with dx and dy signed 16-bit Q11.4 numbers. The mesh fractions fx and
 fy of the coordinate step are not the tap fractions of the same names.
 
-Every pixel of a band uses the band's own nodes, read from the active mesh after
-its pick and after any mesh swap that the pick causes, whatever the order of the
-bands and the time of the pick relative to the cutoff. The band's first pixel is
-computed only after the band has read the nodes of mesh rows j and j + 1 for its
-row range. This adds no cycle to the band, because its start waits for the same
-read.
+Every pixel of a band uses the band's own nodes, taken from the mesh that is
+active after any mesh swap that its pick causes, whatever the order of the bands
+and the time of the pick relative to the cutoff. The nodes of mesh rows j and
+j + 1 are read for the band's row range, either before the pick while the band
+has the earliest deadline in the table or after the pick, and the band's first
+pixel is computed only after that read. This adds no cycle to the band, because
+its start waits for the same read.
 
 Coordinates::
 
@@ -724,9 +725,14 @@ Inside a band the block produces LANES pixels per cycle. With disp_ready held at
 1 and the band's rows resident, a band takes band_cycles from its first to its
 last beat, and band_cycles * LANES / 8192 must not exceed 1.01.
 
-For a band that is picked, whose rows are resident and whose cutoff is T, the
-first disp_valid comes at most 24 cycles after the last beat of a sample accepted
-in the cycle with timebase T - 2.
+For a band that is picked at or before its cutoff T and whose rows are resident,
+the first disp_valid comes at most 24 cycles after the last beat of a sample
+accepted in the cycle with timebase T - 2. This holds when the band's entry has
+had the earliest deadline among the valid entries for the 24 cycles before its
+pick and, for a band with n = 0, when no accepted MESH_COMMIT was executed in
+those cycles or in the cycle after the pick. Otherwise the band reads its mesh
+rows after the pick, which can delay its first disp_valid by up to 21 cycles
+more.
 
 AHB-Lite slave
 --------------
@@ -1045,8 +1051,8 @@ depends on that cycle, either of the outcomes given is correct.
      - a write that the core side executes up to and including the cycle of the
        swap gets ERROR, and a later one goes into the new shadow mesh
    * - MESH_NODE write and mesh reads of a band
-     - they never meet, because writes go only to the shadow macro and reads
-       only to the active one
+     - they never meet, because writes go only to the shadow macro, which is
+       read only while a commit is pending and every MESH_NODE write is refused
    * - MESH_COMMIT while a commit is pending or the load is incomplete
      - refused with OKAY and MESH_REFUSED set, which includes a commit in the
        cycle of the swap
@@ -1055,12 +1061,14 @@ depends on that cycle, either of the outcomes given is correct.
        after the pick takes effect at that band's swap, three cycles after the
        pick, and a later one waits for the next band with n = 0
    * - mesh swap and mesh reads of band 0
-     - the swap comes first
+     - band 0 reads the macro that the swap makes active, before or after the
+       swap, so it uses the new mesh
    * - a band's mesh extent scan and the cell reads of the pixel jobs on the
        active mesh
-     - they never meet, because a band's pixel jobs start only after its extent
-       scan has finished, and the next band's scan starts only after the band's
-       last tap read, which follows its last cell read
+     - a band's own scan ends before its pixel jobs start. The scan for the next
+       band can run during the last row of the band in process and shares the
+       macro port with its cell reads. A cell read goes first and the scan
+       waits, so the cell nodes arrive as without the scan
    * - camera write and overlay write
      - they never meet, because the camera writes only luma and chroma macros
        and the overlay only overlay macros, each stream one macro in a cycle
@@ -1105,8 +1113,9 @@ depends on that cycle, either of the outcomes given is correct.
      - the generator writes no entry after the cycle in which the core side
        executes the write
    * - CUTOFF_LEAD or START_LEAD write and a pick
-     - both are read once for each band, two cycles after its pick, so a band
-       picked within two cycles of the write can use the old or the new value
+     - both are read once for each band, CUTOFF_LEAD in the cycle after its pick
+       and START_LEAD two cycles after it, so a band picked within two cycles of
+       the write can use the old or the new value
    * - RELEASE_LEAD or ROW_MARGIN write and a release or a hold check
      - the new value applies from the third cycle after the write at the latest
    * - POSE_MAX_AGE, POSE_INTERVAL or HORIZON_MAX write and a binding

@@ -131,8 +131,8 @@ Pipeline and latency
 ~~~~~~~~~~~~~~~~~~~~
 
 The table follows a sample whose last beat is accepted at timebase T - 2 to the
-first beat of a band whose cutoff is T, which is picked and whose rows are
-resident.
+first beat of a band whose cutoff is T, which is picked three or more cycles
+before T and whose rows are resident.
 
 .. list-table::
    :header-rows: 1
@@ -187,13 +187,22 @@ resident.
      - 21
      -
 
-The scheduler may take up to 4 cycles from band_bind to band_start when all rows
-are resident, one more than the coordinate stages, which gives 22 cycles in the
-worst case. The units are held to this split by two allowances. The scheduler
-raises band_bind at most 4 cycles after the last pose beat, and the pixel path
-raises the first disp_valid at most 18 cycles after band_bind when band_start
-comes within 5 cycles of it. The pixel path may compute coordinates after
+The scheduler takes 4 cycles from band_bind to band_start when all rows are
+resident, one more than the coordinate stages. A band picked less than three
+cycles before T requests its binding three cycles after its pick and binds up
+to three cycles later than the table shows, which gives 24 cycles for a band
+picked at T. The units are held to this split by two allowances. The scheduler
+raises band_bind at most 7 cycles after the last pose beat, and the pixel path
+raises the first disp_valid at most 17 cycles after band_bind when band_start
+comes within 4 cycles of it. The pixel path may compute coordinates after
 band_bind but issues no ring read before band_start.
+
+Such a band has no cycle to spare for a mesh read or for the pose table to
+settle after its pick. The retire loads the bind time straight from the picked
+entry, the cutoff is compared with it in the cycle itself, and the pose table
+makes its age test in the cycle of the request, so the request can follow the
+retire at once. The mesh rows are read ahead of the pick (see Mesh extent
+scan).
 
 Display backpressure never stalls the lanes combinationally. The output FIFO
 raises an early full flag (credit_stop) with headroom for every beat in flight,
@@ -221,8 +230,9 @@ Four units share the pixel path.
        RGB, blend), one pixel per cycle
    * - mesh_store
      - streams the four nodes of the current mesh cell to the lanes in step with
-       the jobs, prefetching the next cell from the active macro, and computes
-       dy_min and dy_max at each pick
+       the jobs, prefetching the next cell from the active macro, and scans the
+       mesh rows of each band for dy_min, dy_max and the start nodes (see Mesh
+       extent scan)
    * - display_out
      - pairs pixels into beats when LANES = 1, output FIFO, credit_stop, disp
        handshake, late check
@@ -261,6 +271,27 @@ Four units share the pixel path.
    * - band_reads_done
      - tap_fetch to band_scheduler
      - pulse when the band's last tap read has been issued
+
+Mesh extent scan
+~~~~~~~~~~~~~~~~
+
+The row range needs dy_min and dy_max of mesh rows j and j + 1, and the band's
+first job needs the start nodes N(0, j), N(1, j), N(0, j + 1) and N(1, j + 1).
+mesh_store gets both from one scan of 17 words (even j) or 18 words (odd j), one
+word a cycle, which ends about 20 cycles after it starts. It therefore runs
+ahead of the pick for the band with the earliest deadline in the table, on the
+macro that will be active for that band, which is the shadow macro when a
+commit is pending and the band has n = 0. The results are kept with their mesh
+row and macro, and consecutive bands of one mesh row share them. At the band's
+request, one cycle after the retire, matching results let the row range start
+with the binding. A band whose row or macro does not match scans after its pick,
+on the macro that is active after any swap that the pick causes.
+
+The start nodes serve every row of the band in process, so the scan for the next
+band starts only once the last row of that band has started, at least 1,000
+cycles before its last tap read. A new earliest band or a new commit restarts
+the scan. Cell reads of the band in process share the macro port and go first,
+and the scan waits for them, so a restart does not delay a cell's nodes.
 
 Rings and residency
 ~~~~~~~~~~~~~~~~~~~

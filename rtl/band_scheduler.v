@@ -34,6 +34,9 @@ module band_scheduler (
   output reg          extent_req,
   output reg  [3:0]   extent_row,
   output reg          extent_swap,
+  output reg          ahead_valid,
+  output reg  [3:0]   ahead_row,
+  output reg          ahead_zero,
   input  wire         extent_done,
   input  wire [15:0]  dy_min,
   input  wire [15:0]  dy_max,
@@ -60,17 +63,15 @@ module band_scheduler (
 
   localparam [3:0] ST_IDLE    = 4'd0;
   localparam [3:0] ST_RETIRE  = 4'd1;
-  localparam [3:0] ST_SETUP   = 4'd2;
-  localparam [3:0] ST_SETTLE  = 4'd3;
-  localparam [3:0] ST_CUTOFF  = 4'd4;
-  localparam [3:0] ST_BIND    = 4'd5;
-  localparam [3:0] ST_EXTENT  = 4'd6;
-  localparam [3:0] ST_RANGE2  = 4'd7;
-  localparam [3:0] ST_RANGE3  = 4'd8;
-  localparam [3:0] ST_RANGE4  = 4'd9;
-  localparam [3:0] ST_WAIT    = 4'd10;
-  localparam [3:0] ST_CLAMP   = 4'd11;
-  localparam [3:0] ST_RUN     = 4'd12;
+  localparam [3:0] ST_CUTOFF  = 4'd2;
+  localparam [3:0] ST_BIND    = 4'd3;
+  localparam [3:0] ST_EXTENT  = 4'd4;
+  localparam [3:0] ST_RANGE2  = 4'd5;
+  localparam [3:0] ST_RANGE3  = 4'd6;
+  localparam [3:0] ST_RANGE4  = 4'd7;
+  localparam [3:0] ST_WAIT    = 4'd8;
+  localparam [3:0] ST_CLAMP   = 4'd9;
+  localparam [3:0] ST_RUN     = 4'd10;
 
   localparam [143:0] IDENTITY = {24'd0, 24'h100000, 24'd0, 24'd0, 24'd0, 24'h100000};
 
@@ -266,26 +267,24 @@ module band_scheduler (
   // band in process
   reg  [8:0]   band_number;
   reg  [31:0]  band_due;
-  reg  [31:0]  cutoff_soon_limit;
   reg  [31:0]  start_soon_limit;
-  reg          cutoff_soon;
   reg          start_soon;
   reg          extent_have;
   reg  [15:0]  extent_min;
   reg  [15:0]  extent_max;
   reg          range_known;
 
-  // Both limits lead their event, so the flags below are set in the cycle
-  // before timebase reaches T and two cycles before it reaches S.
-  always @(posedge clk) begin
-    if (rst) begin
-      cutoff_soon <= 1'b0;
+  // The cutoff is compared in the cycle itself, with timebase no earlier than
+  // T - 1, so a band retired after its cutoff asks for its binding in the next
+  // cycle. start_soon leads S by two cycles.
+  wire [31:0] cutoff_lag     = timebase - bind_time;
+  wire        cutoff_reached = ~cutoff_lag[31] | (&cutoff_lag);
+
+  always @(posedge clk)
+    if (rst)
       start_soon <= 1'b0;
-    end else begin
-      cutoff_soon <= $signed(timebase - cutoff_soon_limit) >= 0;
+    else
       start_soon <= $signed(timebase - start_soon_limit) >= 0;
-    end
-  end
 
   // row range
   // A reused binding starts its range one cycle later from band_warp, which
@@ -517,18 +516,13 @@ module band_scheduler (
         end
         ST_RETIRE: begin
           band_busy <= 1'b1;
+          extent_req <= 1'b1;
           extent_have <= 1'b0;
           range_known <= 1'b0;
-          state <= ST_SETUP;
-        end
-        ST_SETUP: begin
-          extent_req <= 1'b1;
-          state <= ST_SETTLE;
-        end
-        ST_SETTLE:
           state <= ST_CUTOFF;
+        end
         ST_CUTOFF:
-          if (cutoff_soon) begin
+          if (cutoff_reached) begin
             bind_req <= 1'b1;
             binding <= 1'b1;
             state <= ST_BIND;
@@ -591,16 +585,15 @@ module band_scheduler (
     end
     if (rst) begin
       bind_time <= 32'd0;
-      cutoff_soon_limit <= 32'd0;
       start_soon_limit <= 32'd0;
       extent_row <= 4'd0;
       extent_swap <= 1'b0;
-    end else if (state == ST_SETUP) begin
-      bind_time <= band_due - {12'd0, cutoff_lead};
-      cutoff_soon_limit <= band_due - {12'd0, cutoff_lead} - 32'd2;
+    end else if (state == ST_RETIRE) begin
+      bind_time <= pick_deadline - {12'd0, cutoff_lead};
+      extent_row <= pick_band[8:5];
+      extent_swap <= pick_band == 9'd0;
+    end else if (extent_req) begin
       start_soon_limit <= band_due - {12'd0, start_lead} - 32'd3;
-      extent_row <= band_number[8:5];
-      extent_swap <= (band_number == 9'd0);
     end
     if (extent_done) begin
       extent_min <= dy_min;
@@ -665,6 +658,16 @@ module band_scheduler (
       start_chroma_blank <= chroma_empty;
       start_ovl_enable <= ovl_snapshot;
     end
+
+  // next band for the mesh store's early extent scan
+  always @(posedge clk) begin
+    if (rst)
+      ahead_valid <= 1'b0;
+    else
+      ahead_valid <= |earliest_q;
+    ahead_row <= earliest_band[8:5];
+    ahead_zero <= earliest_band == 9'd0;
+  end
 
   // hold floors for ingest
   wire [8:0] hold_band = band_busy ? band_number : earliest_band;

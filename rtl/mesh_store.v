@@ -15,6 +15,9 @@ module mesh_store (
   input  wire        extent_req,
   input  wire [3:0]  extent_row,
   input  wire        extent_swap,
+  input  wire        ahead_valid,
+  input  wire [3:0]  ahead_row,
+  input  wire        ahead_zero,
   output reg         extent_done,
   output reg  [15:0] dy_min,
   output reg  [15:0] dy_max,
@@ -40,10 +43,11 @@ module mesh_store (
 
   // commit, pending swap and status
   reg  [144:0] written;
+  reg          request_q;
 
   wire write_ok  = mesh_we & ~mesh_pending & (mesh_word <= 8'd144);
   wire commit_ok = mesh_commit & ~mesh_pending & mesh_complete;
-  wire swap      = extent_req & extent_swap & mesh_pending;
+  wire swap      = request_q & extent_swap & mesh_pending;
 
   assign mesh_complete = &written;
 
@@ -85,11 +89,12 @@ module mesh_store (
     end
   end
 
-  // read request, one a cycle on the active macro
+  // read request, one a cycle, to the macro named by read_macro
   reg       read_en;
   reg [7:0] read_addr;
   reg [1:0] read_kind;
   reg       read_half;
+  reg       read_macro;
   reg [1:0] return_kind_1;
   reg       return_half_1;
   reg       return_macro_1;
@@ -102,9 +107,34 @@ module mesh_store (
   reg [7:0] extent_addr;
   reg [4:0] extent_issue_left;
   reg [4:0] extent_seq;
-  reg       extent_odd;
 
-  wire [7:0] extent_first_word = {extent_row, 3'b000} + {5'd0, extent_row[3:1]};
+  // The scan runs for the band in process or, before its pick, for the band
+  // with the earliest deadline, on the macro that will be active for it. Its
+  // results are kept with the mesh row and macro that they came from, and a
+  // band whose row and macro match at its request needs no scan of its own.
+  // The start nodes serve every row of the band in process, so no early scan
+  // starts between a band's request and the start of its last row.
+  reg       scan_valid;
+  reg       scan_ready;
+  reg [3:0] scan_row;
+  reg       scan_macro;
+  reg       band_held;
+  reg       band_waiting;
+  reg       band_scan;
+  wire      scan_complete;
+
+  wire       band_macro  = mesh_active ^ (extent_swap & (mesh_pending | commit_ok));
+  wire       band_hit    = scan_valid & (scan_row == extent_row) & (scan_macro == band_macro);
+  wire       band_ready  = band_hit & (scan_ready | scan_complete);
+  wire       ahead_macro = mesh_active ^ (ahead_zero & mesh_pending);
+  wire       ahead_hit   = scan_valid & (scan_row == ahead_row) & (scan_macro == ahead_macro);
+  wire       ahead_start = ahead_valid & ~ahead_hit & ~band_held & ~extent_req;
+  wire       scan_start  = band_scan | ahead_start;
+  wire [3:0] start_row   = band_scan ? extent_row : ahead_row;
+  wire       start_macro = band_scan ? mesh_active ^ swap : ahead_macro;
+  wire       extent_odd  = scan_row[0];
+
+  wire [7:0] extent_first_word = {start_row, 3'b000} + {5'd0, start_row[3:1]};
 
   // cell prefetch: right column of the next cell, rows j and j+1
   reg       top_pending;
@@ -114,12 +144,61 @@ module mesh_store (
 
   wire       cell_start = job_valid & (job_x[6:0] == 7'd0);
   wire       row_start  = job_valid & (job_x[10:7] == 4'd0);
+  wire       last_start = cell_start & row_start & (job_y[1:0] == 2'd3);
   wire       prefetch   = cell_start & (job_x[10:7] != 4'd15);
   wire [8:0] row_node   = {1'b0, job_y[10:7], 4'd0} + {5'd0, job_y[10:7]};
   wire [8:0] next_top   = row_node + {5'd0, job_x[10:7]} + 9'd2;
 
-  wire issue_top    = ~extent_req & ~extent_busy & top_pending;
-  wire issue_bottom = ~extent_req & ~extent_busy & ~top_pending & bottom_pending;
+  // Cell reads go first and a scan pauses for them. A scan ahead of the pick
+  // restarts whenever the next band changes, and it must not hold back the
+  // nodes of the band in process.
+  wire issue_top    = top_pending;
+  wire issue_bottom = ~top_pending & bottom_pending;
+  wire scan_issue   = ~top_pending & ~bottom_pending & (scan_start | extent_busy);
+
+  // scan ownership
+  always @(posedge clk) begin
+    if (rst) begin
+      request_q    <= 1'b0;
+      band_scan    <= 1'b0;
+      band_held    <= 1'b0;
+      band_waiting <= 1'b0;
+      extent_done  <= 1'b0;
+      scan_valid   <= 1'b0;
+      scan_ready   <= 1'b0;
+    end else begin
+      request_q   <= extent_req;
+      band_scan   <= extent_req & ~band_hit;
+      extent_done <= (extent_req & band_ready) | (band_waiting & scan_complete);
+
+      if (extent_req)
+        band_held <= 1'b1;
+      else if (last_start)
+        band_held <= 1'b0;
+
+      if (extent_req)
+        band_waiting <= ~band_ready;
+      else if (scan_complete)
+        band_waiting <= 1'b0;
+
+      // a swap hands the old active macro to register writes
+      if (scan_start) begin
+        scan_valid <= 1'b1;
+        scan_ready <= 1'b0;
+      end else begin
+        if (swap & (scan_macro == mesh_active))
+          scan_valid <= 1'b0;
+        if (scan_complete)
+          scan_ready <= 1'b1;
+      end
+    end
+  end
+
+  always @(posedge clk)
+    if (scan_start) begin
+      scan_row   <= start_row;
+      scan_macro <= start_macro;
+    end
 
   always @(posedge clk) begin
     if (rst) begin
@@ -127,6 +206,7 @@ module mesh_store (
       read_addr         <= 8'd0;
       read_kind         <= READ_NONE;
       read_half         <= 1'b0;
+      read_macro        <= 1'b0;
       return_kind_1     <= READ_NONE;
       return_half_1     <= 1'b0;
       return_macro_1    <= 1'b0;
@@ -136,50 +216,53 @@ module mesh_store (
       extent_busy       <= 1'b0;
       extent_addr       <= 8'd0;
       extent_issue_left <= 5'd0;
-      extent_odd        <= 1'b0;
       top_pending       <= 1'b0;
       bottom_pending    <= 1'b0;
       top_node          <= 9'd0;
       bottom_node       <= 9'd0;
     end else begin
-      if (extent_req) begin
-        read_en   <= 1'b1;
-        read_addr <= extent_first_word;
-        read_kind <= READ_EXTENT;
-        read_half <= 1'b0;
+      if (issue_top) begin
+        read_en    <= 1'b1;
+        read_addr  <= top_node[8:1];
+        read_kind  <= READ_TOP;
+        read_half  <= top_node[0];
+        read_macro <= mesh_active;
+      end else if (issue_bottom) begin
+        read_en    <= 1'b1;
+        read_addr  <= bottom_node[8:1];
+        read_kind  <= READ_BOTTOM;
+        read_half  <= bottom_node[0];
+        read_macro <= mesh_active;
+      end else if (scan_start) begin
+        read_en    <= 1'b1;
+        read_addr  <= extent_first_word;
+        read_kind  <= READ_EXTENT;
+        read_half  <= 1'b0;
+        read_macro <= start_macro;
       end else if (extent_busy) begin
-        read_en   <= 1'b1;
-        read_addr <= extent_addr;
-        read_kind <= READ_EXTENT;
-        read_half <= 1'b0;
-      end else if (top_pending) begin
-        read_en   <= 1'b1;
-        read_addr <= top_node[8:1];
-        read_kind <= READ_TOP;
-        read_half <= top_node[0];
-      end else if (bottom_pending) begin
-        read_en   <= 1'b1;
-        read_addr <= bottom_node[8:1];
-        read_kind <= READ_BOTTOM;
-        read_half <= bottom_node[0];
+        read_en    <= 1'b1;
+        read_addr  <= extent_addr;
+        read_kind  <= READ_EXTENT;
+        read_half  <= 1'b0;
+        read_macro <= scan_macro;
       end else begin
-        read_en   <= 1'b0;
-        read_kind <= READ_NONE;
+        read_en    <= 1'b0;
+        read_kind  <= READ_NONE;
       end
 
-      return_kind_1  <= read_kind;
+      // a new scan drops the returns still due to the one it replaces
+      return_kind_1  <= (scan_start & (read_kind == READ_EXTENT)) ? READ_NONE : read_kind;
       return_half_1  <= read_half;
-      return_macro_1 <= mesh_active;
-      return_kind_2  <= return_kind_1;
+      return_macro_1 <= read_macro;
+      return_kind_2  <= (scan_start & (return_kind_1 == READ_EXTENT)) ? READ_NONE : return_kind_1;
       return_half_2  <= return_half_1;
       return_macro_2 <= return_macro_1;
 
-      if (extent_req) begin
+      if (scan_start) begin
         extent_busy       <= 1'b1;
-        extent_addr       <= extent_first_word + 8'd1;
-        extent_issue_left <= extent_row[0] ? 5'd17 : 5'd16;
-        extent_odd        <= extent_row[0];
-      end else if (extent_busy) begin
+        extent_addr       <= extent_first_word + {7'd0, scan_issue};
+        extent_issue_left <= (start_row[0] ? 5'd18 : 5'd17) - {4'd0, scan_issue};
+      end else if (scan_issue) begin
         extent_addr       <= extent_addr + 8'd1;
         extent_issue_left <= extent_issue_left - 5'd1;
         extent_busy       <= extent_issue_left != 5'd1;
@@ -199,24 +282,30 @@ module mesh_store (
     end
   end
 
-  // mesh macros; the shadow takes register writes, the active one serves reads
+  // mesh macros
+  // The shadow takes register writes. It is read only while a commit is
+  // pending, when writes are refused, for the early scan of a band 0.
   wire [63:0] macro0_rdata;
   wire [63:0] macro1_rdata;
+  wire        read0  = read_en & ~read_macro;
+  wire        read1  = read_en & read_macro;
+  wire        write0 = mesh_active & ~read0;
+  wire        write1 = ~mesh_active & ~read1;
 
   sram_256x64 macro0 (
     .clk   (clk),
-    .ce    (mesh_active ? write_ok : read_en),
-    .we    (mesh_active),
-    .addr  (mesh_active ? mesh_word : read_addr),
+    .ce    (read0 | (mesh_active & write_ok)),
+    .we    (write0),
+    .addr  (write0 ? mesh_word : read_addr),
     .wdata (mesh_wdata),
     .rdata (macro0_rdata)
   );
 
   sram_256x64 macro1 (
     .clk   (clk),
-    .ce    (mesh_active ? read_en : write_ok),
-    .we    (~mesh_active),
-    .addr  (mesh_active ? read_addr : mesh_word),
+    .ce    (read1 | (~mesh_active & write_ok)),
+    .we    (write1),
+    .addr  (write1 ? mesh_word : read_addr),
     .wdata (mesh_wdata),
     .rdata (macro1_rdata)
   );
@@ -244,30 +333,28 @@ module mesh_store (
   wire low_max  = use_low & (dy_low > max_now) & ~(use_high & high_above);
   wire high_max = use_high & (dy_high > max_now) & ~(use_low & ~high_above);
 
+  assign scan_complete = extent_data & extent_last & ~scan_start;
+
   always @(posedge clk) begin
-    if (rst) begin
-      extent_seq  <= 5'd0;
-      extent_done <= 1'b0;
-    end else begin
-      if (extent_req)
-        extent_seq <= 5'd0;
-      else if (extent_data)
-        extent_seq <= extent_seq + 5'd1;
-      extent_done <= extent_data & extent_last & ~extent_req;
-    end
+    if (rst)
+      extent_seq <= 5'd0;
+    else if (scan_start)
+      extent_seq <= 5'd0;
+    else if (extent_data)
+      extent_seq <= extent_seq + 5'd1;
   end
 
   wire extent_clk;
 
   clock_gate extent_gate (
     .clk         (clk),
-    .enable      (extent_req | extent_data | rst),
+    .enable      (scan_start | extent_data | rst),
     .test_enable (scan_en),
     .gclk        (extent_clk)
   );
 
   always @(posedge extent_clk) begin
-    if (rst | extent_req) begin
+    if (rst | scan_start) begin
       dy_min <= 16'h7fff;
       dy_max <= 16'h8000;
     end else begin

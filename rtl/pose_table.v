@@ -27,7 +27,6 @@ module pose_table (
   reg  [2:0]    write_pointer;
   reg  [7:0]    valid;
   reg  [7:0]    eligible;
-  reg  [7:0]    fresh;
   reg  [31:0]   age_limit;
 
   wire [7:0]    write_select = pose_wr ? (8'd1 << write_pointer) : 8'd0;
@@ -35,7 +34,7 @@ module pose_table (
   wire [255:0]  stamp_table;
   wire [7:0]    new_sign;
   wire [7:0]    eligible_old;
-  wire [7:0]    fresh_old;
+  wire [7:0]    fresh;
   wire [63:0]   newer;
   integer       k;
 
@@ -75,7 +74,7 @@ module pose_table (
       assign stamp_table[32*i +: 32] = stamp_value;
       assign new_sign[i] = $signed(pose_stamp - stamp_value) < 0;
       assign eligible_old[i] = $signed(bind_time - stamp_value) >= 0;
-      assign fresh_old[i] = $signed(stamp_value - age_limit) >= 0;
+      assign fresh[i] = $signed(stamp_value - age_limit) >= 0;
       assign newer[9*i] = 1'b0;
     end
 
@@ -98,21 +97,18 @@ module pose_table (
     end
   endgenerate
 
-  // eligibility and age against bind_time, one cycle ahead
+  // Eligibility is registered one cycle ahead and the age test is made in the
+  // cycle of the request, so bind_time needs to settle only one cycle before
+  // the request.
   wire       eligible_new  = $signed(bind_time - pose_stamp) >= 0;
-  wire       fresh_new     = $signed(pose_stamp - age_limit) >= 0;
   wire [7:0] eligible_next = (valid | write_select) & ((write_select & {8{eligible_new}}) | (~write_select & eligible_old));
-  wire [7:0] fresh_next    = (write_select & {8{fresh_new}}) | (~write_select & fresh_old);
 
   always @(posedge clk) begin
     age_limit <= bind_time - {12'd0, pose_max_age};
-    if (rst) begin
+    if (rst)
       eligible <= 8'd0;
-      fresh <= 8'd0;
-    end else begin
+    else
       eligible <= eligible_next;
-      fresh <= fresh_next;
-    end
   end
 
   // newest and second newest eligible sample

@@ -173,6 +173,9 @@ module slice_compositor #(
   wire         extent_req;
   wire [3:0]   extent_row;
   wire         extent_swap;
+  wire         ahead_valid;
+  wire [3:0]   ahead_row;
+  wire         ahead_zero;
   wire         extent_done;
   wire [15:0]  dy_min;
   wire [15:0]  dy_max;
@@ -421,6 +424,9 @@ module slice_compositor #(
     .extent_req         (extent_req),
     .extent_row         (extent_row),
     .extent_swap        (extent_swap),
+    .ahead_valid        (ahead_valid),
+    .ahead_row          (ahead_row),
+    .ahead_zero         (ahead_zero),
     .extent_done        (extent_done),
     .dy_min             (dy_min),
     .dy_max             (dy_max),
@@ -460,6 +466,9 @@ module slice_compositor #(
     .extent_req    (extent_req),
     .extent_row    (extent_row),
     .extent_swap   (extent_swap),
+    .ahead_valid   (ahead_valid),
+    .ahead_row     (ahead_row),
+    .ahead_zero    (ahead_zero),
     .extent_done   (extent_done),
     .dy_min        (dy_min),
     .dy_max        (dy_max),
