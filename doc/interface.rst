@@ -524,8 +524,8 @@ and released. An entry that software writes in the cycle of the pick is left out
 of that pick. A band stays in process until its last tap read has been issued,
 and the next pick may follow at once. When the last tap read is issued, at most
 32 of the band's beats remain to be accepted. When the picked band has n = 0, a
-pending mesh commit takes effect three cycles after the pick, before the band
-reads the mesh.
+pending mesh commit takes effect three cycles after the pick, and the band uses
+the new mesh.
 
 Binding
 ~~~~~~~
@@ -605,8 +605,10 @@ pixel, and d, e and f are the bound coefficients.
    Clo = clamp(vmin >>> 21, 0, 1023)
    Chi = clamp((vmax >>> 21) + 1, 0, 1023)
 
-The rings hold 8 luma rows and 4 chroma rows, and the range is capped to fit. If
-Lhi - Llo > 7, Lhi becomes Llo + 7. If Chi - Clo > 3, Chi becomes Clo + 3. If
+The rings hold 8 luma rows and 4 chroma rows, and the range is capped to fit.
+If Llo is even and Lhi - Llo > 7, Lhi becomes Llo + 7. If Llo is odd and
+Lhi - Llo > 6, Lhi becomes Llo + 6, since an even row Llo + 7 would carry chroma
+row Clo + 4 into the slot of Clo. If Chi - Clo > 3, Chi becomes Clo + 3. If
 either cap applies, ENVELOPE_CLAMP_COUNT increments. A band whose computed span
 vmax - vmin is less than four luma rows is never capped, and one whose span is
 six rows or more is always capped unless the range meets the edge of the image.
@@ -669,12 +671,13 @@ y = 4n + i. The band's warp is a to f, and mesh node N(k, j) = {dy, dx} has inde
 17j + k, with dx and dy signed 16-bit Q11.4 numbers. The mesh fractions fx and
 fy of the coordinate step are not the tap fractions of the same names.
 
-Every pixel of a band uses the band's own nodes, read from the active mesh after
-its pick and after any mesh swap that the pick causes, whatever the order of the
-bands and the time of the pick relative to the cutoff. The band's first pixel is
-computed only after the band has read the nodes of mesh rows j and j + 1 for its
-row range. This adds no cycle to the band, because its start waits for the same
-read.
+Every pixel of a band uses the band's own nodes, taken from the mesh that is
+active after any mesh swap that its pick causes, whatever the order of the bands
+and the time of the pick relative to the cutoff. The nodes of mesh rows j and
+j + 1 are read for the band's row range, either before the pick while the band
+has the earliest deadline in the table or after the pick, and the band's first
+pixel is computed only after that read. This adds no cycle to the band, because
+its start waits for the same read.
 
 Coordinates::
 
@@ -732,13 +735,18 @@ rows resident as well, a band takes band_cycles from its first to its last beat.
 With held_cycles the number of cycles for which the band's tap jobs are held
 for a word (see Concurrent requests, tap reads of one job and the read of the
 next row's first word on one ring macro), (band_cycles - held_cycles) * LANES /
-8192 must not exceed 1.01. Tap jobs are held, for example, where the source moves by
-more than 8 / LANES pixels from one output pixel to the next, or where the taps
-come back to a row at a column far from its last read.
+8192 must not exceed 1.01. Tap jobs are held, for example, where the source
+moves by more than 8 / LANES pixels from one output pixel to the next, or where
+the taps come back to a row at a column far from its last read.
 
-For a band that is picked, whose rows are resident and whose cutoff is T, the
-first disp_valid comes at most 24 cycles after the last beat of a sample accepted
-in the cycle with timebase T - 2.
+For a band that is picked at or before its cutoff T and whose rows are resident,
+the first disp_valid comes at most 24 cycles after the last beat of a sample
+accepted in the cycle with timebase T - 2. This holds when the band's entry has
+had the earliest deadline among the valid entries for the 24 cycles before its
+pick and, for a band with n = 0, when no accepted MESH_COMMIT was executed in
+those cycles or in the cycle after the pick. Otherwise the band reads its mesh
+rows after the pick, which can delay its first disp_valid by up to 21 cycles
+more.
 
 AHB-Lite slave
 --------------
@@ -1059,8 +1067,8 @@ depends on that cycle, either of the outcomes given is correct.
      - a write that the core side executes up to and including the cycle of the
        swap gets ERROR, and a later one goes into the new shadow mesh
    * - MESH_NODE write and mesh reads of a band
-     - they never meet, because writes go only to the shadow macro and reads
-       only to the active one
+     - they never meet, because writes go only to the shadow macro, which is
+       read only while a commit is pending and every MESH_NODE write is refused
    * - MESH_COMMIT while a commit is pending or the load is incomplete
      - refused with OKAY and MESH_REFUSED set, which includes a commit in the
        cycle of the swap
@@ -1069,12 +1077,14 @@ depends on that cycle, either of the outcomes given is correct.
        after the pick takes effect at that band's swap, three cycles after the
        pick, and a later one waits for the next band with n = 0
    * - mesh swap and mesh reads of band 0
-     - the swap comes first
+     - band 0 reads the macro that the swap makes active, before or after the
+       swap, so it uses the new mesh
    * - a band's mesh extent scan and the cell reads of the pixel jobs on the
        active mesh
-     - they never meet, because a band's pixel jobs start only after its extent
-       scan has finished, and the next band's scan starts only after the band's
-       last tap read, which follows its last cell read
+     - a band's own scan ends before its pixel jobs start. The scan for the next
+       band can run during the last row of the band in process and shares the
+       macro port with its cell reads. A cell read goes first and the scan
+       waits, so the cell nodes arrive as without the scan
    * - camera write and overlay write
      - they never meet, because the camera writes only luma and chroma macros
        and the overlay only overlay macros, each stream one macro in a cycle
@@ -1111,14 +1121,14 @@ depends on that cycle, either of the outcomes given is correct.
      - the binding keeps the samples it started with
    * - FRAME_BASE write and a generator frame boundary
      - the first boundary that the generator reaches two or more cycles after
-       the core side executes the write starts from the new value, and the
-       boundaries after it continue from D0 + P unless FRAME_BASE is written
-       again. A boundary in the cycle just after the write starts from the new
-       value if a FRAME_BASE write or the start at enable was already waiting
-       for a boundary, and then the next boundary also starts from FRAME_BASE
-       instead of D0 + P. Otherwise it continues from D0 + P and leaves the new
-       value to the next boundary. A boundary in the cycle of the write or
-       earlier does not see the write, which then applies at the next boundary
+       the core side executes the write starts from the new value. A boundary
+       in the cycle just after the write starts from the new value if a
+       FRAME_BASE write or the start at enable was already waiting for a
+       boundary, and otherwise continues from D0 + P and leaves the new value
+       to the next boundary. A boundary in the cycle of the write or earlier
+       does not see the write, which then applies at the next boundary. The
+       boundaries after the one that takes the new value continue from D0 + P
+       unless FRAME_BASE is written again
    * - FRAME_PERIOD write and a generator write of band 0
      - a band 0 that the generator writes in a cycle after the one in which the
        core side executes the write takes the new period, and a band 0 written
@@ -1127,8 +1137,9 @@ depends on that cycle, either of the outcomes given is correct.
      - the generator writes no entry after the cycle in which the core side
        executes the write
    * - CUTOFF_LEAD or START_LEAD write and a pick
-     - both are read once for each band, two cycles after its pick, so a band
-       picked within two cycles of the write can use the old or the new value
+     - both are read once for each band, CUTOFF_LEAD in the cycle after its pick
+       and START_LEAD two cycles after it, so a band picked within two cycles of
+       the write can use the old or the new value
    * - RELEASE_LEAD or ROW_MARGIN write and a release or a hold check
      - the new value applies from the third cycle after the write at the latest
    * - POSE_MAX_AGE, POSE_INTERVAL or HORIZON_MAX write and a binding
