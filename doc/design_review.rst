@@ -310,7 +310,8 @@ kinds of fault: a statement that the RTL does not follow, two requests that can
 meet on one address or resource with no outcome given, and a rule that the bench
 does not check. Where the RTL was right, the document was corrected or completed,
 and it now gives every outcome below. I1 and I2 were faults of the RTL, and both
-are fixed in the band scheduler.
+are fixed in the band scheduler. I20 and I23 to I25 are faults of the RTL that
+directed simulations found after release 1.1, and each is fixed in the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -474,8 +475,9 @@ are fixed in the band scheduler.
      - LANES = 2 is specified, with its throughput, but the bench and the
        reference model are built for one lane.
      - medium
-     - None in the document.
-     - Not covered.
+     - None in the document. make test-lanes builds the bench with LANES = 2
+       and runs test=lanes alone, whose bands are spaced for one lane.
+     - Run test=lanes only. The other runs expect one lane's timing.
    * - I19
      - Timebase wrap is specified through signed differences, but no run puts
        a release, cutoff, start or deadline across the wrap.
@@ -490,11 +492,15 @@ are fixed in the band scheduler.
        starts from FRAME_BASE again instead of D0 + P, so that frame's bands
        get the deadlines of the frame before, which are already past.
      - medium
-     - Not fixed, because the RTL was frozen for the closing run. The outcome
-       is stated in the table of concurrent requests, and software avoids it
-       by writing FRAME_BASE at least two cycles away from a boundary. Found by
-       reading the RTL and confirmed in a unit simulation of the generator.
-     - Not covered by a bench run.
+     - Fixed in band_scheduler after release 1.1. At the write of band 0,
+       base_pending is loaded with frame_base_written and not base_pending,
+       which covers a waiting write and the start at enable. The table of
+       concurrent requests states the outcome. Software cannot keep a write
+       away from a boundary, because the cycle in which the core executes an
+       access cannot be observed.
+     - Run test=entries (FRAME_BASE written six, seven and eight core cycles
+       after the release of the band before a boundary, with and without a
+       waiting write), which fails on the RTL of release 1.1.
    * - I21
      - The slave takes the write data from ahb_hwdata in the hclk cycle in
        which it passes a write to the crossing, which can come after hresetn
@@ -519,6 +525,43 @@ are fixed in the band scheduler.
        integration notes*, section Resets.
      - Bench reset runs at 20 ns. The shorter lengths were checked only in
        short timed unit simulations of the reset edges.
+   * - I23
+     - With LANES = 2, the taps of the two lanes in one ring macro can need
+       three words, or words two or more apart, which the pair selection
+       (tap_fetch, pick_pair) never reads. Band 0 at a horizontal scale of 7.5
+       on the zero mesh gave a wrong pixel 3 in beat 1, and scales from 6.25 to
+       8 of either sign and meshes with steep dx failed.
+     - high
+     - Fixed in tap_fetch after release 1.1. Such a job is served in two
+       passes, the second for lane 1's words, and is held for one to three
+       cycles. The LANES = 1 netlist is unchanged.
+     - Run test=lanes of make test-lanes, the bench built with LANES = 2,
+       which fails on the RTL of release 1.1.
+   * - I24
+     - A luma range with an odd first row Llo and Lhi = Llo + 7, capped or
+       not, needs row Llo + 7, whose chroma row goes to the slot of chroma row
+       Clo, which the band needs. The hold rule keeps that row out, so the band
+       waits to its latest start and is counted as a residency clamp.
+     - medium
+     - Fixed in band_scheduler after release 1.1. Lhi is capped at Llo + 6
+       for an odd Llo, which gives the pixels that the cut band gave.
+     - Run test=rows (band 8 with L 33 to 39, band 9 with L 37 to 43), which
+       fails on the RTL of release 1.1.
+   * - I25
+     - A band picked fewer than about 21 cycles before its cutoff showed its
+       first pixel up to 45 cycles after the pose beat at T - 2, because the
+       mesh extent scan (17 or 18 reads) started only at the pick.
+     - high
+     - Fixed in band_scheduler, mesh_store and pose_table after release 1.1.
+       The scan runs ahead of the pick for the valid entry with the earliest
+       deadline, on the macro that will be active for it, and the retire
+       loads the bind time at once. The bound still fails, by up to 21
+       cycles, for a band whose entry became the earliest fewer than 24
+       cycles before its pick (a software write) and for a band 0 picked
+       within 24 cycles of an accepted MESH_COMMIT. The interface states both.
+     - Run test=late (picks 0 to 64 cycles before T, and a band 0 that swaps
+       the mesh) and run test=lanes, both failing on the RTL of release 1.1.
+       The two remaining cases are not covered by a bench run.
 
 Clock tree and grid review
 --------------------------

@@ -1012,8 +1012,13 @@ earlier RTL.
 
 Both changes were made before any layout was signed off, so the layout is
 rebuilt from synthesis with them (run r12 and later) inside the same outline.
-The clock tree, routing and sign-off runs have not called for an RTL change.
 The outline is fixed with the RTL.
+
+After release 1.1 four faults found by directed simulation were fixed: review
+items I20, I23, I24 and I25 of *Slice compositor design review*. I23 changes
+only the LANES = 2 logic of the tap fetch. The others change the band
+scheduler, the mesh store and the pose table of the LANES = 1 build, so the
+layout is built again from synthesis inside the same outline.
 
 .. list-table::
    :header-rows: 1
@@ -1021,8 +1026,9 @@ The outline is fixed with the RTL.
    * - Item
      - Value
    * - frozen RTL
-     - commit 485f110 with the hresetn gate on ahb_hreadyout and ahb_hresp
-       and the band scheduler change for I1 and I2, LANES = 1
+     - commit 485f110 with the hresetn gate on ahb_hreadyout and ahb_hresp,
+       the band scheduler change for I1 and I2 and the fixes of I20 and I23
+       to I25, LANES = 1
    * - die
      - 312.336 x 195.210 um (1.600:1)
    * - core
@@ -1032,4 +1038,4 @@ The outline is fixed with the RTL.
 
 A later change to the RTL needs a reason from a report, a review or a failing
 test. Once a layout is signed off, such a change is made as an ECO in which the
-layout is kept.
+layout is kept, or by a new run from synthesis inside the same outline.
