@@ -83,7 +83,7 @@ through the macros are estimates.
 | router and deck | no marker | 0 router markers; 0 deck markers in the judged rules; LVS passes | the same |
 | cells | about 52,000 placed (estimate) | 106,734 synthesized, 115,524 placed (without taps and fill), at LANES = 1; hold cells 4,876 | 117,095 placed; 4,774 hold cells |
 | scan | 8 balanced chains | 8 chains of 1,766 or 1,767 flops, all eight shift through in simulation | the same |
-| throughput | band_cycles x LANES / 8192 at most 1.01 | 8192 x 1 / 8192 = 1.00 (bench) | 1.00 |
+| throughput | band_cycles less held cycles, x LANES / 8192, at most 1.01 | 8192 x 1 / 8192 = 1.00 (bench) | 1.00 |
 | pose to first pixel | at most 24 cycles | 21 cycles (bench) | 21 |
 | bench, gate simulation | every run passes | 16 bench runs and 24 gate-level runs pass | the same |
 | mutants | 85% and 70% caught | 93.3% and 95.0% | the same |
@@ -133,6 +133,8 @@ signoff/slice_compositor.toml` counts as signed off.
     make test
 
 runs the model unit tests, `signoff run --only lock,design,bench,mutants,coverage`, the
+bench built with LANES = 2 on run test=lanes (`make test-lanes`, Verilator, since
+sign-off builds the bench at LANES = 1 only), the
 four-state reset simulation (Icarus, tests/reset_x), the flow
 through global placement and scan stitching with its constraint, macro, supply and
 floorplan checks, `signoff run --early` on the placed database, and the own checks
@@ -165,9 +167,10 @@ rest ran run r18), from a clean clone of commit 77b95b9 with an empty HOME.
 
 RTL freeze: the RTL is that of commit 485f110 with two changes, the hresetn
 gate on ahb_hreadyout and ahb_hresp (review item C6, commit 267f045) and the
-band scheduler fix of interface review items I1 and I2 (commit 1502c95), with
-the die at 312.336 x 195.210 um and the core at 308.232 x 190.890 um (see the
-specification's RTL freeze section).
+band scheduler fix of interface review items I1 and I2 (commit 1502c95), and
+since release 1.1 the fixes of review items I20 and I23 to I25 (merged in
+commit 068d613), with the die at 312.336 x 195.210 um and the core at
+308.232 x 190.890 um (see the specification's RTL freeze section).
 
 ## Notes
 
@@ -186,14 +189,17 @@ specification's RTL freeze section).
   in the band scheduler (commit 1502c95). Runs test=late and test=frame failed
   on the earlier RTL and pass now. A new frame period takes effect from band 1
   of the next frame.
-- A second reading of the interface against the RTL found one more fault
-  that is not fixed (review item I20): a FRAME_BASE write in the cycle before
-  a frame boundary, while an earlier write is still waiting, makes the
-  following frame start from FRAME_BASE again, so its bands get deadlines
-  that are already past. Software avoids it by writing FRAME_BASE at least two
-  cycles away from a boundary. Review items I21 (write data taken from the
-  bus after a bus reset has fallen) and I22 (reset lengths derived) are
-  stated in the interface and the integration notes.
+- Directed simulations of the RTL of release 1.1 found four faults, which are
+  fixed on main (review items I20, I23, I24 and I25): a FRAME_BASE write in
+  the cycle before a frame boundary made the following frame start from
+  FRAME_BASE again; with LANES = 2 the two lanes' taps could need words of one
+  ring macro that were never read; a luma range with an odd first row and
+  Lhi = Llo + 7 never got all its rows; and a band picked fewer than about 21
+  cycles before its cutoff showed its first pixel up to 45 cycles after the
+  pose. Runs test=entries, test=rows, test=late and test=lanes fail on the RTL
+  of release 1.1 and pass now. Review items I21 (write data taken from the bus
+  after a bus reset has fallen) and I22 (reset lengths derived) are stated in
+  the interface and the integration notes.
 - The flow's own shift-mode timing sets scan_en free, because OpenSTA passes
   no clock edge through an ICG whose test enable is held at 1. Sign-off times
   those registers itself.
