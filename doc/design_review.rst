@@ -311,7 +311,10 @@ meet on one address or resource with no outcome given, and a rule that the bench
 does not check. Where the RTL was right, the document was corrected or completed,
 and it now gives every outcome below. I1 and I2 were faults of the RTL, and both
 are fixed in the band scheduler. I20 and I23 to I25 are faults of the RTL that
-directed simulations found after release 1.1, and each is fixed in the RTL.
+directed simulations found after release 1.1, and each is fixed in the RTL. I26
+to I34 come from a reading of the documents on the mesh extent scan after I25.
+Each was checked against the RTL, which needed no change, and the documents now
+state what the RTL does.
 
 .. list-table::
    :header-rows: 1
@@ -556,12 +559,167 @@ directed simulations found after release 1.1, and each is fixed in the RTL.
        The scan runs ahead of the pick for the valid entry with the earliest
        deadline, on the macro that will be active for it, and the retire
        loads the bind time at once. The bound still fails, by up to 21
-       cycles, for a band whose entry became the earliest fewer than 24
-       cycles before its pick (a software write) and for a band 0 picked
-       within 24 cycles of an accepted MESH_COMMIT. The interface states both.
+       cycles, for a band whose entry became the earliest shortly before its
+       pick (a software write) and for a band 0 picked shortly after an
+       accepted MESH_COMMIT. The interface states the exact cases (I26, I32
+       and I33).
      - Run test=late (picks 0 to 64 cycles before T, and a band 0 that swaps
        the mesh) and run test=lanes, both failing on the RTL of release 1.1.
        The two remaining cases are not covered by a bench run.
+   * - I26
+     - A band 0 whose mesh extent scan has ended on the active macro, picked
+       at its cutoff with an accepted MESH_COMMIT executed in the cycle of the
+       pick, takes the commit and needs the new mesh, so it scans after its
+       pick and shows its first pixel 44 cycles after the pose beat at T - 2.
+       The interface excluded commits only in the 24 cycles before the pick
+       and in the cycle after it, and I25 gave a third wording.
+     - medium
+     - The interface gives the cycle in which each change of the scan target
+       starts the scan (E + 2 for a commit executed in cycle E) and states
+       that a band scans from P + 3 if the last scan started by P + 1 does not
+       match it, which covers a commit in the cycle of the pick or the cycle
+       after it. The bound is then stated through the cycle in which the
+       band's scan starts. Confirmed by reading mesh_store and by a unit
+       simulation of band_scheduler, mesh_store and pose_table: a commit from
+       26 cycles before to 4 cycles after the pick of band 0, picked 0 to 24
+       cycles before T, 775 cases, all as stated.
+     - Not covered by a bench run. Run test=late covers a band 0 that takes a
+       commit made long before its pick.
+   * - I27
+     - The bound had no condition on the display. A band picked at its cutoff
+       right after a band whose last beats wait for disp_ready shows its
+       first pixel only after those beats, and the job sequencer stops while
+       the output FIFO holds four or more of them.
+     - medium
+     - The interface's bound and the specification's allowance for the pixel
+       path require disp_ready at 1 from the first beat of the band before to
+       its last, and the interface lists the case with its cause. Confirmed by
+       reading display_out and by runs test=late and test=lanes (LANES = 2)
+       on the bench built with a monitor and disp_ready forced low. A stall in
+       the middle of the band before made it end two cycles before the next
+       band's pick at its cutoff, and that band showed its first pixel 24
+       cycles (23 with LANES = 2) after the pose beat. A further stall of 10
+       cycles (6 with LANES = 2) from T - 5 moved it to 27 (29) cycles. The
+       beats stayed bit exact.
+     - Not covered by a bench run. Run test=backpressure stalls the display
+       but measures no latency.
+   * - I28
+     - Bindings through cases 2a to 2d were not listed as exceptions to the
+       bound, the interface gave them up to 40 cycles, and the
+       specification's allowance gave band_bind 7 cycles whatever the case.
+     - medium
+     - The bound requires case 1, the specification's allowance for band_bind
+       is stated for case 1, and the interface gives the delay of the first
+       pixel for each other case: 2 cycles for 2b, 3 for 2c and 2d, 28 for
+       2a. Confirmed by reading pose_table (case decision two cycles after the
+       request, 16 divide and 9 scale steps for 2a) and band_scheduler (one
+       more cycle for a reused warp), and by a unit simulation with one band
+       per case picked 10 cycles before T (band_bind at T + 2, T + 30, T + 4,
+       T + 5 and T + 5 for cases 1, 2a, 2b, 2c and 2d).
+     - Not covered by a bench run. Run test=fallback checks the warps of the
+       cases but not their latency.
+   * - I29
+     - The cycle in which a band picked 0 to 2 cycles before its cutoff binds
+       was given three ways (at T, three cycles after the pick, one cycle
+       after the retire), and the cycle of the retire was not given. A sample
+       that becomes visible between these cycles changes the warp.
+     - medium
+     - Binding states that a band picked three or more cycles before T binds
+       at T and any other band three cycles after its pick. Pick and retire
+       states that the retire follows the pick by one cycle, and the
+       specification's pipeline text gives the extent request in P + 2, the
+       cutoff compared from P + 2 and the binding at T or in P + 3, whichever
+       is later. Confirmed by reading band_scheduler and pose_table and by a
+       unit simulation: for picks 0 to 4 cycles before T, a sample whose last
+       beat came two cycles before that binding was bound and one a cycle
+       later was not.
+     - Run test=late (first pixel 24, 23 and 21 cycles after the pose beat for
+       picks 0, 1 and 6 cycles before T). Which sample a band bound in P + 3
+       takes is not covered by a bench run.
+   * - I30
+     - "A new commit restarts the scan" and "A new earliest band restarts the
+       scan" had no scope: for a band with n other than 0, for kept results,
+       or for a band's own scan after its pick.
+     - low
+     - The specification and interface state that the scan starts whenever the
+       target's mesh row or macro changes, so a commit restarts it only for a
+       target with n = 0, and a new earliest entry of the same row and macro
+       keeps it. A restart drops the reads still due and the kept results. No
+       scan ahead of the pick starts from a band's request until its last row
+       has started, so nothing restarts a band's own scan, and a change in that
+       time starts the scan at the start of that row. The latency that results
+       is given through the cycle in which the scan starts. Confirmed by reading
+       mesh_store and by unit simulations: a commit with a band 5 target, a new
+       earliest entry in the same row, entry writes and a commit during a band
+       and during a band's own scan, and a commit during a scan on the active
+       macro, which restarted it on the shadow one cycle after the commit was
+       accepted.
+     - Not covered by a bench run.
+   * - I31
+     - The interface said that the pixel path never reads the shadow mesh,
+       and the table of concurrent requests said that a binding never meets
+       the mesh cell of the band before because a band is picked only after
+       the last tap read of the band before. The scan ahead of the pick reads
+       the shadow for a band 0 while a commit is pending, and the scan for the
+       next band runs during the last row of the band before.
+     - low
+     - Mesh load and commit states when the shadow is read and that every
+       MESH_NODE write is refused then. The row of concurrent requests gives
+       the reason that holds: the scan changes only the start nodes, which
+       the band before has taken at the start of its last row. A row for an
+       entry write or commit against the scan states that only the first
+       pixel moves. Confirmed by reading mesh_store.
+     - Runs test=late and test=lanes, each with a band 0 that takes a pending
+       commit, bit exact. The meeting with the band before is not covered by
+       a bench run.
+   * - I32
+     - The exception "up to 21 cycles more" applied to every band picked at
+       or before its cutoff, but a band that scans after its pick misses the
+       bound only when picked 19 or fewer cycles before T (even mesh row j)
+       or 20 or fewer (odd j).
+     - low
+     - The interface gives the first pixel of a band whose scan starts in
+       cycle s as s - T + 41 cycles after the pose beat (s - T + 42 for an
+       odd j), so the bound needs the scan to start by T - 17 (T - 18), and a
+       band that scans after its pick shows 44 - k (45 - k) cycles. Confirmed
+       by a unit simulation of band_scheduler, mesh_store and pose_table: an
+       entry written 1 to 26 cycles before its pick into an empty table, picks
+       0 to 24 cycles before T, bands 5 and 40, 1,300 cases, all as stated.
+     - Not covered by a bench run.
+   * - I33
+     - Rewriting the earliest entry in place, with the same deadline and a
+       band in another mesh row, keeps it the earliest but changes the row
+       that its band needs, and the documents did not say what follows.
+     - low
+     - The interface lists the rewrite among the changes of the scan target:
+       the scan starts three cycles after the write is executed, one cycle
+       sooner than for a write that makes another entry the earliest, and the
+       band waits for it or scans after its pick. The band's pixels use the
+       new row. Confirmed by reading band_scheduler (the band of the earliest
+       entry is registered once, the entry itself twice) and by a unit
+       simulation: rewrites up to 26 cycles before the pick, picks 0 to 24
+       cycles before T, 675 cases, all as stated.
+     - Not covered by a bench run.
+   * - I34
+     - Five statements could not be checked: whether matching results must
+       come from a scan that has ended, the tie rule of the scan target, the
+       length of a scan ("about 20 cycles"), a TIMEBASE load between the
+       sample and the first pixel, and the cycle at which the rows count as
+       resident for the bound.
+     - low
+     - Stated: a band waits for a running scan and never uses partial
+       results, the target ties to the lowest index as the pick does, a scan
+       ends 19 cycles after its start for an even mesh row and 20 for an odd
+       one, the bound assumes no TIMEBASE load between the sample's last beat
+       and the first disp_valid, and it needs the last beat of each row of
+       the range no later than one cycle after the band binds. Confirmed by
+       reading mesh_store, band_scheduler and ingest, and by unit
+       simulations: every band that waited for a running scan took the
+       maximum from the scan's last word, two entries with one deadline gave
+       the target of the lower index, and resident flags that rose four
+       cycles after the binding still gave band_start four cycles after
+       band_bind, five cycles after it one cycle later.
+     - Not covered by a bench run.
 
 Clock tree and grid review
 --------------------------

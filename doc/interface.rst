@@ -516,27 +516,27 @@ removes an entry.
 Pick and retire
 ~~~~~~~~~~~~~~~
 
-When no band is in process, the pick-and-retire loop, which takes two cycles,
-selects the valid, released entry with the earliest deadline (on a tie, the
-lowest index), clears its valid bit and makes it the band in process. While no
-band is in process, an entry is picked in the first cycle in which it is valid
-and released. An entry that software writes in the cycle of the pick is left out
-of that pick. A band stays in process until its last tap read has been issued,
-and the next pick may follow at once. When the last tap read is issued, at most
-32 of the band's beats remain to be accepted. When the picked band has n = 0, a
-pending mesh commit takes effect three cycles after the pick, and the band uses
-the new mesh.
+When no band is in process, the pick-and-retire loop selects the valid, released
+entry with the earliest deadline (on a tie, the lowest index) and makes it the
+band in process. The entry is picked in one cycle and retired in the next, which
+clears its valid bit. While no band is in process, an entry is picked in the
+first cycle in which it is valid and released. An entry that software writes in
+the cycle of the pick is left out of that pick. A band stays in process until
+its last tap read has been issued, and the next pick may follow at once. When
+the last tap read is issued, at most 32 of the band's beats remain to be
+accepted. When the picked band has n = 0, a pending mesh commit takes effect
+three cycles after the pick, and the band uses the new mesh.
 
 Binding
 ~~~~~~~
 
-A band binds in the first cycle in which the timebase is at or past its cutoff
-T. A band picked after that binds in the first cycle in which it is ready to, at
-most 40 cycles after its pick. Binding looks at the pose table entries whose
-stamp is not after T, that is (stamp - T) <= 0 as a signed difference. Among
-them P1 is the entry with the newest stamp (t1) and P0 the next newest (t0). Of
-two equal stamps the later arrival counts as newer. The binding uses the table
-as it stands in the cycle in which the band binds.
+A band picked three or more cycles before its cutoff T binds in the cycle with
+timebase T. A band picked later, at or after T - 2, binds three cycles after its
+pick. Binding looks at the pose table entries whose stamp is not after T, that
+is (stamp - T) <= 0 as a signed difference. Among them P1 is the entry with the
+newest stamp (t1) and P0 the next newest (t0). Of two equal stamps the later
+arrival counts as newer. The binding uses the table as it stands in the cycle in
+which the band binds.
 
 .. list-table::
    :header-rows: 1
@@ -570,8 +570,9 @@ as it stands in the cycle in which the band binds.
 Case 1 is a normal binding even when the band before used the same sample. The
 previous warp is the warp bound by the band that bound before this one, after any
 extrapolation. Until a band has bound after reset it is the identity
-(a = e = 0x100000, b = c = d = f = 0). A binding through cases 2a to 2d may take
-up to 40 cycles.
+(a = e = 0x100000, b = c = d = f = 0). A binding through cases 2a to 2d takes
+longer than one through case 1 and delays the band's first pixel (see Throughput
+and latency).
 
 The extrapolation of case 2a applies to each of the six coefficients, with k0 and
 k1 the coefficient of P0 and P1. T - t1 is positive in this case.
@@ -674,10 +675,10 @@ fy of the coordinate step are not the tap fractions of the same names.
 Every pixel of a band uses the band's own nodes, taken from the mesh that is
 active after any mesh swap that its pick causes, whatever the order of the bands
 and the time of the pick relative to the cutoff. The nodes of mesh rows j and
-j + 1 are read for the band's row range, either before the pick while the band
-has the earliest deadline in the table or after the pick, and the band's first
-pixel is computed only after that read. This adds no cycle to the band, because
-its start waits for the same read.
+j + 1 are read in one scan for the band's row range and first cell, before or
+after its pick (see Throughput and latency), and the band's first pixel is
+computed only after that scan has ended. This adds no cycle to the band, because
+its start waits for the same scan.
 
 Coordinates::
 
@@ -739,14 +740,91 @@ next row's first word on one ring macro), (band_cycles - held_cycles) * LANES /
 moves by more than 8 / LANES pixels from one output pixel to the next, or where
 the taps come back to a row at a column far from its last read.
 
-For a band that is picked at or before its cutoff T and whose rows are resident,
-the first disp_valid comes at most 24 cycles after the last beat of a sample
-accepted in the cycle with timebase T - 2. This holds when the band's entry has
-had the earliest deadline among the valid entries for the 24 cycles before its
-pick and, for a band with n = 0, when no accepted MESH_COMMIT was executed in
-those cycles or in the cycle after the pick. Otherwise the band reads its mesh
-rows after the pick, which can delay its first disp_valid by up to 21 cycles
-more.
+The latency from pose to pixel runs from the last beat of a sample accepted in
+the cycle with timebase T - 2, where T is the band's cutoff, to the band's first
+disp_valid. For a band picked k cycles before T, with k >= 0, it is 21 cycles for
+k >= 3 and 24 - k cycles for k < 3, one cycle less with LANES = 2, which meets
+the specification's limit of 24 cycles. This holds when all of the following
+are true:
+
+- the band binds through case 1 (see Binding),
+- every row that the band needs (see Start and residency) has its last beat
+  accepted no later than one cycle after the band binds,
+- disp_ready stays at 1 from the first beat of the band before to its last beat,
+- TIMEBASE is not loaded between the sample's last beat and the band's first
+  disp_valid,
+- the mesh extent scan that the band uses (below) has ended by timebase T + 2.
+
+Otherwise the first disp_valid comes later, as listed below for LANES = 1. Where
+more than one case applies, the latest time counts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Case
+     - First disp_valid
+   * - binding through case 2b
+     - 2 cycles later than through case 1
+   * - binding through case 2c or 2d
+     - 3 cycles later than through case 1
+   * - binding through case 2a
+     - 28 cycles later than through case 1
+   * - scan that the band uses started in cycle s after T - 17 (even j) or
+       T - 18 (odd j)
+     - s - T + 41 cycles after the sample's last beat for an even j, and
+       s - T + 42 for an odd j
+   * - disp_ready at 0 between the first and the last beat of the band before
+     - the band's first beat comes after the last beat of the band before,
+       and the pixel path stops while the output FIFO holds four or more beats
+
+The mesh extent scan reads the words of mesh rows j and j + 1, 17 for an even j
+and 18 for an odd j, one word a cycle. It ends 19 cycles after it starts for an
+even j and 20 for an odd j, or a few cycles later when it runs during the last
+row of a band in process. It runs ahead of the pick for the scan target, which
+is the mesh row of the valid entry with the earliest deadline (on a tie, the
+lowest index), released or not, on the macro that will be active for that
+entry's band. That is the shadow macro while a commit is pending and the band
+has n = 0, and the active macro otherwise. Only the results of the last scan are
+kept. A band uses the last scan that started no later than the cycle after its
+pick if that scan read its mesh row on the macro that is active after any swap
+that its pick causes, and waits for it to end if needed. Any other band scans
+after its pick, from three cycles after it (s = P + 3 for a pick in cycle P).
+Its first disp_valid then comes 44 - k cycles after the sample's last beat for
+an even j and 45 - k for an odd j, as long as that is more than 21, which misses
+the limit for k <= 19 and k <= 20 respectively.
+
+The scan starts again whenever the target's row or macro changes, in the cycles
+below. A new earliest entry with the same row and macro keeps the scan or its
+results. From two cycles after a band's pick to the start of its last row, no
+scan starts, so the scan for the next target starts at the start of that row if
+the target differs from the last scan. Nothing restarts a band's own scan after
+its pick.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 75 25
+
+   * - Change of the target
+     - Scan starts in cycle
+   * - BAND_ENTRY write executed in cycle E that makes another entry the
+       earliest, including a write of valid 0 to the earliest entry
+     - E + 4
+   * - generator write in cycle G of an entry that becomes the earliest
+     - G + 3
+   * - BAND_ENTRY write executed in cycle E that gives the earliest entry,
+       which stays the earliest, a band of another mesh row or macro
+     - E + 3
+   * - accepted MESH_COMMIT executed in cycle E while the earliest entry has
+       n = 0
+     - E + 2
+
+For example, a band 0 picked at T - k after its scan has ended on the active
+mesh, with a commit executed in the cycle of its pick or the cycle after it,
+takes the commit (see Mesh load and commit) and scans after its pick, so its
+first disp_valid comes 44 - k cycles after the sample's last beat for k <= 23. A
+commit executed in cycle E before the pick restarts the scan at E + 2 and misses
+the limit if E >= T - 18.
 
 AHB-Lite slave
 --------------
@@ -959,8 +1037,10 @@ Mesh load and commit
 
 The mesh has 17 by 17 nodes. Node N(k, j) is MESH_NODE[17j + k] and sits at
 output pixel (128k, 128j). The block holds two meshes, the active one, which the
-pixel path reads, and the shadow one, which software writes. The shadow mesh is
-never read by the pixel path.
+pixel path reads, and the shadow one, which software writes. The pixel path
+reads the shadow mesh only while a commit is pending, to scan the mesh rows of a
+band with n = 0 ahead of its pick (see Throughput and latency), and every
+MESH_NODE write is refused in that time.
 
 The shadow mesh is 145 words of 64 bits, and word m holds nodes 2m (bits [31:0])
 and 2m + 1 (bits [63:32]). A write to an even node loads a 32-bit holding
@@ -1085,6 +1165,13 @@ depends on that cycle, either of the outcomes given is correct.
        band can run during the last row of the band in process and shares the
        macro port with its cell reads. A cell read goes first and the scan
        waits, so the cell nodes arrive as without the scan
+   * - BAND_ENTRY write or MESH_COMMIT and the mesh extent scan ahead of
+       the pick
+     - the scan starts again if the write or commit changes the row or macro
+       of the scan target, and the band picked next scans after its pick if
+       the last scan does not match it. Either way the band uses its own nodes
+       from the mesh that is active after any swap that its pick causes, and
+       only its first pixel moves (see Throughput and latency)
    * - camera write and overlay write
      - they never meet, because the camera writes only luma and chroma macros
        and the overlay only overlay macros, each stream one macro in a cycle
@@ -1106,11 +1193,13 @@ depends on that cycle, either of the outcomes given is correct.
        the next row's first word waits for a cycle in which that macro has no
        tap read
    * - binding of a band and the pixels of the band before it
-     - they never meet on the warp, the mesh cell or the deadline, because a
-       band is picked only after the last tap read of the band before, whose
-       coordinates are all computed by then, and each band's deadline is
-       copied into the output path with the band's first beat for its late
-       check
+     - they never meet on the warp or the deadline, because a band binds only
+       after the last tap read of the band before, whose coordinates are all
+       computed by then, and each band's deadline is copied into the output
+       path with the band's first beat for its late check. They never meet on
+       the mesh cell either. The scan for the next band can run during the
+       last row of the band before, but it changes only the start nodes, which
+       the band before has taken at the start of that row
    * - a beat entering the output FIFO and a display beat accepted in one cycle
      - both take effect. A beat that arrives with the FIFO empty and the output
        register free goes straight to the output register

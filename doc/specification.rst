@@ -132,7 +132,8 @@ Pipeline and latency
 
 The table follows a sample whose last beat is accepted at timebase T - 2 to the
 first beat of a band whose cutoff is T, which is picked three or more cycles
-before T and whose rows are resident.
+before T, binds through case 1, has its mesh extent scan ended by T + 2 and its
+rows resident.
 
 .. list-table::
    :header-rows: 1
@@ -188,21 +189,25 @@ before T and whose rows are resident.
      -
 
 The scheduler takes 4 cycles from band_bind to band_start when all rows are
-resident, one more than the coordinate stages. A band picked less than three
-cycles before T requests its binding three cycles after its pick and binds up
-to three cycles later than the table shows, which gives 24 cycles for a band
-picked at T. The units are held to this split by two allowances. The scheduler
-raises band_bind at most 7 cycles after the last pose beat, and the pixel path
-raises the first disp_valid at most 17 cycles after band_bind when band_start
-comes within 4 cycles of it. The pixel path may compute coordinates after
-band_bind but issues no ring read before band_start.
+resident, one more than the coordinate stages. A band is picked in cycle P and
+retired in P + 1. The retire loads the bind time straight from the picked entry
+and raises the band's extent request, which the mesh store sees in P + 2. From
+that cycle on the cutoff is compared in every cycle, and the band requests its
+binding in the cycle after the timebase has reached T - 1, so at T or in P + 3,
+whichever is later. The pose table makes its age test in the cycle of the
+request, and the band binds in that cycle. A band picked less than three cycles
+before T therefore binds one to three cycles later than the table shows, which
+gives 24 cycles for a band picked at T. Such a band has no cycle to spare for a
+mesh read after its pick, so the mesh rows are read ahead of the pick (see Mesh
+extent scan).
 
-Such a band has no cycle to spare for a mesh read or for the pose table to
-settle after its pick. The retire loads the bind time straight from the picked
-entry, the cutoff is compared with it in the cycle itself, and the pose table
-makes its age test in the cycle of the request, so the request can follow the
-retire at once. The mesh rows are read ahead of the pick (see Mesh extent
-scan).
+The units are held to this split by two allowances. For a binding through case 1
+whose mesh extent scan has ended by T + 2, the scheduler raises band_bind at
+most 7 cycles after the last pose beat. The pixel path raises the first
+disp_valid at most 17 cycles after band_bind when band_start comes within 4
+cycles of it and disp_ready has been held at 1 from the first beat of the band
+before. The pixel path may compute coordinates after band_bind but issues no
+ring read before band_start.
 
 Display backpressure never stalls the lanes combinationally. The output FIFO
 raises an early full flag (credit_stop) with headroom for every beat in flight,
@@ -278,20 +283,43 @@ Mesh extent scan
 The row range needs dy_min and dy_max of mesh rows j and j + 1, and the band's
 first job needs the start nodes N(0, j), N(1, j), N(0, j + 1) and N(1, j + 1).
 mesh_store gets both from one scan of 17 words (even j) or 18 words (odd j), one
-word a cycle, which ends about 20 cycles after it starts. It therefore runs
-ahead of the pick for the band with the earliest deadline in the table, on the
-macro that will be active for that band, which is the shadow macro when a
-commit is pending and the band has n = 0. The results are kept with their mesh
-row and macro, and consecutive bands of one mesh row share them. At the band's
-request, one cycle after the retire, matching results let the row range start
-with the binding. A band whose row or macro does not match scans after its pick,
-on the macro that is active after any swap that the pick causes.
+word a cycle. A scan that starts in cycle s issues its first read in s and takes
+its last word in s + 19 (even j) or s + 20 (odd j), one cycle later for each
+cycle in which it waits for a cell read. That is too long for a band picked at
+its cutoff, so the scan runs ahead of the pick for the target that the scheduler
+gives (ahead_valid, ahead_row, ahead_zero). The target is the mesh row of the
+valid entry with the earliest deadline, on a tie the lowest index as for the
+pick, released or not. It is scanned on the macro that will be active for that
+band, which is the shadow macro when a commit is pending and the band has n = 0.
+The scheduler registers the earliest entry and then its band, so the target
+follows an entry write by three cycles, or by two when only the band of the
+earliest entry changes. mesh_store takes MESH_PENDING as it is, so an accepted
+commit moves the target of a band 0 in the next cycle.
 
-The start nodes serve every row of the band in process, so the scan for the next
-band starts only once the last row of that band has started, at least 1,000
-cycles before its last tap read. A new earliest band or a new commit restarts
-the scan. Cell reads of the band in process share the macro port and go first,
-and the scan waits for them, so a restart does not delay a cell's nodes.
+One set of results is kept, tagged with its mesh row and physical macro, and
+consecutive bands of one mesh row share it. A scan starts whenever the target's
+row or macro differs from the tag. It replaces the tag at once, discards the
+results and drops the reads still due to the scan it replaces. At the band's
+request, two cycles after the pick, the tag is compared with the band's row and
+the macro that will be active after any swap that the pick causes, including a
+swap for a commit accepted in the cycle of the request. On a match the band
+takes the results once the scan has ended, in the cycle after the request if it
+had ended already, and never the partial results of a running scan. On a
+mismatch the band scans from the next cycle, three cycles after the pick, on the
+macro that is active after any swap, which comes in that same cycle. The swap
+invalidates results tagged with the macro that becomes the shadow, which
+software may then write.
+
+The start nodes serve every row of the band in process, so no scan ahead of the
+pick starts from a band's request until its last row has started, at least 1,000
+cycles before its last tap read. A change of the target in that time starts the
+scan at the start of the last row, and nothing restarts a band's own scan after
+its pick. Cell reads of the band in process share the macro port and go first,
+and the scan waits for them, so a restart does not delay a cell's nodes. The
+last cell reads of a band come more than 100 cycles before its last tap read, so
+a scan that is still running at the next band's request never waits for one. The
+first pixel that results for each case is given in *Slice compositor interface*,
+section Throughput and latency.
 
 Rings and residency
 ~~~~~~~~~~~~~~~~~~~
@@ -986,7 +1014,9 @@ Targets
      - band_cycles less the cycles for which tap jobs are held, times LANES /
        8192, at most 1.01
    * - pose to first pixel
-     - at most 24 cycles
+     - at most 24 cycles for a band picked at or before its cutoff, under the
+       conditions of *Slice compositor interface*, section Throughput and
+       latency
    * - pick and retire loop
      - 2 cycles
 
