@@ -724,8 +724,19 @@ def frame(store):
     run.camera_rows(range(2026, 2034), deadline + 300)
     run.overlay_rows(range(1014, 1018), deadline + 300)
 
+    # The swap cleared the written mask, so a load one word short is refused.
+    # The missing word then completes it, and a word written twice counts once.
+    missing = (190, 191)
+    run.load_mesh(mesh_b, nodes=[node for node in range(model.MESH_NODES) if node not in missing])
+    run.read("STATUS", 0b100, mask=0x7)
+    run.write("MESH_COMMIT", 1)
+    run.read("STATUS", 0b100, mask=0x7)
+    run.load_mesh(mesh_b, nodes=missing)
+    run.read("STATUS", 0b101, mask=0x7)
+    run.load_mesh(mesh_b, nodes=(0, 1))
+    run.read("STATUS", 0b101, mask=0x7)
+
     # mesh B waits for the next band 0
-    run.load_mesh(mesh_b)
     run.write("MESH_COMMIT", 1)
     run.read("STATUS", 0b011, mask=0x7)
 
