@@ -261,10 +261,15 @@ reviewed in the same way and added to this table.
 Surviving mutants
 -----------------
 
-Three mutants of the sign-off draw survive every bench run. Each was traced
-through the RTL, and none changes any port in any run, so each stays a survivor
-with the argument below. The numbers are those of the draw on the RTL with the
-hresetn gate.
+Three mutants of the sign-off draw survive every bench run on the RTL with the
+fixes of I20 and I23 to I25. Each was traced through the RTL, and none changes
+any port in any run, so each stays a survivor with the argument below. The
+numbers are those of that draw. Mutants 8 and 107 are the same changes as
+mutants 7 and 105 of the earlier draw, and mutant 19 of that draw (bit 2 of
+stamp_value - age_limit in the pose table) left the draw with the pose table's
+change. Mutant 29 of the new draw (the clear of one bit of the mesh written
+mask inverted) survived until the frame run checked a partial load after a
+swap.
 
 .. list-table::
    :header-rows: 1
@@ -273,7 +278,22 @@ hresetn gate.
    * - Mutant
      - Change
      - Why no port changes
-   * - 7
+   * - 0
+     - swap & (scan_macro == mesh_active) stuck at 0 in mesh_store, so the
+       swap no longer clears scan_valid when the kept scan read the macro
+       that was active before the swap.
+     - A swap needs extent_req in the cycle before, which band_scheduler
+       raises for one cycle only, in ST_RETIRE, with extent_swap loaded in
+       the same state. With a commit pending in that cycle the band's macro
+       is the shadow. If the band's scan matched, the kept scan read the
+       shadow and no scan starts in the swap cycle, so the term is 0 without
+       the mutant too. If it did not match, a band scan starts in the swap
+       cycle and takes the branch before the term. A k-induction proof
+       (SymbiYosys) on a copy of mesh_store, with the two band_scheduler
+       properties as assumptions, showed that the term never decides
+       scan_valid. The assumptions were read from band_scheduler and not
+       proved.
+   * - 8
      - ovl_re[3] stuck at 1 in ovl_ce = ovl_we | ovl_re (slice_compositor,
        ring port sharing), so overlay macro 3 (slot 1, beats 256 to 511) is
        enabled in every cycle in which ingest does not write it.
@@ -285,13 +305,7 @@ hresetn gate.
        two states. In four states the SRAM model clears a macro enabled with an
        unknown address, which this mutant would show before the first overlay
        issue.
-   * - 19
-     - Bit 2 of the 32-bit difference stamp_value - age_limit stuck at 1 in
-       pose_table (fresh_old).
-     - The difference feeds only the signed comparison with 0, which reads bit
-       31 alone. The stuck bit is on the subtractor's output, not its carry
-       chain, so fresh_old is the same for every stamp and age limit.
-   * - 105
+   * - 107
      - The condition state == ST_CLAMP for start_chroma_lo stuck at 1 in
        band_scheduler (start bounds), so start_chroma_lo follows chroma_lo in
        every state except a start with rows ready.

@@ -179,9 +179,13 @@ commit 068d613), with the die at 312.336 x 195.210 um and the core at
   correctly by synthesis, but after the mutants check's own front end had
   rewritten it, Verilator simulated it wrongly and the fallback run failed with
   no mutant on. The loop is equivalent and both readings now agree.
-- Three mutants survive (7, 19 and 105 of the sign-off draw). Each was traced
-  through the RTL and changes no port in any run; the review document gives
-  the argument for each. No formal proof has been run.
+- Three mutants survive (0, 8 and 107 of the sign-off draw on the RTL with
+  the fixes after release 1.1). Each was traced through the RTL and changes
+  no port in any run; the review document gives the argument for each.
+  Mutant 0 is a term of the mesh store that never decides its flag, shown by
+  a k-induction proof on a copy of the mesh store whose two assumptions about
+  the band scheduler were read, not proved. For 8 and 107 no formal proof has
+  been run.
 - The interface review found two faults of the RTL (review items I1 and I2):
   a band picked after its cutoff warped part of the first row of an odd mesh
   row with the previous band's mesh nodes, and a FRAME_PERIOD write while the
