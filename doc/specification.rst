@@ -479,13 +479,16 @@ band ahead (rows up to 2n + 3).
 Floorplan
 ---------
 
-The die is a rectangle 1.6 times as wide as high. The floorplan stage sizes its
-core from the synthesized netlist at 50% starting utilization, counting
-standard cells, with scan flops at SDFHx1 area, and macros. With 2 um between
-die and core on each side, a core of height h is 1.6 h + 2.4 um wide, so h
-follows from 1.6 h^2 + 2.4 h = core area. The die is then rounded up to whole
-rows (0.27 um) and sites (0.054 um), and the core is snapped to the row and
-site grid inside the 2 um margin. The plan's estimate and the outline sized
+The die is a rectangle 1.6 times as wide as high. It was sized from the first
+synthesis at one lane at 50% starting utilization, counting standard cells,
+with scan flops at SDFHx1 area, and macros. With 2 um between die and core on
+each side, a core of height h is 1.6 h + 2.4 um wide, so h follows from
+1.6 h^2 + 2.4 h = core area. The die was then rounded up to whole rows
+(0.27 um) and sites (0.054 um), and the core is snapped to the row and site
+grid inside the 2 um margin. The outline is fixed with the RTL (flow settings
+DIE_WIDTH and DIE_HEIGHT), so the floorplan stage lays a later netlist out in
+the same die, and the floorplan check holds its starting utilization within
+3 points of 50%. The plan's estimate and the outline sized
 from the first synthesis at one lane (run record r03) are given below.
 
 .. list-table::

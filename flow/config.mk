@@ -30,6 +30,9 @@ export DONT_USE_CELLS  = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFHQNx2* D
 export CORE_UTILIZATION = 50
 export DIE_ASPECT       = 1.6
 export DIE_MARGIN       = 2.0
+# outline fixed at RTL freeze
+export DIE_WIDTH        = 312.336
+export DIE_HEIGHT       = 195.210
 export SCAN_FLOP_CELL   = SDFHx1_ASAP7_75t_L
 export MACRO_CHANNEL    = 5.168
 export MACRO_ROW_HALO   = 1.0

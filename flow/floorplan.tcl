@@ -30,10 +30,10 @@ if {[lsort [dict keys $macros]] ne [lsort $planned]} {
   error "macros found: [lsort [dict keys $macros]]\nmacros planned: [lsort $planned]"
 }
 
-# core size
+# cell area
 # Flops count at the area of their scan twin, which replaces them after this
-# stage. The die is DIE_ASPECT times as wide as high, with DIE_MARGIN around
-# the core, so core width = aspect * core height + (aspect - 1) * 2 * margin.
+# stage. The figure goes into the floorplan report, and the floorplan check
+# holds it to the starting utilization.
 set flop_master [$db findMaster $env(FLOP_CELL)]
 set scan_master [$db findMaster $env(SCAN_FLOP_CELL)]
 set cell_area 0.0
@@ -53,17 +53,13 @@ foreach inst [$block getInsts] {
   incr cells
   set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
-set core_area [expr {($cell_area + $macro_area) / ($env(CORE_UTILIZATION) / 100.0)}]
-set aspect $env(DIE_ASPECT)
+
+# outline
+# The die was sized from the first synthesis at the starting utilization and
+# is fixed with the RTL, so a later netlist is laid out in the same outline.
 set margin $env(DIE_MARGIN)
-set stretch [expr {($aspect - 1.0) * 2.0 * $margin}]
-set core_height [expr {(-$stretch + sqrt($stretch * $stretch + 4.0 * $aspect * $core_area)) / (2.0 * $aspect)}]
-set die_height [expr {$core_height + 2.0 * $margin}]
-set die_width [expr {$aspect * $die_height}]
-set row_height [microns [[$db findMaster $env(TAP_CELL)] getHeight]]
-set site_width [microns [[$db findMaster $env(TAP_CELL)] getWidth]]
-set die_height [expr {ceil($die_height / $row_height) * $row_height}]
-set die_width [expr {ceil($aspect * $die_height / $site_width) * $site_width}]
+set die_width $env(DIE_WIDTH)
+set die_height $env(DIE_HEIGHT)
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
