@@ -33,8 +33,8 @@ block is budgeted at 320 ps of insertion delay (350 ps at most), and the port
 budgets count from the mean clock arrival at the block's registers. The clock
 pins are timed with a BUFx4_ASAP7_75t_L driver at the pin, as every input is,
 and the spine must deliver an edge no slower than that driver's into the pin.
-The arrivals below are sign-off's, from its clocks check on run r17's final
-database with its own extraction and the func SDC at each corner. Every
+The arrivals below are sign-off's, from its clocks check on release 1.1's
+final database (run r19) with its own extraction and the func SDC at each corner. Every
 register and latch clock pin is taken at its active edge, which is the falling
 edge for the scan lockup latch, and the SRAM clock pins are left out. A pin's
 arrival counts from the clock edge at the block's pin, so it includes the
@@ -49,8 +49,9 @@ arrivals without derates was higher than the table's means by 9.1, 6.9 and
 5.7 ps for clk_core and by 6.4, 4.5 and 3.2 ps for hclk at SS, TT and FF, the
 derates raised the means by less than 0.5 ps, and the lockup latch's falling
 edge raised hclk's by 0.3 ps at SS. These offsets were not measured again on
-r17. The block's own clock-tree script, which times late arrivals with the
-SDC's derates, reads the latest clk_core sink of run r17 at 313.4 ps at SS,
+later runs. The block's own clock-tree script, which times late arrivals with
+the SDC's derates, reads the latest clk_core sink of release 1.1 at 313.4 ps
+at SS,
 within the 350 ps limit, with 45.2 ps of skew.
 
 .. list-table::
@@ -201,7 +202,8 @@ hresetn is timed as a bus input with the AHB budget of 1.6 ns after the hclk
 edge, and its gate on ahb_hreadyout and ahb_hresp is held to the 0.1 ns that the
 input and output budgets leave from pin to pin. A fall of hresetn that reaches
 the pin later than 1.6 ns after an edge can reach the bus only after the next
-edge.
+edge. The layout of release 1.1 was closed with hresetn 0.1 ns after the
+edge, so this budget holds from the next release on.
 
 Streams
 -------
@@ -280,14 +282,15 @@ feed points adds to it and must be budgeted at chip level.
 The two arrays together are centred on the block's core, so VDD has 28 points,
 with a column at each edge, and VSS has 24. Their positions, each on an M7
 strap of its net, are listed in the sign-off configuration's feed point file.
-In func mode at the workload's activity the block takes 106.1 mW (run r17,
+In func mode at the workload's activity the block takes 106.1 mW (release 1.1,
 TT, sign-off's figure), 89.1 mW of it in the 22 SRAM macros, each taken at its
 Liberty power plus the specification's 1.5 mW, so about 4.05 mW a macro, a
 conservative reading of the specification's 1.5 mW. Each rail then carries
 about 152 mA at 0.7 V, on average 5.4 mA a VDD point and 6.3 mA a VSS point;
-the largest branch current in sign-off's grid analysis of run r17 is 8.2 mA
+the largest branch current in sign-off's grid analysis of run r17, whose layout
+release 1.1 repeats, is 8.2 mA
 on VDD and 9.1 mA on VSS. The block's own static drop from the feed points was 2.12%
-(14.9 mV) on VDD and 1.92% (13.4 mV) on VSS in run r17. In scan shift, with every clock
+(14.9 mV) on VDD and 1.92% (13.4 mV) on VSS in release 1.1. In scan shift, with every clock
 gate open and half the nets toggling each cycle, the views stage reports
 19.8 mW at TT (views/slice_compositor_shift_power.rpt of the build; 8.8 mW of
 it in the macros). Power rests on the typical-only SRAM view and on activity
@@ -310,8 +313,9 @@ that the specification gives them. Pins on the west and east edges are
 from the lower left corner of the 312.336 x 195.210 um die (y on the west and
 east edges, x on the north and south edges). clk_core is on the south edge
 next to the southwest corner. The table is generated from the final database
-by ``make pin-table``, and the one below is from the final database of run
-r17.
+by ``make pin-table``, and the one below is from the final database of release
+1.1 (run r19). The RTL fixes after it move hresetn between ahb_hreadyout and
+ahb_hresp from the next release on.
 
 .. include:: pin_table.rst
 
@@ -320,7 +324,7 @@ Hand-off views
 
 The Makefile builds every view from a clean checkout with the installed tools
 (``make gds`` and ``make views``, into build/flow/ and build/flow/views/). The
-abstract and the three Liberty files of run r17 are also kept in the
+abstract and the three Liberty files of release 1.1 are also kept in the
 repository under views/ (``make copy-views``), and sign-off checks that they
 equal the views that each run builds. The other views are build products and
 are not kept. Each corner and

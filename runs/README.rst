@@ -12,7 +12,9 @@ at the tree below the taps and r16, the
 first routed run of that tree, are in r16_clock_tree.rst and r16_flow.rst,
 with r16's sign-off output in r16_signoff.txt. r17, the same tree with the
 fixes of r16's misses, is in r17_flow.rst and r17_signoff.txt, and its
-repeat from an empty folder, r18, in r18_flow.rst and r18_signoff.txt. The table
+repeat from an empty folder, r18, in r18_flow.rst and r18_signoff.txt.
+r19, the run of release 1.1, is in r19_release.rst and r19_signoff.txt, and
+r20, the first layout of the RTL fixes after release 1.1, in r20_flow.rst. The table
 gives the stage reached and the figures at the slow corner (SS, 0.63 V,
 100 C) with the func SDC and 5% derates. Runs r01 to r05 have ideal clocks, r06
 on propagated clocks. Hold is the worse of SS and FF from r08 on. Figures up to
@@ -209,6 +211,27 @@ global routing rest on estimated parasitics.
      - 0
      - 0 router markers, 0 deck markers in judged rules
      - 15,231 (115,524 cells, 52.7%)
+   * - r19 release 1.1: make signoff from an empty build folder, one process
+     - 2cd65d6
+     - GDS, views, sign-off (SIGNOFF PASS, 29 checks), own scripts pass;
+       same figures as r17
+     - +31.9
+     - 0.0
+     - +11.5 (FF, func and shift)
+     - 0
+     - 0 router markers, 0 deck markers in judged rules
+     - 15,231 (115,524 cells, 52.7%)
+   * - r20 RTL fixes of I20 and I23 to I25, hresetn budget, from an empty
+       build folder
+     - 865d51e
+     - GDS and views; die sized again to 312.876 x 195.480 um, so not
+       releasable; sign-off not read
+     - +16.9 (flow, after the ECO func session)
+     - 0.0
+     - not read
+     - 0
+     - 0 router markers, deck not read
+     - 31,011 with the macros (flow report), 53%
 
 r03 and r04 ran on the RTL of commit 485f110 except for one equivalent rewrite
 that landed in that commit after their synthesis: the pose table's bound-warp
