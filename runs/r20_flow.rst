@@ -25,8 +25,9 @@ sized the die again from the netlist at 50% utilization, so the 285 cells
 that the fixes add (184 in the mesh store, 83 in the pose table and 18 in the
 band scheduler) grew the die by 0.54 by 0.27 um. The outline is fixed at RTL freeze, and the locked limits hold the
 die area to 60,970 to 60,972 um2, so r20 cannot be released. Commit f464ced
-fixes the die at 312.336 x 195.210 um in the flow settings. The starting
-utilization of the new netlist in that outline is 50.1%, as before.
+fixes the die at 312.336 x 195.210 um in the flow settings. In that outline
+the new netlist starts at 50.1% utilization, as before (floorplan report of
+the CI run on f464ced).
 
 Timing on the new RTL
 ---------------------

@@ -11,28 +11,43 @@ fakeram_256x64 macros (luma, chroma and overlay rings and two mesh stores).
 
 ![Routed layout](runs/layout.png)
 
-The block is not yet signed off by a release run, and release 1.0 (run r15)
-remains the hand-off of record. Release 1.0 gave **SIGNOFF PASS** but missed
-the clk_core insertion delay in the own clock-tree script (408.5 ps against
-350 ps).
+Release 1.1 (commit 2cd65d6, run r19) is the hand-off of record. One `make
+signoff THREADS=8` from an empty build folder on that commit, in one make
+process, rebuilt the layout to the GDS and the views, and the sign-off command
+gave **SIGNOFF PASS** (29 checks) with every own script passing,
+the clock-tree script included (313.4 ps of insertion, 45.2 ps of skew). Its
+layout is that of runs r17 and r18: the same views and the same recorded
+figures.
 
-Run r17 (run record r17) built the block with the fourth clock tree, in which
-no gated subtree leaves its tap cell, from an empty build folder to the views,
-which stand under views/. On r17's build folder the sign-off command gave
-**SIGNOFF PASS** (29 checks pass, run with --record from commit de58eee), and
-every own script passes, the clock-tree script included: 313.4 ps of insertion
-and 45.2 ps of skew. r17 is not a release, because its flow, its sign-off and
-its own scripts were not one `make signoff` from an empty build folder on one
-commit. Release 1.1 is to be that run on a commit holding r17's views and an
-empty pending list (de58eee or a later commit that changes documents only).
+Main has moved on from release 1.1. Directed simulations of its RTL found four
+faults (review items I20, I23, I24 and I25), which are fixed, hresetn now takes
+the AHB input budget with its pin between the two outputs that it gates, and
+the documents were corrected. These changes are not yet laid out in a
+release, and views/ still holds release 1.1's abstract and Liberty. Run r20
+laid them out and met setup in the flow's own timing, but its floorplan sized
+the die again from the larger netlist (run record r20), so the die is now
+fixed at the frozen outline in the flow settings (commit f464ced). The
+release 1.1 layout carries the four faults.
 
-Run r18 was started as that run at 21:00 on 09b890b, which holds r17's views
-but still listed r16's misses in signoff/pending. Sign-off fails any pending
-row under which nothing fails, so r18 is not the release (run record r18).
-It repeated r17 byte for byte from an empty build folder (every checkpoint,
-the netlist, LEF and Liberty; the SPEF but for its date line, the GDS but for
-its time stamps), its own scripts all passed, and its sign-off failed only
-on those rows, nine checks with "remove the row" as their one failed item.
+## Release 1.1
+
+Run r19 ran `make signoff THREADS=8` on commit 2cd65d6 from an empty build
+folder, from 12:27 to 17:18 in one make process that nothing stopped or
+moved, on 8 of the 15 cores with other work on the rest, and ended with
+status 0. The committed LEF
+and Liberty under views/ equal the views that it built, and its recorded
+figures equal runs/signoff.csv. The figures in the targets table below are
+r19's. The views are those of the table below, built by `make views`.
+
+| View | File | Size in release 1.1 (bytes) | Size in release 1.0 (bytes) |
+|---|---|---|---|
+| LEF abstract, seven-metal stack | views/slice_compositor.lef | 62,730 | 62,730 |
+| Liberty at SS, TT, FF | views/slice_compositor_{SS,TT,FF}.lib | 273,901, 273,812, 273,716 | 274,206, 273,974, 273,764 |
+| GDS | build/flow/views/slice_compositor.gds (make views, not committed) | 200,020,860 | 202,451,530 |
+| routed database | build/flow/6_final.odb (not committed) | 459,096,068 | 459,339,526 |
+| netlist | build/flow/views/slice_compositor.v | 13,539,310 | 14,212,601 |
+| SPEF at SS, TT, FF | build/flow/views/slice_compositor_{SS,TT,FF}.spef | 196,071,238 each | 197,001,502 each |
+| SDC of func and shift | build/flow/views/slice_compositor_{func,shift}.sdc | 6,153,646, 175,215 | 6,149,607, 176,577 |
 
 ## Release 1.0
 
@@ -42,31 +57,21 @@ the views and the pending list were committed as 3dd6595 and the checkout
 was moved to it. 3dd6595 differs from 4e74278 only in views/,
 signoff/pending, this README and doc/, which the flow does not read, so the
 sign-off command and the own scripts ran on 3dd6595 and its rebuilt check
-holds the committed LEF and Liberty to the views that r15 built. Later
-commits change the clock tree flow (runs r16 and r17), and views/ now holds
-r17's views, so release 1.0's views are those of commit 3dd6595. A clean run of 3dd6595 alone has
-not been made; every stage that r14 and r15 share at 8 threads came out
-byte-identical, so it is expected to give the same databases.
-
-| View | File | Size in r15 (bytes) | Size in r17 (bytes) |
-|---|---|---|---|
-| LEF abstract, seven-metal stack | views/slice_compositor.lef | 62,730 | 62,730 |
-| Liberty at SS, TT, FF | views/slice_compositor_{SS,TT,FF}.lib | 274,206, 273,974, 273,764 | 273,901, 273,812, 273,716 |
-| GDS | build/flow/views/slice_compositor.gds (make views, not committed) | 202,451,530 | 200,020,860 |
-| routed database | build/flow/6_final.odb (not committed) | 459,339,526 | 459,096,068 |
-| netlist | build/flow/views/slice_compositor.v | 14,212,601 | 13,539,310 |
-| SPEF at SS, TT, FF | build/flow/views/slice_compositor_{SS,TT,FF}.spef | 197,001,502 each | 196,071,236 each |
-| SDC of func and shift | build/flow/views/slice_compositor_{func,shift}.sdc | 6,149,607, 176,577 | 6,153,646, 175,215 |
+holds the committed LEF and Liberty to the views that r15 built. Release 1.0
+missed the clk_core insertion delay in the own clock-tree script (408.5 ps
+against 350 ps), which the fourth clock tree of release 1.1 meets. Its views
+are those of commit 3dd6595. A clean run of 3dd6595 alone has not been made;
+every stage that r14 and r15 share at 8 threads came out byte-identical, so it
+is expected to give the same databases.
 
 ## Targets and results
 
-Figures are of run r17 (flow of commit e1c6865, views committed as 09b890b,
-sign-off on its build folder from de58eee; run record r17), with release 1.0
-(run r15) beside them. Timing figures are from sign-off with extracted
+Figures are of release 1.1 (run r19 on commit 2cd65d6, run record r19), with
+release 1.0 (run r15) beside them. Timing figures are from sign-off with extracted
 parasitics and 5% derates, and rest on the typical-only SRAM view, so paths
 through the macros are estimates.
 
-| Target | Specification | r17 | Release 1.0 (r15) |
+| Target | Specification | Release 1.1 (r19) | Release 1.0 (r15) |
 |---|---|---|---|
 | clk_core setup at SS with OCV | 1.111 ns (900 MHz) | worst slack +31.9 ps at SS, +230.7 ps at TT, +311.4 ps at FF (func); TNS 0 | +23.7, +235.7, +318.3 ps |
 | hclk | 3.333 ns (300 MHz) | met in every mode and corner (sign-off slack) | met |
@@ -84,12 +89,12 @@ through the macros are estimates.
 | cells | about 52,000 placed (estimate) | 106,734 synthesized, 115,524 placed (without taps and fill), at LANES = 1; hold cells 4,876 | 117,095 placed; 4,774 hold cells |
 | scan | 8 balanced chains | 8 chains of 1,766 or 1,767 flops, all eight shift through in simulation | the same |
 | throughput | band_cycles less held cycles, x LANES / 8192, at most 1.01 | 8192 x 1 / 8192 = 1.00 (bench) | 1.00 |
-| pose to first pixel | at most 24 cycles | 21 cycles (bench) | 21 |
+| pose to first pixel | at most 24 cycles | 21 cycles on the bench's bands; up to 45 for a band picked fewer than about 21 cycles before its cutoff (review item I25, not in release 1.1's bench) | 21 |
 | bench, gate simulation | every run passes | 16 bench runs and 24 gate-level runs pass | the same |
 | mutants | 85% and 70% caught | 93.3% and 95.0% | the same |
 | coverage | 90% lines and branches | 98.9% lines, 99.1% branches | the same |
 | equivalence, LVS | pass | pass | pass |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS on r17's build folder (not a release run) | SIGNOFF PASS |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS (make signoff from an empty build folder) | SIGNOFF PASS |
 
 LANES is 1: the first synthesis gave 141,586 cells at two lanes and 106,669 at
 one, and one lane comes nearest the planned size, which is corrected to the
@@ -99,9 +104,11 @@ synthesized figure (run record r01 and r02).
 
 | Item | Figure | Cause | Next |
 |---|---|---|---|
-| release 1.1 | not run | r18 ran on 09b890b, whose pending list still held r16's rows, and failed on them alone | one `make signoff` from an empty build folder on de58eee or later, in one make process |
-| clock pin slew at TT | 59.96 ps against 60 ps at u_mesh_store.mesh_n00[16] (r17) | BUFx16f leaves of up to 32 registers; passes by 0.04 ps | none before release 1.1; a placement change near that leaf can break it |
-| hclk mean arrival | 27 ps after clk_core's at SS (r17) | the hclk chain is sized on the tree stage's estimate, which runs above extraction | left as it is; shift hold between the clocks passes |
+| layout of main | run r20 (see the run record) | the RTL fixes of I20, I23, I24 and I25 and the hresetn budget change the LANES = 1 netlist and the pins | release 1.2: a `make signoff` from an empty build folder on a commit that holds r20's views |
+| pose to first pixel | up to 44 - k cycles (45 - k in an odd mesh row) for a band picked k cycles before its cutoff whose mesh extent scan starts after its pick; misses 24 for k up to 19 | the scan runs ahead only for the valid entry with the earliest deadline; an entry written or rewritten fewer than about 24 cycles before its pick, or a band 0 picked near an accepted MESH_COMMIT, scans after its pick (interface, Throughput and latency; review items I25, I26, I32, I33) | not fixed; no design that removes these cases has been worked out |
+| clock pin slew at TT | 59.96 ps against 60 ps at u_mesh_store.mesh_n00[16] (release 1.1) | BUFx16f leaves of up to 32 registers; passes by 0.04 ps | a placement change near that leaf can break it; to be read on r20 |
+| hclk mean arrival | 27 ps after clk_core's at SS (release 1.1) | the hclk chain is sized on the tree stage's estimate, which runs above extraction | left as it is; shift hold between the clocks passes |
+| LANES = 2 | one bench run (test=lanes, make test-lanes) | the other runs expect one lane's timing, and sign-off builds LANES = 1 only | none |
 
 ## Layout of the repository
 
@@ -162,8 +169,12 @@ the spoiled-input tests of the layout and scan checks. On run r18 at 8
 threads, with other work on the remaining cores, make signoff took 3 hours
 33 minutes: the flow to the GDS 2 hours 23 minutes (synthesis to detailed
 routing 71 minutes, the ECO stage 36, the hold stage 36), the views 10, the
-sign-off command about 50 and the own scripts about 10. `.ci/run` took 5 minutes 51 seconds and exited 0 on 7 of the 15 cores (the
-rest ran run r18), from a clean clone of commit 77b95b9 with an empty HOME.
+sign-off command about 50 and the own scripts about 10. Release 1.1's run,
+r19, took 4 hours 51 minutes beside run r20 and other work on the remaining
+cores: the flow to the GDS 3 hours 13 minutes, the views 10, the sign-off
+command about 75 and the own scripts 13. `.ci/run` took 10 minutes 0 seconds and exited 0
+on 7 of the 15 cores (the rest ran run r20), from a clean clone of commit
+f464ced with an empty HOME.
 
 RTL freeze: the RTL is that of commit 485f110 with two changes, the hresetn
 gate on ahb_hreadyout and ahb_hresp (review item C6, commit 267f045) and the
