@@ -225,7 +225,7 @@ global routing rest on estimated parasitics.
        build folder
      - 865d51e
      - GDS and views; die sized again to 312.876 x 195.480 um, so not
-       releasable; sign-off not read
+       releasable; sign-off read up to drc and rtl (pass)
      - +16.9 (flow, after the ECO func session)
      - 0.0
      - not read

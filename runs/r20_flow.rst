@@ -72,8 +72,10 @@ placement the path had 1.3 ps of slack, at global routing 5.8 ps.
 Not done
 --------
 
-The sign-off command was still running when this record was written, and
-its rebuilt check fails by design, since views/ holds release 1.1's views.
-The own scripts did not run. The layout of the fixed RTL in the frozen
+The sign-off command was still running when this record was written. By
+then lock, size, design, structure, bench, coverage, equiv, mutants, gatesim,
+drc and rtl had passed, and rebuilt had failed by design, since views/ holds
+release 1.1's views. Slack, clocks, power, IR drop, the goals (where the die
+area fails) and the own scripts were not reached. The layout of the fixed RTL in the frozen
 outline is the next run, r21, and a release needs that run's views
 committed and a make signoff that repeats it.

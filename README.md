@@ -104,7 +104,7 @@ synthesized figure (run record r01 and r02).
 
 | Item | Figure | Cause | Next |
 |---|---|---|---|
-| layout of main | run r20 met setup in the flow (+16.9 ps at SS after the ECO session) in a die sized again to 312.876 x 195.480 um; its sign-off was not read | the RTL fixes of I20, I23, I24 and I25 and the hresetn budget change the LANES = 1 netlist and the pins, and the floorplan sized the die from the netlist until commit f464ced | run r21 in the frozen outline, its views committed, then a `make signoff` from an empty build folder that repeats it as release 1.2 |
+| layout of main | run r20 met setup in the flow (+16.9 ps at SS after the ECO session) in a die sized again to 312.876 x 195.480 um; its sign-off's timing, clock and power checks were not reached before this record | the RTL fixes of I20, I23, I24 and I25 and the hresetn budget change the LANES = 1 netlist and the pins, and the floorplan sized the die from the netlist until commit f464ced | run r21 in the frozen outline, its views committed, then a `make signoff` from an empty build folder that repeats it as release 1.2 |
 | pose to first pixel | up to 44 - k cycles (45 - k in an odd mesh row) for a band picked k cycles before its cutoff whose mesh extent scan starts after its pick; misses 24 for k up to 19 | the scan runs ahead only for the valid entry with the earliest deadline; an entry written or rewritten fewer than about 24 cycles before its pick, or a band 0 picked near an accepted MESH_COMMIT, scans after its pick (interface, Throughput and latency; review items I25, I26, I32, I33) | not fixed; no design that removes these cases has been worked out |
 | clock pin slew at TT | 59.96 ps against 60 ps at u_mesh_store.mesh_n00[16] (release 1.1) | BUFx16f leaves of up to 32 registers; passes by 0.04 ps | a placement change near that leaf can break it; to be read on r20 |
 | hclk mean arrival | 27 ps after clk_core's at SS (release 1.1) | the hclk chain is sized on the tree stage's estimate, which runs above extraction | left as it is; shift hold between the clocks passes |
