@@ -34,10 +34,6 @@ module band_scheduler (
   output reg          extent_req,
   output reg  [3:0]   extent_row,
   output reg          extent_swap,
-  output reg          ahead_valid,
-  output reg  [3:0]   ahead_row,
-  output reg          ahead_zero,
-  input  wire         extent_done,
   input  wire [15:0]  dy_min,
   input  wire [15:0]  dy_max,
   output reg          band_bind,
@@ -65,7 +61,7 @@ module band_scheduler (
   localparam [3:0] ST_RETIRE  = 4'd1;
   localparam [3:0] ST_CUTOFF  = 4'd2;
   localparam [3:0] ST_BIND    = 4'd3;
-  localparam [3:0] ST_EXTENT  = 4'd4;
+  localparam [3:0] ST_REUSE   = 4'd4;
   localparam [3:0] ST_RANGE2  = 4'd5;
   localparam [3:0] ST_RANGE3  = 4'd6;
   localparam [3:0] ST_RANGE4  = 4'd7;
@@ -269,9 +265,6 @@ module band_scheduler (
   reg  [31:0]  band_due;
   reg  [31:0]  start_soon_limit;
   reg          start_soon;
-  reg          extent_have;
-  reg  [15:0]  extent_min;
-  reg  [15:0]  extent_max;
   reg          range_known;
 
   // The cutoff is compared in the cycle itself, with timebase no earlier than
@@ -290,7 +283,7 @@ module band_scheduler (
   // A reused binding starts its range one cycle later from band_warp, which
   // keeps bind_reuse out of the select of this wide multiplexer.
   reg          binding;
-  wire         range_fire  = (binding & bind_done & ~bind_reuse & extent_have) | ((state == ST_EXTENT) & extent_have);
+  wire         range_fire  = (binding & bind_done & ~bind_reuse) | (state == ST_REUSE);
   wire [71:0]  warp_source = binding ? bind_warp[143:72] : band_warp[143:72];
   wire [23:0]  coef_d      = warp_source[23:0];
   wire [23:0]  coef_e      = warp_source[47:24];
@@ -303,8 +296,8 @@ module band_scheduler (
   wire signed [39:0] d_positive  = coef_d[23] ? 40'sd0 : d_wide;
   wire signed [39:0] e_negative  = coef_e[23] ? e_wide : 40'sd0;
   wire signed [39:0] e_positive  = coef_e[23] ? 40'sd0 : e_wide;
-  wire signed [39:0] dy_low      = {{8{extent_min[15]}}, extent_min, 16'd0};
-  wire signed [39:0] dy_high     = {{8{extent_max[15]}}, extent_max, 16'd0};
+  wire signed [39:0] dy_low      = {{8{dy_min[15]}}, dy_min, 16'd0};
+  wire signed [39:0] dy_high     = {{8{dy_max[15]}}, dy_max, 16'd0};
   wire signed [39:0] n_low       = {35'd0, band_number[4:0]};
   wire signed [39:0] n_high      = {36'd0, band_number[8:5]};
 
@@ -486,7 +479,6 @@ module band_scheduler (
       band_bind <= 1'b0;
       band_start <= 1'b0;
       binding <= 1'b0;
-      extent_have <= 1'b0;
       range_known <= 1'b0;
       pick_q <= 16'd0;
       cnt_fallback <= 1'b0;
@@ -505,9 +497,6 @@ module band_scheduler (
       cnt_res_clamp <= 1'b0;
       cnt_camera_only <= 1'b0;
 
-      if (extent_done)
-        extent_have <= 1'b1;
-
       case (state)
         ST_IDLE: begin
           pick_q <= pick;
@@ -517,7 +506,6 @@ module band_scheduler (
         ST_RETIRE: begin
           band_busy <= 1'b1;
           extent_req <= 1'b1;
-          extent_have <= 1'b0;
           range_known <= 1'b0;
           state <= ST_CUTOFF;
         end
@@ -529,19 +517,16 @@ module band_scheduler (
           end
         ST_BIND:
           if (bind_done) begin
-            band_bind <= extent_have & ~bind_reuse;
+            band_bind <= ~bind_reuse;
             binding <= 1'b0;
             cnt_fallback <= bind_fallback;
             cnt_reuse <= bind_reuse;
-            state <= (extent_have & ~bind_reuse) ? ST_RANGE2 : ST_EXTENT;
+            state <= bind_reuse ? ST_REUSE : ST_RANGE2;
           end
-        // The first job loads the start nodes that the extent scan captures,
-        // so band_bind waits for the scan.
-        ST_EXTENT:
-          if (extent_have) begin
-            band_bind <= 1'b1;
-            state <= ST_RANGE2;
-          end
+        ST_REUSE: begin
+          band_bind <= 1'b1;
+          state <= ST_RANGE2;
+        end
         ST_RANGE2:
           state <= ST_RANGE3;
         ST_RANGE3: begin
@@ -594,10 +579,6 @@ module band_scheduler (
       extent_swap <= pick_band == 9'd0;
     end else if (extent_req) begin
       start_soon_limit <= band_due - {12'd0, start_lead} - 32'd3;
-    end
-    if (extent_done) begin
-      extent_min <= dy_min;
-      extent_max <= dy_max;
     end
     if (state == ST_WAIT) begin
       luma_snapshot <= luma_live;
@@ -658,16 +639,6 @@ module band_scheduler (
       start_chroma_blank <= chroma_empty;
       start_ovl_enable <= ovl_snapshot;
     end
-
-  // next band for the mesh store's early extent scan
-  always @(posedge clk) begin
-    if (rst)
-      ahead_valid <= 1'b0;
-    else
-      ahead_valid <= |earliest_q;
-    ahead_row <= earliest_band[8:5];
-    ahead_zero <= earliest_band == 9'd0;
-  end
 
   // hold floors for ingest
   wire [8:0] hold_band = band_busy ? band_number : earliest_band;

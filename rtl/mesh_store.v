@@ -15,10 +15,6 @@ module mesh_store (
   input  wire        extent_req,
   input  wire [3:0]  extent_row,
   input  wire        extent_swap,
-  input  wire        ahead_valid,
-  input  wire [3:0]  ahead_row,
-  input  wire        ahead_zero,
-  output reg         extent_done,
   output reg  [15:0] dy_min,
   output reg  [15:0] dy_max,
 
@@ -26,8 +22,6 @@ module mesh_store (
   input  wire [10:0] job_x,
   /* verilator lint_off UNUSEDSIGNAL */
   input  wire [10:0] job_y,
-  input  wire        band_bind,
-  input  wire [8:0]  band_n,
   /* verilator lint_on UNUSEDSIGNAL */
 
   output reg  [31:0] mesh_n00,
@@ -36,27 +30,30 @@ module mesh_store (
   output reg  [31:0] mesh_n11
 );
 
-  localparam [1:0] READ_NONE   = 2'd0;
-  localparam [1:0] READ_EXTENT = 2'd1;
-  localparam [1:0] READ_TOP    = 2'd2;
-  localparam [1:0] READ_BOTTOM = 2'd3;
+  // commit, swap and status
+  reg [144:0] written;
+  reg         record_ready;
+  reg         swap;
+  reg         request_q;
 
-  // commit, pending swap and status
-  reg  [144:0] written;
-  reg          request_q;
-
-  wire write_ok  = mesh_we & ~mesh_pending & (mesh_word <= 8'd144);
-  wire commit_ok = mesh_commit & ~mesh_pending & mesh_complete;
-  wire swap      = request_q & extent_swap & mesh_pending;
+  wire write_ok    = mesh_we & ~mesh_pending & (mesh_word <= 8'd144);
+  wire commit_ok   = mesh_commit & ~mesh_pending & mesh_complete;
+  wire take_record = extent_req & extent_swap & record_ready;
 
   assign mesh_complete = &written;
 
+  // A band 0 takes the pending commit only once the commit scan has filled
+  // the record, and the swap follows its pick by three cycles.
   always @(posedge clk) begin
     if (rst) begin
       mesh_pending <= 1'b0;
       mesh_refused <= 1'b0;
       mesh_active  <= 1'b0;
+      swap         <= 1'b0;
+      request_q    <= 1'b0;
     end else begin
+      swap      <= take_record;
+      request_q <= extent_req;
       if (swap)
         mesh_pending <= 1'b0;
       else if (commit_ok)
@@ -68,7 +65,7 @@ module mesh_store (
     end
   end
 
-  // written mask, cleared at the swap; writes stay refused while a commit is pending
+  // written mask, cleared at the swap
   wire mask_clk;
 
   clock_gate mask_gate (
@@ -89,53 +86,6 @@ module mesh_store (
     end
   end
 
-  // read request, one a cycle, to the macro named by read_macro
-  reg       read_en;
-  reg [7:0] read_addr;
-  reg [1:0] read_kind;
-  reg       read_half;
-  reg       read_macro;
-  reg [1:0] return_kind_1;
-  reg       return_half_1;
-  reg       return_macro_1;
-  reg [1:0] return_kind_2;
-  reg       return_half_2;
-  reg       return_macro_2;
-
-  // extent scan over nodes 17j .. 17j+33, 17 words for even j and 18 for odd j
-  reg       extent_busy;
-  reg [7:0] extent_addr;
-  reg [4:0] extent_issue_left;
-  reg [4:0] extent_seq;
-
-  // The scan runs for the band in process or, before its pick, for the band
-  // with the earliest deadline, on the macro that will be active for it. Its
-  // results are kept with the mesh row and macro that they came from, and a
-  // band whose row and macro match at its request needs no scan of its own.
-  // The start nodes serve every row of the band in process, so no early scan
-  // starts between a band's request and the start of its last row.
-  reg       scan_valid;
-  reg       scan_ready;
-  reg [3:0] scan_row;
-  reg       scan_macro;
-  reg       band_held;
-  reg       band_waiting;
-  reg       band_scan;
-  wire      scan_complete;
-
-  wire       band_macro  = mesh_active ^ (extent_swap & (mesh_pending | commit_ok));
-  wire       band_hit    = scan_valid & (scan_row == extent_row) & (scan_macro == band_macro);
-  wire       band_ready  = band_hit & (scan_ready | scan_complete);
-  wire       ahead_macro = mesh_active ^ (ahead_zero & mesh_pending);
-  wire       ahead_hit   = scan_valid & (scan_row == ahead_row) & (scan_macro == ahead_macro);
-  wire       ahead_start = ahead_valid & ~ahead_hit & ~band_held & ~extent_req;
-  wire       scan_start  = band_scan | ahead_start;
-  wire [3:0] start_row   = band_scan ? extent_row : ahead_row;
-  wire       start_macro = band_scan ? mesh_active ^ swap : ahead_macro;
-  wire       extent_odd  = scan_row[0];
-
-  wire [7:0] extent_first_word = {start_row, 3'b000} + {5'd0, start_row[3:1]};
-
   // cell prefetch: right column of the next cell, rows j and j+1
   reg       top_pending;
   reg       bottom_pending;
@@ -144,151 +94,126 @@ module mesh_store (
 
   wire       cell_start = job_valid & (job_x[6:0] == 7'd0);
   wire       row_start  = job_valid & (job_x[10:7] == 4'd0);
-  wire       last_start = cell_start & row_start & (job_y[1:0] == 2'd3);
   wire       prefetch   = cell_start & (job_x[10:7] != 4'd15);
   wire [8:0] row_node   = {1'b0, job_y[10:7], 4'd0} + {5'd0, job_y[10:7]};
   wire [8:0] next_top   = row_node + {5'd0, job_x[10:7]} + 9'd2;
+  wire       cell_issue = top_pending | bottom_pending;
 
-  // Cell reads go first and a scan pauses for them. A scan ahead of the pick
-  // restarts whenever the next band changes, and it must not hold back the
-  // nodes of the band in process.
-  wire issue_top    = top_pending;
-  wire issue_bottom = ~top_pending & bottom_pending;
-  wire scan_issue   = ~top_pending & ~bottom_pending & (scan_start | extent_busy);
-
-  // scan ownership
-  always @(posedge clk) begin
-    if (rst) begin
-      request_q    <= 1'b0;
-      band_scan    <= 1'b0;
-      band_held    <= 1'b0;
-      band_waiting <= 1'b0;
-      extent_done  <= 1'b0;
-      scan_valid   <= 1'b0;
-      scan_ready   <= 1'b0;
-    end else begin
-      request_q   <= extent_req;
-      band_scan   <= extent_req & ~band_hit;
-      extent_done <= (extent_req & band_ready) | (band_waiting & scan_complete);
-
-      if (extent_req)
-        band_held <= 1'b1;
-      else if (last_start)
-        band_held <= 1'b0;
-
-      if (extent_req)
-        band_waiting <= ~band_ready;
-      else if (scan_complete)
-        band_waiting <= 1'b0;
-
-      // a swap hands the old active macro to register writes
-      if (scan_start) begin
-        scan_valid <= 1'b1;
-        scan_ready <= 1'b0;
-      end else begin
-        if (swap & (scan_macro == mesh_active))
-          scan_valid <= 1'b0;
-        if (scan_complete)
-          scan_ready <= 1'b1;
-      end
-    end
-  end
-
-  always @(posedge clk)
-    if (scan_start) begin
-      scan_row   <= start_row;
-      scan_macro <= start_macro;
-    end
+  // cell reads on the active macro
+  reg       cell_en;
+  reg [7:0] cell_addr;
+  reg       cell_half;
+  reg       cell_bottom;
+  reg       cell_return_1;
+  reg       cell_half_1;
+  reg       cell_bottom_1;
+  reg       cell_return_2;
+  reg       cell_half_2;
+  reg       cell_bottom_2;
 
   always @(posedge clk) begin
     if (rst) begin
-      read_en           <= 1'b0;
-      read_addr         <= 8'd0;
-      read_kind         <= READ_NONE;
-      read_half         <= 1'b0;
-      read_macro        <= 1'b0;
-      return_kind_1     <= READ_NONE;
-      return_half_1     <= 1'b0;
-      return_macro_1    <= 1'b0;
-      return_kind_2     <= READ_NONE;
-      return_half_2     <= 1'b0;
-      return_macro_2    <= 1'b0;
-      extent_busy       <= 1'b0;
-      extent_addr       <= 8'd0;
-      extent_issue_left <= 5'd0;
-      top_pending       <= 1'b0;
-      bottom_pending    <= 1'b0;
-      top_node          <= 9'd0;
-      bottom_node       <= 9'd0;
+      top_pending    <= 1'b0;
+      bottom_pending <= 1'b0;
+      top_node       <= 9'd0;
+      bottom_node    <= 9'd0;
+      cell_en        <= 1'b0;
+      cell_addr      <= 8'd0;
+      cell_half      <= 1'b0;
+      cell_bottom    <= 1'b0;
+      cell_return_1  <= 1'b0;
+      cell_half_1    <= 1'b0;
+      cell_bottom_1  <= 1'b0;
+      cell_return_2  <= 1'b0;
+      cell_half_2    <= 1'b0;
+      cell_bottom_2  <= 1'b0;
     end else begin
-      if (issue_top) begin
-        read_en    <= 1'b1;
-        read_addr  <= top_node[8:1];
-        read_kind  <= READ_TOP;
-        read_half  <= top_node[0];
-        read_macro <= mesh_active;
-      end else if (issue_bottom) begin
-        read_en    <= 1'b1;
-        read_addr  <= bottom_node[8:1];
-        read_kind  <= READ_BOTTOM;
-        read_half  <= bottom_node[0];
-        read_macro <= mesh_active;
-      end else if (scan_start) begin
-        read_en    <= 1'b1;
-        read_addr  <= extent_first_word;
-        read_kind  <= READ_EXTENT;
-        read_half  <= 1'b0;
-        read_macro <= start_macro;
-      end else if (extent_busy) begin
-        read_en    <= 1'b1;
-        read_addr  <= extent_addr;
-        read_kind  <= READ_EXTENT;
-        read_half  <= 1'b0;
-        read_macro <= scan_macro;
-      end else begin
-        read_en    <= 1'b0;
-        read_kind  <= READ_NONE;
-      end
-
-      // a new scan drops the returns still due to the one it replaces
-      return_kind_1  <= (scan_start & (read_kind == READ_EXTENT)) ? READ_NONE : read_kind;
-      return_half_1  <= read_half;
-      return_macro_1 <= read_macro;
-      return_kind_2  <= (scan_start & (return_kind_1 == READ_EXTENT)) ? READ_NONE : return_kind_1;
-      return_half_2  <= return_half_1;
-      return_macro_2 <= return_macro_1;
-
-      if (scan_start) begin
-        extent_busy       <= 1'b1;
-        extent_addr       <= extent_first_word + {7'd0, scan_issue};
-        extent_issue_left <= (start_row[0] ? 5'd18 : 5'd17) - {4'd0, scan_issue};
-      end else if (scan_issue) begin
-        extent_addr       <= extent_addr + 8'd1;
-        extent_issue_left <= extent_issue_left - 5'd1;
-        extent_busy       <= extent_issue_left != 5'd1;
-      end
-
       if (prefetch) begin
         top_pending    <= 1'b1;
         bottom_pending <= 1'b1;
         top_node       <= next_top;
         bottom_node    <= next_top + 9'd17;
       end else begin
-        if (issue_top)
+        if (top_pending)
           top_pending <= 1'b0;
-        if (issue_bottom)
+        else if (bottom_pending)
           bottom_pending <= 1'b0;
       end
+
+      cell_en <= cell_issue;
+      if (top_pending) begin
+        cell_addr   <= top_node[8:1];
+        cell_half   <= top_node[0];
+        cell_bottom <= 1'b0;
+      end else if (bottom_pending) begin
+        cell_addr   <= bottom_node[8:1];
+        cell_half   <= bottom_node[0];
+        cell_bottom <= 1'b1;
+      end
+
+      cell_return_1 <= cell_en;
+      cell_half_1   <= cell_half;
+      cell_bottom_1 <= cell_bottom;
+      cell_return_2 <= cell_return_1;
+      cell_half_2   <= cell_half_1;
+      cell_bottom_2 <= cell_bottom_1;
+    end
+  end
+
+  // mesh stream
+  // After an accepted commit the shadow words 0 to 16 are read for the
+  // record. From the swap on all 145 words of the new active macro are read
+  // for the table, and cell reads go first.
+  reg       stream_busy;
+  reg       stream_commit;
+  reg [7:0] stream_next;
+  reg       stream_en;
+  reg [7:0] stream_addr;
+  reg       stream_return_1;
+  reg       stream_return_2;
+
+  wire       stream_start = commit_ok | swap;
+  wire       stream_macro = mesh_active ^ stream_commit;
+  wire [7:0] stream_last  = stream_commit ? 8'd16 : 8'd144;
+  wire       stream_issue = stream_busy & (stream_commit | ~cell_issue);
+
+  always @(posedge clk) begin
+    if (rst) begin
+      stream_busy     <= 1'b0;
+      stream_commit   <= 1'b0;
+      stream_next     <= 8'd0;
+      stream_en       <= 1'b0;
+      stream_addr     <= 8'd0;
+      stream_return_1 <= 1'b0;
+      stream_return_2 <= 1'b0;
+    end else begin
+      if (stream_start) begin
+        stream_busy   <= 1'b1;
+        stream_commit <= commit_ok;
+        stream_next   <= 8'd0;
+      end else if (stream_issue) begin
+        stream_busy <= stream_next != stream_last;
+        stream_next <= stream_next + 8'd1;
+      end
+
+      stream_en <= stream_issue;
+      if (stream_issue)
+        stream_addr <= stream_next;
+
+      stream_return_1 <= stream_en;
+      stream_return_2 <= stream_return_1;
     end
   end
 
   // mesh macros
-  // The shadow takes register writes. It is read only while a commit is
-  // pending, when writes are refused, for the early scan of a band 0.
+  // The shadow takes register writes, and the commit scan reads it while
+  // writes are refused. Cell and rebuild reads share the active port.
   wire [63:0] macro0_rdata;
   wire [63:0] macro1_rdata;
-  wire        read0  = read_en & ~read_macro;
-  wire        read1  = read_en & read_macro;
+  wire        cell0  = cell_en & ~mesh_active;
+  wire        cell1  = cell_en & mesh_active;
+  wire        read0  = cell0 | (stream_en & ~stream_macro);
+  wire        read1  = cell1 | (stream_en & stream_macro);
   wire        write0 = mesh_active & ~read0;
   wire        write1 = ~mesh_active & ~read1;
 
@@ -296,7 +221,7 @@ module mesh_store (
     .clk   (clk),
     .ce    (read0 | (mesh_active & write_ok)),
     .we    (write0),
-    .addr  (write0 ? mesh_word : read_addr),
+    .addr  (write0 ? mesh_word : cell0 ? cell_addr : stream_addr),
     .wdata (mesh_wdata),
     .rdata (macro0_rdata)
   );
@@ -305,140 +230,296 @@ module mesh_store (
     .clk   (clk),
     .ce    (read1 | (~mesh_active & write_ok)),
     .we    (write1),
-    .addr  (write1 ? mesh_word : read_addr),
+    .addr  (write1 ? mesh_word : cell1 ? cell_addr : stream_addr),
     .wdata (mesh_wdata),
     .rdata (macro1_rdata)
   );
 
-  wire [63:0] read_data = return_macro_2 ? macro1_rdata : macro0_rdata;
-  wire [31:0] read_node = return_half_2 ? read_data[63:32] : read_data[31:0];
+  wire [63:0] cell_data   = mesh_active ? macro1_rdata : macro0_rdata;
+  wire [31:0] cell_node   = cell_half_2 ? cell_data[63:32] : cell_data[31:0];
+  wire [63:0] stream_data = stream_macro ? macro1_rdata : macro0_rdata;
+  wire [31:0] node_low    = stream_data[31:0];
+  wire [31:0] node_high   = stream_data[63:32];
 
-  // extent data: drop the node before 17j and the node after 17j+33 on odd rows
-  wire extent_data = return_kind_2 == READ_EXTENT;
-  wire extent_last = extent_seq == (extent_odd ? 5'd17 : 5'd16);
-  wire use_low     = ~(extent_odd & (extent_seq == 5'd0));
-  wire use_high    = ~(extent_odd & extent_last);
+  // node position of the low half of the returned word
+  reg [4:0] node_col;
+  reg [4:0] node_row;
 
-  wire signed [15:0] dy_low  = read_data[31:16];
-  wire signed [15:0] dy_high = read_data[63:48];
-  wire signed [15:0] min_now = dy_min;
-  wire signed [15:0] max_now = dy_max;
+  wire end_low  = node_col == 5'd16;
+  wire end_high = node_col == 5'd15;
+  wire row_end  = end_low | end_high;
 
-  // all three comparisons in parallel, so the update is one compare deep
+  always @(posedge clk) begin
+    if (rst | stream_start) begin
+      node_col <= 5'd0;
+      node_row <= 5'd0;
+    end else if (stream_return_2) begin
+      node_col <= end_low ? 5'd1 : end_high ? 5'd0 : node_col + 5'd2;
+      if (row_end)
+        node_row <= node_row + 5'd1;
+    end
+  end
+
+  // row extents
+  // pair covers node rows r - 1 and r so far, row covers node row r so far.
+  // At the end of row r, pair is the extent of mesh row r - 1.
+  reg  signed [15:0] pair_min;
+  reg  signed [15:0] pair_max;
+  reg  signed [15:0] row_min;
+  reg  signed [15:0] row_max;
+
+  wire signed [15:0] dy_low  = node_low[31:16];
+  wire signed [15:0] dy_high = node_high[31:16];
+  wire               use_high = ~end_low;
+
   wire high_below = dy_high < dy_low;
   wire high_above = dy_high > dy_low;
 
-  wire low_min  = use_low & (dy_low < min_now) & ~(use_high & high_below);
-  wire high_min = use_high & (dy_high < min_now) & ~(use_low & ~high_below);
-  wire low_max  = use_low & (dy_low > max_now) & ~(use_high & high_above);
-  wire high_max = use_high & (dy_high > max_now) & ~(use_low & ~high_above);
+  wire pair_low_min  = (dy_low < pair_min) & ~(use_high & high_below);
+  wire pair_high_min = use_high & high_below & (dy_high < pair_min);
+  wire pair_low_max  = (dy_low > pair_max) & ~(use_high & high_above);
+  wire pair_high_max = use_high & high_above & (dy_high > pair_max);
+  wire row_low_min   = (dy_low < row_min) & ~high_below;
+  wire row_high_min  = high_below & (dy_high < row_min);
+  wire row_low_max   = (dy_low > row_max) & ~high_above;
+  wire row_high_max  = high_above & (dy_high > row_max);
 
-  assign scan_complete = extent_data & extent_last & ~scan_start;
-
-  always @(posedge clk) begin
-    if (rst)
-      extent_seq <= 5'd0;
-    else if (scan_start)
-      extent_seq <= 5'd0;
-    else if (extent_data)
-      extent_seq <= extent_seq + 5'd1;
-  end
+  wire [15:0] pair_min_next = pair_low_min ? dy_low : pair_high_min ? dy_high : pair_min;
+  wire [15:0] pair_max_next = pair_low_max ? dy_low : pair_high_max ? dy_high : pair_max;
+  wire [15:0] row_min_next  = row_low_min ? dy_low : row_high_min ? dy_high : row_min;
+  wire [15:0] row_max_next  = row_low_max ? dy_low : row_high_max ? dy_high : row_max;
 
   wire extent_clk;
 
   clock_gate extent_gate (
     .clk         (clk),
-    .enable      (scan_start | extent_data | rst),
+    .enable      (stream_start | stream_return_2 | rst),
     .test_enable (scan_en),
     .gclk        (extent_clk)
   );
 
   always @(posedge extent_clk) begin
-    if (rst | scan_start) begin
-      dy_min <= 16'h7fff;
-      dy_max <= 16'h8000;
+    if (stream_start) begin
+      pair_min <= 16'h7fff;
+      pair_max <= 16'h8000;
+      row_min  <= 16'h7fff;
+      row_max  <= 16'h8000;
+    end else if (row_end) begin
+      pair_min <= row_min_next;
+      pair_max <= row_max_next;
+      row_min  <= end_low ? dy_high : 16'h7fff;
+      row_max  <= end_low ? dy_high : 16'h8000;
     end else begin
-      if (low_min)
-        dy_min <= dy_low;
-      else if (high_min)
-        dy_min <= dy_high;
-      if (low_max)
-        dy_max <= dy_low;
-      else if (high_max)
-        dy_max <= dy_high;
+      pair_min <= pair_min_next;
+      pair_max <= pair_max_next;
+      row_min  <= row_min_next;
+      row_max  <= row_max_next;
     end
   end
 
-  // first cell of the band's mesh rows, captured during the scan
-  wire seq_0 = extent_seq == 5'd0;
-  wire seq_1 = extent_seq == 5'd1;
-  wire seq_8 = extent_seq == 5'd8;
-  wire seq_9 = extent_seq == 5'd9;
+  // record of band 0 for the pending commit
+  wire record_write = stream_return_2 & stream_commit;
+  wire record_first = record_write & (node_row == 5'd0) & (node_col == 5'd0);
+  wire record_n01   = record_write & (node_row == 5'd0) & end_low;
+  wire record_n11   = record_write & (node_row == 5'd1) & (node_col == 5'd1);
+  wire record_dy    = record_write & (node_row == 5'd1) & row_end;
 
-  wire capture_00 = extent_data & seq_0;
-  wire capture_10 = extent_data & (extent_odd ? seq_1 : seq_0);
-  wire capture_01 = extent_data & (extent_odd ? seq_9 : seq_8);
-  wire capture_11 = extent_data & seq_9;
-
-  wire [31:0] node_first  = extent_odd ? read_data[63:32] : read_data[31:0];
-  wire [31:0] node_second = extent_odd ? read_data[31:0] : read_data[63:32];
-
-  wire        start_clk_00;
-  wire        start_clk_10;
-  wire        start_clk_01;
-  wire        start_clk_11;
-  reg  [31:0] start_n00;
-  reg  [31:0] start_n10;
-  reg  [31:0] start_n01;
-  reg  [31:0] start_n11;
-
-  clock_gate start_gate_00 (
-    .clk         (clk),
-    .enable      (capture_00 | rst),
-    .test_enable (scan_en),
-    .gclk        (start_clk_00)
-  );
-
-  clock_gate start_gate_10 (
-    .clk         (clk),
-    .enable      (capture_10 | rst),
-    .test_enable (scan_en),
-    .gclk        (start_clk_10)
-  );
-
-  clock_gate start_gate_01 (
-    .clk         (clk),
-    .enable      (capture_01 | rst),
-    .test_enable (scan_en),
-    .gclk        (start_clk_01)
-  );
-
-  clock_gate start_gate_11 (
-    .clk         (clk),
-    .enable      (capture_11 | rst),
-    .test_enable (scan_en),
-    .gclk        (start_clk_11)
-  );
-
-  always @(posedge start_clk_00) begin
-    start_n00 <= node_first;
+  always @(posedge clk) begin
+    if (rst | swap)
+      record_ready <= 1'b0;
+    else if (record_dy)
+      record_ready <= 1'b1;
   end
 
-  always @(posedge start_clk_10) begin
-    start_n10 <= node_second;
+  wire        record_clk_first;
+  wire        record_clk_n01;
+  wire        record_clk_n11;
+  wire        record_clk_dy;
+  reg  [31:0] record_n00_value;
+  reg  [31:0] record_n10_value;
+  reg  [31:0] record_n01_value;
+  reg  [31:0] record_n11_value;
+  reg  [15:0] record_min;
+  reg  [15:0] record_max;
+
+  clock_gate record_gate_first (
+    .clk         (clk),
+    .enable      (record_first | rst),
+    .test_enable (scan_en),
+    .gclk        (record_clk_first)
+  );
+
+  clock_gate record_gate_n01 (
+    .clk         (clk),
+    .enable      (record_n01 | rst),
+    .test_enable (scan_en),
+    .gclk        (record_clk_n01)
+  );
+
+  clock_gate record_gate_n11 (
+    .clk         (clk),
+    .enable      (record_n11 | rst),
+    .test_enable (scan_en),
+    .gclk        (record_clk_n11)
+  );
+
+  clock_gate record_gate_dy (
+    .clk         (clk),
+    .enable      (record_dy | rst),
+    .test_enable (scan_en),
+    .gclk        (record_clk_dy)
+  );
+
+  always @(posedge record_clk_first) begin
+    record_n00_value <= node_low;
+    record_n10_value <= node_high;
   end
 
-  always @(posedge start_clk_01) begin
-    start_n01 <= node_second;
+  always @(posedge record_clk_n01) begin
+    record_n01_value <= node_high;
   end
 
-  always @(posedge start_clk_11) begin
-    start_n11 <= node_first;
+  always @(posedge record_clk_n11) begin
+    record_n11_value <= node_low;
+  end
+
+  always @(posedge record_clk_dy) begin
+    record_min <= pair_min_next;
+    record_max <= pair_max_next;
+  end
+
+  // table of the active mesh
+  // Node row r starts on a low half for even r and on a high half for odd r,
+  // so each start node has a fixed half and needs no data multiplexer.
+  wire table_write = stream_return_2 & ~stream_commit;
+  wire first_col   = table_write & (node_col == 5'd0);
+  wire second_col  = table_write & (node_col == 5'd1);
+  wire last_col    = table_write & end_low;
+  wire extent_end  = table_write & row_end;
+
+  wire [543:0] table_n0;
+  wire [543:0] table_n1;
+  wire [255:0] table_min;
+  wire [255:0] table_max;
+
+  genvar r;
+  generate
+    for (r = 0; r < 17; r = r + 1) begin : node_table
+      reg [31:0] n0_value;
+      reg [31:0] n1_value;
+
+      if (r % 2 == 0) begin : even_row
+        wire row_clk;
+
+        clock_gate row_gate (
+          .clk         (clk),
+          .enable      ((first_col & (node_row == r)) | rst),
+          .test_enable (scan_en),
+          .gclk        (row_clk)
+        );
+
+        always @(posedge row_clk) begin
+          n0_value <= node_low;
+          n1_value <= node_high;
+        end
+      end else begin : odd_row
+        wire n0_clk;
+        wire n1_clk;
+
+        clock_gate n0_gate (
+          .clk         (clk),
+          .enable      ((last_col & (node_row == r - 1)) | rst),
+          .test_enable (scan_en),
+          .gclk        (n0_clk)
+        );
+
+        clock_gate n1_gate (
+          .clk         (clk),
+          .enable      ((second_col & (node_row == r)) | rst),
+          .test_enable (scan_en),
+          .gclk        (n1_clk)
+        );
+
+        always @(posedge n0_clk) begin
+          n0_value <= node_high;
+        end
+
+        always @(posedge n1_clk) begin
+          n1_value <= node_low;
+        end
+      end
+
+      assign table_n0[32*r +: 32] = n0_value;
+      assign table_n1[32*r +: 32] = n1_value;
+    end
+
+    for (r = 0; r < 16; r = r + 1) begin : extent_table
+      wire       row_clk;
+      reg [15:0] min_value;
+      reg [15:0] max_value;
+
+      clock_gate row_gate (
+        .clk         (clk),
+        .enable      ((extent_end & (node_row == r + 1)) | rst),
+        .test_enable (scan_en),
+        .gclk        (row_clk)
+      );
+
+      always @(posedge row_clk) begin
+        min_value <= pair_min_next;
+        max_value <= pair_max_next;
+      end
+
+      assign table_min[16*r +: 16] = min_value;
+      assign table_max[16*r +: 16] = max_value;
+    end
+  endgenerate
+
+  // band request
+  // Node row j is read with the request and row j + 1 in the cycle after,
+  // through one multiplexer. A band 0 that takes the swap reads the record.
+  wire [4:0]  table_row    = {1'b0, extent_row} + {4'd0, request_q};
+  wire [63:0] table_nodes  = {table_n1[32*table_row +: 32], table_n0[32*table_row +: 32]};
+  wire [63:0] record_nodes = swap ? {record_n11_value, record_n01_value} : {record_n10_value, record_n00_value};
+  wire [63:0] band_nodes   = (take_record | swap) ? record_nodes : table_nodes;
+
+  wire first_clk;
+  wire second_clk;
+
+  clock_gate first_gate (
+    .clk         (clk),
+    .enable      (extent_req | rst),
+    .test_enable (scan_en),
+    .gclk        (first_clk)
+  );
+
+  clock_gate second_gate (
+    .clk         (clk),
+    .enable      (request_q | rst),
+    .test_enable (scan_en),
+    .gclk        (second_clk)
+  );
+
+  reg [31:0] start_n00;
+  reg [31:0] start_n10;
+  reg [31:0] start_n01;
+  reg [31:0] start_n11;
+
+  always @(posedge first_clk) begin
+    start_n00 <= band_nodes[31:0];
+    start_n10 <= band_nodes[63:32];
+    dy_min    <= take_record ? record_min : table_min[16*extent_row +: 16];
+    dy_max    <= take_record ? record_max : table_max[16*extent_row +: 16];
+  end
+
+  always @(posedge second_clk) begin
+    start_n01 <= band_nodes[31:0];
+    start_n11 <= band_nodes[63:32];
   end
 
   // prefetched right column of the next cell
-  wire top_data    = return_kind_2 == READ_TOP;
-  wire bottom_data = return_kind_2 == READ_BOTTOM;
+  wire top_data    = cell_return_2 & ~cell_bottom_2;
+  wire bottom_data = cell_return_2 & cell_bottom_2;
 
   wire        next_clk_10;
   wire        next_clk_11;
@@ -460,11 +541,11 @@ module mesh_store (
   );
 
   always @(posedge next_clk_10) begin
-    next_n10 <= read_node;
+    next_n10 <= cell_node;
   end
 
   always @(posedge next_clk_11) begin
-    next_n11 <= read_node;
+    next_n11 <= cell_node;
   end
 
   // current cell, stepped at every cell start of the job stream

@@ -173,10 +173,6 @@ module slice_compositor #(
   wire         extent_req;
   wire [3:0]   extent_row;
   wire         extent_swap;
-  wire         ahead_valid;
-  wire [3:0]   ahead_row;
-  wire         ahead_zero;
-  wire         extent_done;
   wire [15:0]  dy_min;
   wire [15:0]  dy_max;
 
@@ -424,10 +420,6 @@ module slice_compositor #(
     .extent_req         (extent_req),
     .extent_row         (extent_row),
     .extent_swap        (extent_swap),
-    .ahead_valid        (ahead_valid),
-    .ahead_row          (ahead_row),
-    .ahead_zero         (ahead_zero),
-    .extent_done        (extent_done),
     .dy_min             (dy_min),
     .dy_max             (dy_max),
     .band_bind          (band_bind),
@@ -466,17 +458,11 @@ module slice_compositor #(
     .extent_req    (extent_req),
     .extent_row    (extent_row),
     .extent_swap   (extent_swap),
-    .ahead_valid   (ahead_valid),
-    .ahead_row     (ahead_row),
-    .ahead_zero    (ahead_zero),
-    .extent_done   (extent_done),
     .dy_min        (dy_min),
     .dy_max        (dy_max),
     .job_valid     (job_valid),
     .job_x         (job_x),
     .job_y         (job_y),
-    .band_bind     (band_bind),
-    .band_n        (band_n),
     .mesh_n00      (mesh_n00),
     .mesh_n10      (mesh_n10),
     .mesh_n01      (mesh_n01),
