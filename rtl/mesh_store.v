@@ -205,6 +205,18 @@ module mesh_store (
     end
   end
 
+  // The next band reads the table, so the rebuild must end before its
+  // request, and no commit may restart a stream that is still running.
+  // Band 0 stays in process for far longer than the rebuild.
+  wire stream_running = stream_busy | stream_return_1 | stream_return_2;
+
+  always @(posedge clk) begin
+    if (!rst) begin
+      assert (!(extent_req & ~stream_commit & stream_running));
+      assert (!(commit_ok & stream_running));
+    end
+  end
+
   // mesh macros
   // The shadow takes register writes, and the commit scan reads it while
   // writes are refused. Cell and rebuild reads share the active port.
