@@ -35,15 +35,16 @@ module mesh_store (
   reg         record_ready;
   reg         swap;
   reg         request_q;
+  wire        record_dy;
 
   wire write_ok    = mesh_we & ~mesh_pending & (mesh_word <= 8'd144);
   wire commit_ok   = mesh_commit & ~mesh_pending & mesh_complete;
-  wire take_record = extent_req & extent_swap & record_ready;
+  wire take_record = extent_req & extent_swap & (record_ready | record_dy);
 
   assign mesh_complete = &written;
 
-  // A band 0 takes the pending commit only once the commit scan has filled
-  // the record, and the swap follows its pick by three cycles.
+  // A band 0 takes the pending commit only if the commit scan has filled the
+  // record by the request, and the swap follows its pick by three cycles.
   always @(posedge clk) begin
     if (rst) begin
       mesh_pending <= 1'b0;
@@ -190,14 +191,16 @@ module mesh_store (
       if (stream_start) begin
         stream_busy   <= 1'b1;
         stream_commit <= commit_ok;
-        stream_next   <= 8'd0;
+        stream_next   <= {7'd0, commit_ok};
       end else if (stream_issue) begin
         stream_busy <= stream_next != stream_last;
         stream_next <= stream_next + 8'd1;
       end
 
-      stream_en <= stream_issue;
-      if (stream_issue)
+      stream_en <= commit_ok | stream_issue;
+      if (commit_ok)
+        stream_addr <= 8'd0;
+      else if (stream_issue)
         stream_addr <= stream_next;
 
       stream_return_1 <= stream_en;
@@ -334,7 +337,7 @@ module mesh_store (
   wire record_first = record_write & (node_row == 5'd0) & (node_col == 5'd0);
   wire record_n01   = record_write & (node_row == 5'd0) & end_low;
   wire record_n11   = record_write & (node_row == 5'd1) & (node_col == 5'd1);
-  wire record_dy    = record_write & (node_row == 5'd1) & row_end;
+  assign record_dy  = record_write & (node_row == 5'd1) & row_end;
 
   always @(posedge clk) begin
     if (rst | swap)
@@ -488,8 +491,10 @@ module mesh_store (
   endgenerate
 
   // band request
-  // Node row j is read with the request and row j + 1 in the cycle after,
-  // through one multiplexer. A band 0 that takes the swap reads the record.
+  // The start nodes of node row j are read with the request, and those of
+  // row j + 1 and the extent in the cycle after, through one multiplexer. A
+  // band 0 that takes the swap reads the record, whose extent can still be
+  // written in the cycle of the request.
   wire [4:0]  table_row    = {1'b0, extent_row} + {4'd0, request_q};
   wire [63:0] table_nodes  = {table_n1[32*table_row +: 32], table_n0[32*table_row +: 32]};
   wire [63:0] record_nodes = swap ? {record_n11_value, record_n01_value} : {record_n10_value, record_n00_value};
@@ -520,13 +525,13 @@ module mesh_store (
   always @(posedge first_clk) begin
     start_n00 <= band_nodes[31:0];
     start_n10 <= band_nodes[63:32];
-    dy_min    <= take_record ? record_min : table_min[16*extent_row +: 16];
-    dy_max    <= take_record ? record_max : table_max[16*extent_row +: 16];
   end
 
   always @(posedge second_clk) begin
     start_n01 <= band_nodes[31:0];
     start_n11 <= band_nodes[63:32];
+    dy_min    <= swap ? record_min : table_min[16*extent_row +: 16];
+    dy_max    <= swap ? record_max : table_max[16*extent_row +: 16];
   end
 
   // prefetched right column of the next cell
