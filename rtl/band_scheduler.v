@@ -34,6 +34,7 @@ module band_scheduler (
   output reg          extent_req,
   output reg  [3:0]   extent_row,
   output reg          extent_swap,
+  input  wire         zero_hold,
   input  wire [15:0]  dy_min,
   input  wire [15:0]  dy_max,
   output reg          band_bind,
@@ -80,6 +81,7 @@ module band_scheduler (
 
   wire [511:0] deadline_table;
   wire [143:0] band_table;
+  wire [15:0]  band_zero;
   wire [255:0] ahead;
   wire [15:1]  new_first;
   wire [14:0]  old_first;
@@ -173,6 +175,7 @@ module band_scheduler (
       wire        entry_clk;
       reg  [31:0] deadline_value;
       reg  [8:0]  band_value;
+      reg         band_zero_value;
 
       clock_gate gate (
         .clk         (clk),
@@ -184,10 +187,12 @@ module band_scheduler (
       always @(posedge entry_clk) begin
         deadline_value <= write_deadline;
         band_value <= write_band;
+        band_zero_value <= write_band == 9'd0;
       end
 
       assign deadline_table[32*i +: 32] = deadline_value;
       assign band_table[9*i +: 9] = band_value;
+      assign band_zero[i] = band_zero_value;
       assign released_old[i] = $signed(release_base - deadline_value) >= 0;
       assign ahead[17*i] = 1'b0;
 
@@ -234,7 +239,7 @@ module band_scheduler (
   end
 
   // earliest released entry and earliest valid entry
-  wire [15:0] candidate = valid & released & ~software_select;
+  wire [15:0] candidate = valid & released & ~software_select & ~(band_zero & {16{zero_hold}});
   reg  [15:0] pick;
   reg  [15:0] earliest;
 

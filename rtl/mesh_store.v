@@ -15,6 +15,7 @@ module mesh_store (
   input  wire        extent_req,
   input  wire [3:0]  extent_row,
   input  wire        extent_swap,
+  output wire        zero_hold,
   output reg  [15:0] dy_min,
   output reg  [15:0] dy_max,
 
@@ -345,6 +346,28 @@ module mesh_store (
     else if (record_dy)
       record_ready <= 1'b1;
   end
+
+  // Until the first swap after reset the active mesh is undefined, so a band 0
+  // is held back from the pick until a band 0 picked now would take the
+  // pending commit, that is from the cycle after the commit scan's last read.
+  reg mesh_loaded;
+  reg record_due;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      mesh_loaded <= 1'b0;
+      record_due  <= 1'b0;
+    end else begin
+      if (swap)
+        mesh_loaded <= 1'b1;
+      if (stream_start)
+        record_due <= 1'b0;
+      else if (stream_issue & stream_commit & (stream_next == stream_last))
+        record_due <= 1'b1;
+    end
+  end
+
+  assign zero_hold = ~mesh_loaded & ~record_due;
 
   wire        record_clk_first;
   wire        record_clk_n01;

@@ -173,6 +173,7 @@ module slice_compositor #(
   wire         extent_req;
   wire [3:0]   extent_row;
   wire         extent_swap;
+  wire         zero_hold;
   wire [15:0]  dy_min;
   wire [15:0]  dy_max;
 
@@ -420,6 +421,7 @@ module slice_compositor #(
     .extent_req         (extent_req),
     .extent_row         (extent_row),
     .extent_swap        (extent_swap),
+    .zero_hold          (zero_hold),
     .dy_min             (dy_min),
     .dy_max             (dy_max),
     .band_bind          (band_bind),
@@ -458,6 +460,7 @@ module slice_compositor #(
     .extent_req    (extent_req),
     .extent_row    (extent_row),
     .extent_swap   (extent_swap),
+    .zero_hold     (zero_hold),
     .dy_min        (dy_min),
     .dy_max        (dy_max),
     .job_valid     (job_valid),
