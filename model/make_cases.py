@@ -11,7 +11,8 @@ import numpy as np
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import compositor_model as model  # noqa: E402
-from timeline import BAND_CYCLES, BandPlan, Entry, PoseSend, ReadyMode, Row, ScenarioError, Timeline  # noqa: E402
+from timeline import (BAND_CYCLES, COMMIT_PICK_CYCLES, LANES, BandPlan, Entry, PoseSend, ReadyMode, Row,  # noqa: E402
+                      ScenarioError, Timeline, pose_to_pixel, takes_commit)
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases")
@@ -48,10 +49,15 @@ OP_HELD_ROW = 24
 OP_STALL = 25
 OP_WRITE_RELEASE = 26
 OP_LATENCY = 27
+OP_CALIBRATE = 28
+OP_TIMED_WRITE = 29
 OP_END = 0xFF
 
 # estimated clk_core cycles of one register access through the crossing
 ACCESS_CYCLES = 30
+# the bench starts a timed write this many cycles before it is executed at most
+TIMED_LEAD = 150
+CALIBRATE_CYCLES = 4 * (80 + ACCESS_CYCLES)
 RESET_PS = 20000
 Q20 = 1 << 20
 Q10 = 1 << 10
@@ -184,6 +190,15 @@ class Run:
         if isinstance(register, str) and register in model.FIELD_MASKS and resp == OKAY:
             self.registers[register] = value & model.FIELD_MASKS[register]
 
+    def timed_write(self, register, value, time, pick=0):
+        """A write that the bench times to be executed in the cycle with the given timebase."""
+        if self.now > time - TIMED_LEAD:
+            raise ScenarioError(f"{self.name}: schedule overrun, estimated {self.now}, write timed for {time}")
+        self.op(OP_TIMED_WRITE, R[register], value, time, pick)
+        self.now = time + ACCESS_CYCLES
+        if register in model.FIELD_MASKS:
+            self.registers[register] = value & model.FIELD_MASKS[register]
+
     def read(self, register, expected, mask=model.MASK32, resp=OKAY):
         address = R[register] if isinstance(register, str) else register
         self.op(OP_READ, address, expected, mask, resp, cost=ACCESS_CYCLES)
@@ -275,13 +290,16 @@ class Run:
         line.entries = entries
         return line
 
-    def expect(self, plan, mesh, probe=False):
+    def expect(self, plan, mesh, probe=False, lanes=None):
+        """lanes, where given, makes the bench check the first disp_valid of a
+        probed band against the figure for a build with that many lanes."""
         result = plan.result
         beats = model.band_beats(self.seed, plan.band, result.binding.warp, mesh, result.bounds)
         index = self.store.add(beats)
         probe_time = (plan.cutoff - 2) & model.MASK32 if probe else 0
         ready = plan.ready.hold << 16 | plan.ready.probability16
-        self.bands.append((index, plan.band, probe_time, ready))
+        latency = pose_to_pixel(model.s32(plan.cutoff - plan.pick), lanes) if probe and lanes else 0
+        self.bands.append((index, plan.band, probe_time, ready, latency))
         model.count_band(self.counters, result, plan.late)
 
     # files
@@ -308,8 +326,8 @@ class Run:
                              f"{row.not_before & model.MASK32:08x}{row.last_not_before & model.MASK32:08x}")
             lines.append("f" * 40)
             text[name] = lines
-        lines = [f"{i:08x}{n:08x}{p:08x}{r:08x}" for i, n, p, r in self.bands]
-        lines.append("f" * 32)
+        lines = [f"{i:08x}{n:08x}{p:08x}{r:08x}{k:08x}" for i, n, p, r, k in self.bands]
+        lines.append("f" * 40)
         text["bands.hex"] = lines
         return text
 
@@ -596,9 +614,9 @@ def cutoff_of(run, entry):
     return (entry.deadline - run.registers["CUTOFF_LEAD"]) & model.MASK32
 
 
-def finish(run, plans, mesh_of, probe=False):
+def finish(run, plans, mesh_of, probe=False, lanes=None):
     for plan in plans:
-        run.expect(plan, mesh_of(plan), probe)
+        run.expect(plan, mesh_of(plan), probe, lanes)
 
 
 def workload(store):
@@ -1090,8 +1108,10 @@ def reset_both(store):
     mesh = standard_mesh()
     run.load_mesh(mesh)
     run.write("MESH_COMMIT", 1)
+    # band 0 is released well after the commit, since one picked shortly after
+    # the commit leaves it pending and runs on the undefined active mesh
     begin = run.now + 3000
-    deadline = begin + 13000
+    deadline = begin + run.registers["RELEASE_LEAD"] + 1000
     run.write("BAND_DEADLINE", deadline)
     run.write("BAND_ENTRY", 1 << 31 | 15 << 16 | 0)
     run.wait_time(begin)
@@ -1256,7 +1276,7 @@ def late(store):
     begin = plans[-1].leave + 1000
     run.wait_time(begin)
     sweep = pick_sweep(run, mesh, 170, (64, 23, 22, 21, 20, 19, 14, 6, 1, 0), begin, list(range(680, 686)))
-    finish(run, sweep, lambda plan: mesh, probe=True)
+    finish(run, sweep, lambda plan: mesh, probe=True, lanes=LANES)
 
     # band 0 picked 6 cycles before its cutoff with a commit pending, so its
     # nodes come from the mesh that its pick makes active
@@ -1277,12 +1297,14 @@ def late(store):
     stale = model.row_range(swapped[0].result.binding.warp, 0, mesh)
     if stale == swapped[0].result.rows:
         raise ScenarioError("late run: band 0 has the same row range on both meshes")
-    finish(run, swapped, lambda plan: second, probe=True)
+    finish(run, swapped, lambda plan: second, probe=True, lanes=LANES)
+    run.wait_time(swapped[0].leave + 200, check=False)
+    timed = timed_writes(run, second)
     run.wait_bands(len(run.bands))
     run.op(OP_FIGURES)
     run.read_counters(run.counters)
     run.read("STATUS", 0b000, mask=0xF)
-    return run, plans + sweep + swapped
+    return run, plans + sweep + swapped + timed
 
 
 def pick_sweep(run, mesh, band, leads, begin, resident, column_offset=-2.0, warps=None):
@@ -1311,6 +1333,157 @@ def pick_sweep(run, mesh, band, leads, begin, resident, column_offset=-2.0, warp
         if index + 1 < len(leads):
             cutoff += BAND_CYCLES + 1000 + max(leads[index + 1] - 64, 0)
     return plans
+
+
+class TimedPicks:
+    """Software bands picked k cycles before their cutoff T with no band in
+    process, like those of pick_sweep, each with one register write that the
+    bench times to be executed d cycles before the pick. A filler entry of mesh
+    row 9, due about 2^30 cycles later, stays in the table, so a band's entry
+    becomes the earliest only through that write. Every band takes its source
+    rows from the resident luma rows 0 to 7."""
+
+    FILLER_ENTRY = 15
+    FILLER_BAND = 300
+    SPACING = BAND_CYCLES + 400
+    ROW_OFFSET = 1.3
+
+    def __init__(self, run, begin, resident, overlay_resident):
+        self.run = run
+        self.resident = resident
+        self.overlay_resident = overlay_resident
+        self.cutoff = begin + run.registers["CUTOFF_LEAD"]
+        self.uses = {}
+        self.plans = []
+        run.op(OP_CALIBRATE, cost=CALIBRATE_CYCLES)
+        deadline = (begin + (1 << 30)) & model.MASK32
+        run.write("BAND_DEADLINE", deadline)
+        run.write("BAND_ENTRY", 1 << 31 | self.FILLER_ENTRY << 16 | self.FILLER_BAND)
+        self.filler = Entry(run.now, self.FILLER_BAND, deadline)
+
+    def warp(self, band):
+        """Two warps for each band number in turn, so that a band which bound
+        an older sample would show it."""
+        use = self.uses.get(band, 0)
+        self.uses[band] = use + 1
+        column_offset = -2.25 + 0.625 * (use % 2)
+        return (q20(1.0), 0, q10(column_offset), 0, q20(1.0), q10(self.ROW_OFFSET - 4 * band))
+
+    def band(self, band, lead, delay, mesh, way="entry", other=None, index=0):
+        """The entry of band at index becomes the earliest delay cycles before
+        its pick when the timed write writes it (entry), removes the earlier
+        entry of band other at index + 1 (removal) or rewrites in place the
+        entry of band other (rewrite). With commit the entry is written early
+        and the timed write is a MESH_COMMIT."""
+        # A BAND_ENTRY write timed for the cycle before the pick may reach the
+        # table only in the cycle of the pick, which leaves the entry out of
+        # that pick. Such a band is picked at least four cycles before T, where
+        # a pick one cycle later binds at T all the same, and a removal comes
+        # two or more cycles before the pick.
+        if way != "commit" and delay < 2 and (way == "removal" or lead < 4):
+            raise ScenarioError(f"band {band}: {way} write {delay} cycles before a pick at T - {lead}")
+        run = self.run
+        cutoff_lead = run.registers["CUTOFF_LEAD"]
+        cutoff = max(self.cutoff, run.now + 5 * ACCESS_CYCLES + TIMED_LEAD + delay + lead)
+        deadline = cutoff + cutoff_lead
+        pick = cutoff - lead
+        written = pick - delay
+        valid = 1 << 31 | index << 16
+        run.write("RELEASE_LEAD", cutoff_lead + lead)
+        entries = [self.filler]
+        if way == "removal":
+            run.write("BAND_DEADLINE", deadline - 1)
+            run.write("BAND_ENTRY", 1 << 31 | (index + 1) << 16 | other)
+            entries.append(Entry(run.now, other, deadline - 1, removed=written))
+        run.write("BAND_DEADLINE", deadline)
+        if way == "rewrite":
+            run.write("BAND_ENTRY", valid | other)
+            entries.append(Entry(run.now, other, deadline, removed=written))
+        if way in ("removal", "commit"):
+            run.write("BAND_ENTRY", valid | band)
+            entries.append(Entry(run.now, band, deadline))
+        else:
+            entries.append(Entry(written + 1, band, deadline))
+
+        run.pose(cutoff - 2, cutoff - 37, self.warp(band), probe=True)
+        line = run.timeline(lambda plan: mesh, entries, camera_from=len(run.camera), overlay_from=len(run.overlay))
+        plan = line.run(run.now, cutoff + 2 * BAND_CYCLES, 1, resident=self.resident,
+                        overlay_resident=self.overlay_resident)[0]
+        if (plan.band != band or plan.pick != pick or plan.started_by_latest
+                or plan.result.binding.case != "normal" or plan.result.rows.envelope_clamp):
+            raise ScenarioError(f"band {band} picked at T - {cutoff - plan.pick}, wanted T - {lead}")
+
+        if way == "removal":
+            run.timed_write("BAND_ENTRY", (index + 1) << 16, written, pick)
+        elif way == "commit":
+            run.timed_write("MESH_COMMIT", 1, written, pick)
+        else:
+            run.timed_write("BAND_ENTRY", valid | band, written, pick)
+        run.expect(plan, mesh, probe=True, lanes=LANES)
+        self.plans.append(plan)
+        self.cutoff = cutoff + self.SPACING
+        run.wait_time(cutoff + 500)
+        return plan
+
+
+def mesh_changes(run, plan, mesh, other):
+    """Beats of a band that change when its nodes come from another mesh."""
+    result = plan.result
+    beats = model.band_beats(run.seed, plan.band, result.binding.warp, mesh, result.bounds)
+    wrong = model.band_beats(run.seed, plan.band, result.binding.warp, other, result.bounds)
+    return int(np.count_nonzero(beats != wrong))
+
+
+def timed_writes(run, active):
+    """Bands picked shortly after a BAND_ENTRY write that makes their entry the
+    earliest, or after a MESH_COMMIT. active is the active mesh, macro 0."""
+    # bands 0 and 33 start an even and an odd mesh row; the overlay rows of
+    # band 33 take the slots of rows 2 and 3, which band 0 does not need
+    rows_from = run.now + 300
+    overlay_from = len(run.overlay)
+    run.overlay_rows([66, 67], rows_from)
+    line = run.timeline(lambda plan: active, [], camera_from=len(run.camera), overlay_from=overlay_from)
+    line.run(rows_from, rows_from + 4000, 0, resident=list(range(0, 8)))
+    run.wait_time(line.overlay_since[67] + 500)
+    run.read("STATUS", 0, mask=0x17)
+    picks = TimedPicks(run, run.now + 1000, list(range(0, 8)), [0, 1, 66, 67])
+
+    # the entry written d cycles before its pick, with k taking every lead in
+    # turn and 6 or 20 where d is 1
+    leads = (0, 1, 2, 3, 6, 14, 20)
+    for delay in range(1, 26):
+        for band, offset in ((0, 3), (33, 5)):
+            picks.band(band, leads[(delay + offset) % len(leads)], delay, active, index=delay % 8)
+
+    # a write of valid 0 to the earliest entry, of another mesh row
+    for band, other, lead, delay in ((33, 10, 0, 2), (0, 45, 2, 3), (33, 10, 14, 6), (0, 45, 3, 11)):
+        picks.band(band, lead, delay, active, way="removal", other=other, index=4)
+
+    # the earliest entry rewritten in place with a band of another mesh row
+    for band, other, lead, delay in ((0, 70, 0, 2), (33, 70, 0, 3), (0, 45, 1, 2), (33, 10, 1, 4),
+                                     (0, 45, 2, 3), (33, 10, 2, 2), (0, 70, 3, 5), (33, 70, 3, 2),
+                                     (0, 45, 6, 1)):
+        picks.band(band, lead, delay, active, way="rewrite", other=other, index=6)
+
+    # A MESH_COMMIT d cycles before the pick of a band 0. A band 0 picked
+    # fewer than COMMIT_PICK_CYCLES after the commit uses the active mesh and
+    # leaves the commit pending for the next band 0.
+    macro = 0
+    for new, lead, delay, next_lead in ((strong_mesh(), 0, 3, 20), (standard_mesh(), 2, COMMIT_PICK_CYCLES - 1, 6),
+                                        (second_mesh(), 1, COMMIT_PICK_CYCLES, None)):
+        run.load_mesh(new)
+        taken = takes_commit(0, delay)
+        plan = picks.band(0, lead, delay, new if taken else active, way="commit")
+        if mesh_changes(run, plan, active, new) < 1000:
+            raise ScenarioError(f"band 0 has nearly the same pixels on both meshes, commit {delay} cycles before")
+        if not taken:
+            run.read("STATUS", 0b00011 | macro << 4, mask=0x17)
+            picks.band(0, next_lead, 5, new)
+        active = new
+        macro ^= 1
+        run.read("STATUS", macro << 4, mask=0x17)
+    run.write("BAND_ENTRY", TimedPicks.FILLER_ENTRY << 16)
+    return picks.plans
 
 
 def zigzag_mesh():
@@ -1350,7 +1523,10 @@ def lanes(store):
     warps = [(q20(scale), 0, q10(offset), 0, q20(1.0), q10(0.3)) for scale, offset in scales]
     wide = pick_sweep(run, mesh, 0, (2000,) * len(warps), begin, resident, warps=warps)
     sweep = pick_sweep(run, mesh, 0, (64, 23, 22, 20, 14, 6, 1, 0), wide[-1].leave + 500, resident)
-    finish(run, wide + sweep, lambda plan: mesh, probe=True)
+    # a job whose taps span several words of a macro is held, which can delay
+    # the first beat of a wide band, so only the limit applies to those
+    finish(run, wide, lambda plan: mesh, probe=True)
+    finish(run, sweep, lambda plan: mesh, probe=True, lanes=2)
 
     # a mesh whose nodes alternate by hundreds of pixels, active from the pick
     # of a band picked 6 cycles before its cutoff
@@ -1360,7 +1536,7 @@ def lanes(store):
     run.write("MESH_COMMIT", 1)
     swapped = pick_sweep(run, zigzag, 0, (6,), sweep[-1].leave + 500, resident,
                          warps=[(q20(1.0), 0, q10(0.3), 0, q20(1.0), q10(0.3))])
-    finish(run, swapped, lambda plan: zigzag, probe=True)
+    finish(run, swapped, lambda plan: zigzag, probe=True, lanes=2)
 
     # no rate check, since taps far apart may hold a job
     run.wait_bands(len(run.bands))

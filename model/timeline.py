@@ -16,6 +16,23 @@ FIFO_SLACK = 24
 LANES = 1
 BAND_CYCLES = 4 * 2048 // LANES
 
+# first disp_valid after the last beat of the sample at T - 2
+POSE_TO_PIXEL = 21
+
+# A band 0 picked this many cycles or more after the cycle in which an
+# accepted MESH_COMMIT is executed takes the commit.
+COMMIT_PICK_CYCLES = 150
+
+
+def pose_to_pixel(lead, lanes=LANES):
+    """First disp_valid after the sample at T - 2 for a band picked lead
+    cycles before its cutoff, with its rows resident and disp_ready at 1."""
+    return max(POSE_TO_PIXEL, 24 - lead) - (lanes - 1)
+
+
+def takes_commit(executed, picked):
+    return model.s32(picked - executed) >= COMMIT_PICK_CYCLES
+
 
 class ScenarioError(Exception):
     pass
@@ -124,7 +141,7 @@ class Timeline:
         self.ready = {}
         self.margin = 150
 
-    def run(self, start, end, bands_wanted, resident=(), slow=1.0):
+    def run(self, start, end, bands_wanted, resident=(), slow=1.0, overlay_resident=None):
         registers = self.registers
         luma_slots = [None] * 8
         chroma_slots = [None] * 4
@@ -133,8 +150,10 @@ class Timeline:
             luma_slots[row % 8] = row
             if row % 2 == 0:
                 chroma_slots[(row // 2) % 4] = row // 2
-        for row in resident[::2]:
-            overlay_slots[(row // 2) % 4] = (row // 2) % 1024
+        if overlay_resident is None:
+            overlay_resident = [(row // 2) % 1024 for row in resident[::2]]
+        for row in overlay_resident:
+            overlay_slots[row % 4] = row
         luma_since = {}
         chroma_since = {}
         overlay_since = {}

@@ -115,6 +115,8 @@ module slice_compositor_tb;
   localparam int OP_STALL = 25;
   localparam int OP_WRITE_RELEASE = 26;
   localparam int OP_LATENCY = 27;
+  localparam int OP_CALIBRATE = 28;
+  localparam int OP_TIMED_WRITE = 29;
   localparam int OP_END = 255;
 
   localparam int RESP_OKAY = 0;
@@ -126,7 +128,7 @@ module slice_compositor_tb;
 
   localparam int SCRIPT_SIZE = 8192;
   localparam int STREAM_SIZE = 1024;
-  localparam int BAND_LIST_SIZE = 64;
+  localparam int BAND_LIST_SIZE = 128;
 
   string test_name;
   bit    trace = 1'b0;
@@ -140,7 +142,7 @@ module slice_compositor_tb;
   logic [159:0] camera_mem [0:STREAM_SIZE-1];
   logic [159:0] overlay_mem [0:STREAM_SIZE-1];
   logic [287:0] pose_mem [0:STREAM_SIZE-1];
-  logic [127:0] band_mem [0:BAND_LIST_SIZE-1];
+  logic [159:0] band_mem [0:BAND_LIST_SIZE-1];
   logic [63:0]  expected_beats [0:4095];
 
   // timebase as the design counts it: m - 3 after the m-th edge that samples rst_core_n high
@@ -487,6 +489,7 @@ module slice_compositor_tb;
   bit          band_loaded = 1'b0;
   int          band_number;
   int unsigned probe_time;
+  int unsigned expected_latency;
   int          ready_hold;
   int          ready_probability;
   int          hold_left;
@@ -498,6 +501,7 @@ module slice_compositor_tb;
   int unsigned pose_to_pixel_max = 0;
   int          pose_to_pixel_count = 0;
   int          pose_to_pixel_over = 0;
+  int          pose_to_pixel_wrong = 0;
   bit          first_valid_seen;
   bit          stall_pending = 1'b0;
   logic [65:0] stall_beat;
@@ -510,12 +514,13 @@ module slice_compositor_tb;
       band_loaded = 1'b0;
       return;
     end
-    path = $sformatf("tests/cases/beats/b%04d.hex", band_mem[band_index][127:96]);
+    path = $sformatf("tests/cases/beats/b%04d.hex", band_mem[band_index][159:128]);
     $readmemh(path, expected_beats);
-    band_number = band_mem[band_index][95:64];
-    probe_time = band_mem[band_index][63:32];
-    ready_hold = band_mem[band_index][31:16];
-    ready_probability = band_mem[band_index][15:0];
+    band_number = band_mem[band_index][127:96];
+    probe_time = band_mem[band_index][95:64];
+    ready_hold = band_mem[band_index][63:48];
+    ready_probability = band_mem[band_index][47:32];
+    expected_latency = band_mem[band_index][31:0];
     hold_left = ready_hold;
     beat_index = 0;
     first_valid_seen = 1'b0;
@@ -540,12 +545,18 @@ module slice_compositor_tb;
         if (probe_time != 0) begin
           int unsigned latency;
           latency = tb_now - probe_time;
-          $display("band %0d first disp_valid %0d cycles after the last pose beat at its cutoff - 2", band_number,
-                   latency);
+          if (expected_latency != 0)
+            $display("band %0d first disp_valid %0d cycles after the last pose beat at its cutoff - 2, expected %0d",
+                     band_number, latency, expected_latency);
+          else
+            $display("band %0d first disp_valid %0d cycles after the last pose beat at its cutoff - 2", band_number,
+                     latency);
           if (latency > pose_to_pixel_max)
             pose_to_pixel_max = latency;
           if (latency > 24)
             pose_to_pixel_over++;
+          if (expected_latency != 0 && latency != expected_latency)
+            pose_to_pixel_wrong++;
           pose_to_pixel_count++;
         end
       end
@@ -1158,12 +1169,98 @@ module slice_compositor_tb;
     conclude(1'b1, "");
   endtask
 
+  // accesses at a set clk_core cycle
+  // The clocks are nearly commensurate, so the cycle in which the core side
+  // executes an access drifts with the phase of hclk. host_align fixes that
+  // phase for the access that follows, and calibrate measures the execution
+  // cycles: a read by the TIMEBASE value that it returns, and a write by the
+  // count that a TIMEBASE load leaves. Every write is taken to be executed in
+  // the same cycle after its start, whatever its address.
+
+  bit host_hold = 1'b0;
+  bit host_held = 1'b0;
+  bit calibrated = 1'b0;
+  int read_lag;
+  int write_lag;
+
+  localparam int SETTLE_HOST_EDGES = 12;
+  localparam int CALIBRATE_CYCLES = 80;
+
+  task automatic host_align(input int unsigned start);
+    repeat (SETTLE_HOST_EDGES)
+      host_step();
+    host_hold = 1'b1;
+    wait (host_held);
+    if (time_reached(start - 3))
+      fail($sformatf("schedule overrun: an access due to start at timebase %0d", start));
+    wait_time(start - 1);
+    host_hold = 1'b0;
+  endtask
+
+  task automatic aligned_read(input int unsigned start, output int unsigned value);
+    host_align(start);
+    ahb_read(12'h008, 32'h0, 32'h0, RESP_OKAY);
+    value = ahb_last_rdata;
+  endtask
+
+  task automatic calibrate();
+    int unsigned start;
+    int unsigned write_start;
+    int unsigned loaded;
+    int unsigned value;
+    int unsigned executed;
+    int          shift;
+
+    // read
+    start = tb_now + CALIBRATE_CYCLES;
+    aligned_read(start, value);
+    read_lag = value - start;
+
+    // a TIMEBASE load, then a read whose value gives the cycle of the load
+    write_start = tb_now + CALIBRATE_CYCLES;
+    loaded = write_start + read_lag + 1;
+    host_align(write_start);
+    ahb_write(12'h008, loaded, RESP_OKAY);
+    start = tb_now + CALIBRATE_CYCLES;
+    aligned_read(start, value);
+    executed = loaded + start + read_lag - 1 - value;
+    write_lag = executed - write_start;
+    shift = loaded - executed - 1;
+    tb_offset += shift;
+    tb_now += shift;
+
+    // the count that the bench follows must agree with the design
+    start = tb_now + CALIBRATE_CYCLES;
+    aligned_read(start, value);
+    if (value != start + read_lag)
+      fail($sformatf("TIMEBASE read %0d after the calibration, expected %0d", value, start + read_lag));
+    calibrated = 1'b1;
+    $display("calibration: a read is executed %0d and a write %0d cycles after the cycle of its first hclk edge",
+             read_lag, write_lag);
+  endtask
+
+  task automatic timed_write(input logic [11:0] address, input logic [31:0] data, input int unsigned executed,
+                             input int unsigned pick);
+    if (!calibrated)
+      fail("timed write before the calibration");
+    host_align(executed - write_lag);
+    ahb_write(address, data, RESP_OKAY);
+    if (pick != 0)
+      $display("write 0x%08x to 0x%03x timed for timebase %0d, pick %0d cycles later", data, address, executed,
+               pick - executed);
+    else
+      $display("write 0x%08x to 0x%03x timed for timebase %0d", data, address, executed);
+  endtask
+
   // script
 
   task automatic check_latency();
     if (pose_to_pixel_over != 0)
       fail($sformatf("pose to pixel latency over 24 cycles in %0d of %0d bands, at most %0d", pose_to_pixel_over,
                      pose_to_pixel_count, pose_to_pixel_max));
+    if (pose_to_pixel_wrong != 0)
+      fail($sformatf("pose to pixel latency differs from the expected figure in %0d of %0d bands",
+                     pose_to_pixel_wrong, pose_to_pixel_count));
   endtask
 
   task automatic run_script();
@@ -1294,6 +1391,8 @@ module slice_compositor_tb;
             fail($sformatf("band of %0d cycles at %0d lanes is below the specified rate", band_cycles, LANES));
           check_latency();
         end
+        OP_CALIBRATE: calibrate();
+        OP_TIMED_WRITE: timed_write(a[11:0], b, c, d);
         OP_LATENCY: begin
           if (pose_to_pixel_count == 0)
             fail("no band measured for the pose to pixel latency");
@@ -1343,7 +1442,7 @@ module slice_compositor_tb;
         fail({"no script in ", case_dir});
     end
     band_count = 0;
-    while (band_count < BAND_LIST_SIZE && band_mem[band_count][127:96] != 32'hffffffff)
+    while (band_count < BAND_LIST_SIZE && band_mem[band_count][159:128] != 32'hffffffff)
       band_count++;
     files_ready = 1'b1;
   end
@@ -1358,12 +1457,24 @@ module slice_compositor_tb;
     end
   end
 
+  // hclk may be stopped low between accesses, which host_align uses to start
+  // the next rising edge a quarter cycle into a chosen clk_core cycle
   initial begin
     wait (files_ready);
     #($urandom_range(0, 3000) / 1000.0);
     forever begin
+      if (host_hold) begin
+        host_held = 1'b1;
+        wait (!host_hold);
+        host_held = 1'b0;
+        @(posedge clk_core);
+        #(core_period / 4);
+      end else begin
+        #(host_period / 2);
+      end
+      hclk = 1'b1;
       #(host_period / 2);
-      hclk = ~hclk;
+      hclk = 1'b0;
     end
   end
 

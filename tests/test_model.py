@@ -9,6 +9,7 @@ import pytest
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "model"))
 
 import compositor_model as model  # noqa: E402
+import timeline  # noqa: E402
 
 Q20 = 1 << 20
 
@@ -147,6 +148,41 @@ def test_pick_takes_earliest_released_deadline_across_wrap():
     assert model.pick(entries, 0xFFFF_FFF0, 0) == 7
     assert model.pick(entries, 0xFFFF_FFEF, 0) is None
     assert model.pick(entries, 0xFFFF_FFE0, 0x10) == 7
+
+
+def picked_band(removal, valid_from):
+    """The band that the Timeline picks, and its pick against the release of
+    band 33, when band 0, due one cycle earlier, is removed in the given cycle
+    (or never) and band 33 is valid from the given cycle."""
+    registers = dict(model.RESET_VALUES)
+    registers["RELEASE_LEAD"] = registers["CUTOFF_LEAD"] + 2
+    release = 50_000
+    deadline = release + registers["RELEASE_LEAD"]
+    line = timeline.Timeline(registers, lambda plan: model.zero_mesh())
+    line.entries = [timeline.Entry(100, 0, deadline - 1, removed=removal), timeline.Entry(valid_from, 33, deadline)]
+    plan = line.run(100, release + 20_000, 1, resident=list(range(0, 8)), overlay_resident=[0, 1, 66, 67])[0]
+    return plan.band, plan.pick - release
+
+
+def test_entry_removed_in_the_cycle_of_its_release_is_left_out_of_the_pick():
+    assert picked_band(None, 100) == (0, -1)
+    assert picked_band(50_000, 100) == (0, -1)
+    assert picked_band(49_999, 100) == (33, 0)
+    assert picked_band(49_998, 100) == (33, 0)
+    assert picked_band(49_998, 50_001) == (33, 1)
+
+
+def test_pose_to_pixel_for_bands_picked_late():
+    assert [timeline.pose_to_pixel(k) for k in (0, 1, 2, 3, 6, 14, 20, 64)] == [24, 23, 22, 21, 21, 21, 21, 21]
+    assert [timeline.pose_to_pixel(k, lanes=2) for k in (0, 2, 3, 2000)] == [23, 21, 20, 20]
+
+
+def test_band_0_takes_a_commit_only_from_commit_pick_cycles_after_it():
+    delay = timeline.COMMIT_PICK_CYCLES
+    executed = 0xFFFF_FFC0
+    picks = [(executed + d) & model.MASK32 for d in (-1, 0, 3, delay - 1, delay, delay + 1, 100_000)]
+    assert [timeline.takes_commit(executed, pick) for pick in picks] == [False, False, False, False, True, True,
+                                                                         True]
 
 
 # binding
