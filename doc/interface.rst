@@ -524,8 +524,9 @@ first cycle in which it is valid and released. An entry that software writes in
 the cycle of the pick is left out of that pick. A band stays in process until
 its last tap read has been issued, and the next pick may follow at once. When
 the last tap read is issued, at most 32 of the band's beats remain to be
-accepted. When the picked band has n = 0, a pending mesh commit takes effect
-three cycles after the pick, and the band uses the new mesh.
+accepted. When the picked band has n = 0 and a pending mesh commit can take
+effect (see Mesh load and commit), the commit takes effect three cycles after
+the pick, and the band uses the new mesh.
 
 Binding
 ~~~~~~~
@@ -674,11 +675,10 @@ fy of the coordinate step are not the tap fractions of the same names.
 
 Every pixel of a band uses the band's own nodes, taken from the mesh that is
 active after any mesh swap that its pick causes, whatever the order of the bands
-and the time of the pick relative to the cutoff. The nodes of mesh rows j and
-j + 1 are read in one scan for the band's row range and first cell, before or
-after its pick (see Throughput and latency), and the band's first pixel is
-computed only after that scan has ended. This adds no cycle to the band, because
-its start waits for the same scan.
+and the time of the pick relative to the cutoff. The band's row range and first
+cell take dy_min, dy_max and the start nodes from the copy that the block made of
+them when the mesh was committed (see Mesh load and commit), so they read no
+mesh word after the pick.
 
 Coordinates::
 
@@ -752,8 +752,7 @@ are true:
   accepted no later than one cycle after the band binds,
 - disp_ready stays at 1 from the first beat of the band before to its last beat,
 - TIMEBASE is not loaded between the sample's last beat and the band's first
-  disp_valid,
-- the mesh extent scan that the band uses (below) has ended by timebase T + 2.
+  disp_valid.
 
 Otherwise the first disp_valid comes later, as listed below for LANES = 1. Where
 more than one case applies, the latest time counts.
@@ -770,61 +769,9 @@ more than one case applies, the latest time counts.
      - 3 cycles later than through case 1
    * - binding through case 2a
      - 28 cycles later than through case 1
-   * - scan that the band uses started in cycle s after T - 17 (even j) or
-       T - 18 (odd j)
-     - s - T + 41 cycles after the sample's last beat for an even j, and
-       s - T + 42 for an odd j
    * - disp_ready at 0 between the first and the last beat of the band before
      - the band's first beat comes after the last beat of the band before,
        and the pixel path stops while the output FIFO holds four or more beats
-
-The mesh extent scan reads the words of mesh rows j and j + 1, 17 for an even j
-and 18 for an odd j, one word a cycle. It ends 19 cycles after it starts for an
-even j and 20 for an odd j, or a few cycles later when it runs during the last
-row of a band in process. It runs ahead of the pick for the scan target, which
-is the mesh row of the valid entry with the earliest deadline (on a tie, the
-lowest index), released or not, on the macro that will be active for that
-entry's band. That is the shadow macro while a commit is pending and the band
-has n = 0, and the active macro otherwise. Only the results of the last scan are
-kept. A band uses the last scan that started no later than the cycle after its
-pick if that scan read its mesh row on the macro that is active after any swap
-that its pick causes, and waits for it to end if needed. Any other band scans
-after its pick, from three cycles after it (s = P + 3 for a pick in cycle P).
-Its first disp_valid then comes 44 - k cycles after the sample's last beat for
-an even j and 45 - k for an odd j, as long as that is more than 21, which misses
-the limit for k <= 19 and k <= 20 respectively.
-
-The scan starts again whenever the target's row or macro changes, in the cycles
-below. A new earliest entry with the same row and macro keeps the scan or its
-results. From two cycles after a band's pick to the start of its last row, no
-scan starts, so the scan for the next target starts at the start of that row if
-the target differs from the last scan. Nothing restarts a band's own scan after
-its pick.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 75 25
-
-   * - Change of the target
-     - Scan starts in cycle
-   * - BAND_ENTRY write executed in cycle E that makes another entry the
-       earliest, including a write of valid 0 to the earliest entry
-     - E + 4
-   * - generator write in cycle G of an entry that becomes the earliest
-     - G + 3
-   * - BAND_ENTRY write executed in cycle E that gives the earliest entry,
-       which stays the earliest, a band of another mesh row or macro
-     - E + 3
-   * - accepted MESH_COMMIT executed in cycle E while the earliest entry has
-       n = 0
-     - E + 2
-
-For example, a band 0 picked at T - k after its scan has ended on the active
-mesh, with a commit executed in the cycle of its pick or the cycle after it,
-takes the commit (see Mesh load and commit) and scans after its pick, so its
-first disp_valid comes 44 - k cycles after the sample's last beat for k <= 23. A
-commit executed in cycle E before the pick restarts the scan at E + 2 and misses
-the limit if E >= T - 18.
 
 AHB-Lite slave
 --------------
@@ -1037,10 +984,10 @@ Mesh load and commit
 
 The mesh has 17 by 17 nodes. Node N(k, j) is MESH_NODE[17j + k] and sits at
 output pixel (128k, 128j). The block holds two meshes, the active one, which the
-pixel path reads, and the shadow one, which software writes. The pixel path
-reads the shadow mesh only while a commit is pending, to scan the mesh rows of a
-band with n = 0 ahead of its pick (see Throughput and latency), and every
-MESH_NODE write is refused in that time.
+pixel path reads, and the shadow one, which software writes. The block reads the shadow mesh
+only while a commit is pending, once, to take the dy extent of each mesh row and
+the first two nodes of each node row, and every MESH_NODE write is refused in
+that time.
 
 The shadow mesh is 145 words of 64 bits, and word m holds nodes 2m (bits [31:0])
 and 2m + 1 (bits [63:32]). A write to an even node loads a 32-bit holding
@@ -1053,10 +1000,12 @@ A write to MESH_COMMIT is accepted only when all 145 words have been written
 since the last accepted commit and no commit is pending. An accepted commit sets
 MESH_PENDING and clears MESH_REFUSED. Otherwise the commit is refused,
 MESH_REFUSED is set and nothing else changes. In both cases the write gets OKAY.
-The pending commit takes effect three cycles after the pick of the first band
-with n = 0 that is picked no earlier than the cycle before the core side executes
-the commit, where the active and shadow macros swap, MESH_ACTIVE changes,
-MESH_PENDING clears and the written mask is cleared. From an accepted commit
+If the core side executes the accepted commit in cycle E, the pending commit
+takes effect three cycles after the pick of the first band with n = 0 that is
+picked in cycle E + 150 or later. There the active and shadow macros swap,
+MESH_ACTIVE changes, MESH_PENDING clears and the written mask is cleared. A band
+with n = 0 picked before E + 150 uses the active mesh, and the commit stays
+pending. From an accepted commit
 until that swap, every write to a MESH_NODE address gets ERROR and changes
 nothing.
 
@@ -1146,32 +1095,27 @@ depends on that cycle, either of the outcomes given is correct.
    * - MESH_NODE write and the mesh swap
      - a write that the core side executes up to and including the cycle of the
        swap gets ERROR, and a later one goes into the new shadow mesh
-   * - MESH_NODE write and mesh reads of a band
+   * - MESH_NODE write and mesh reads
      - they never meet, because writes go only to the shadow macro, which is
        read only while a commit is pending and every MESH_NODE write is refused
    * - MESH_COMMIT while a commit is pending or the load is incomplete
      - refused with OKAY and MESH_REFUSED set, which includes a commit in the
        cycle of the swap
    * - MESH_COMMIT and the pick of a band with n = 0
-     - an accepted commit that the core side executes no later than the cycle
-       after the pick takes effect at that band's swap, three cycles after the
-       pick, and a later one waits for the next band with n = 0
+     - an accepted commit that the core side executes in cycle E takes effect
+       at the swap of the first band with n = 0 picked in E + 150 or later,
+       three cycles after its pick. A band with n = 0 picked earlier uses the
+       active mesh
    * - mesh swap and mesh reads of band 0
      - band 0 reads the macro that the swap makes active, before or after the
        swap, so it uses the new mesh
-   * - a band's mesh extent scan and the cell reads of the pixel jobs on the
-       active mesh
-     - a band's own scan ends before its pixel jobs start. The scan for the next
-       band can run during the last row of the band in process and shares the
-       macro port with its cell reads. A cell read goes first and the scan
-       waits, so the cell nodes arrive as without the scan
-   * - BAND_ENTRY write or MESH_COMMIT and the mesh extent scan ahead of
-       the pick
-     - the scan starts again if the write or commit changes the row or macro
-       of the scan target, and the band picked next scans after its pick if
-       the last scan does not match it. Either way the band uses its own nodes
-       from the mesh that is active after any swap that its pick causes, and
-       only its first pixel moves (see Throughput and latency)
+   * - mesh reads of the commit and cell reads of the pixel jobs
+     - they never meet, because the commit's reads take only the shadow macro
+       and the cell reads only the active macro
+   * - BAND_ENTRY write or MESH_COMMIT and the pick
+     - the band picked takes its mesh extent and start nodes from the table of
+       the macro that is active after any swap that its pick causes, so neither
+       changes its first pixel (see Throughput and latency)
    * - camera write and overlay write
      - they never meet, because the camera writes only luma and chroma macros
        and the overlay only overlay macros, each stream one macro in a cycle
@@ -1197,9 +1141,8 @@ depends on that cycle, either of the outcomes given is correct.
        after the last tap read of the band before, whose coordinates are all
        computed by then, and each band's deadline is copied into the output
        path with the band's first beat for its late check. They never meet on
-       the mesh cell either. The scan for the next band can run during the
-       last row of the band before, but it changes only the start nodes, which
-       the band before has taken at the start of that row
+       the mesh cell either, because a band loads its start nodes two cycles
+       after its pick
    * - a beat entering the output FIFO and a display beat accepted in one cycle
      - both take effect. A beat that arrives with the FIFO empty and the output
        register free goes straight to the output register

@@ -132,8 +132,7 @@ Pipeline and latency
 
 The table follows a sample whose last beat is accepted at timebase T - 2 to the
 first beat of a band whose cutoff is T, which is picked three or more cycles
-before T, binds through case 1, has its mesh extent scan ended by T + 2 and its
-rows resident.
+before T, binds through case 1 and has its rows resident.
 
 .. list-table::
    :header-rows: 1
@@ -198,12 +197,11 @@ whichever is later. The pose table makes its age test in the cycle of the
 request, and the band binds in that cycle. A band picked less than three cycles
 before T therefore binds one to three cycles later than the table shows, which
 gives 24 cycles for a band picked at T. Such a band has no cycle to spare for a
-mesh read after its pick, so the mesh rows are read ahead of the pick (see Mesh
-extent scan).
+mesh read after its pick, so the mesh extent and the start nodes come from flop
+tables (see Mesh tables).
 
-The units are held to this split by two allowances. For a binding through case 1
-whose mesh extent scan has ended by T + 2, the scheduler raises band_bind at
-most 7 cycles after the last pose beat. The pixel path raises the first
+The units are held to this split by two allowances. For a binding through case
+1, the scheduler raises band_bind at most 7 cycles after the last pose beat. The pixel path raises the first
 disp_valid at most 17 cycles after band_bind when band_start comes within 4
 cycles of it and disp_ready has been held at 1 from the first beat of the band
 before. The pixel path may compute coordinates after band_bind but issues no
@@ -235,9 +233,9 @@ Four units share the pixel path.
        RGB, blend), one pixel per cycle
    * - mesh_store
      - streams the four nodes of the current mesh cell to the lanes in step with
-       the jobs, prefetching the next cell from the active macro, and scans the
-       mesh rows of each band for dy_min, dy_max and the start nodes (see Mesh
-       extent scan)
+       the jobs, prefetching the next cell from the active macro, and gives
+       each band dy_min, dy_max and the start nodes from the mesh tables (see
+       Mesh tables)
    * - display_out
      - pairs pixels into beats when LANES = 1, output FIFO, credit_stop, disp
        handshake, late check
@@ -277,49 +275,31 @@ Four units share the pixel path.
      - tap_fetch to band_scheduler
      - pulse when the band's last tap read has been issued
 
-Mesh extent scan
-~~~~~~~~~~~~~~~~
+Mesh tables
+~~~~~~~~~~~
 
 The row range needs dy_min and dy_max of mesh rows j and j + 1, and the band's
 first job needs the start nodes N(0, j), N(1, j), N(0, j + 1) and N(1, j + 1).
-mesh_store gets both from one scan of 17 words (even j) or 18 words (odd j), one
-word a cycle. A scan that starts in cycle s issues its first read in s and takes
-its last word in s + 19 (even j) or s + 20 (odd j), one cycle later for each
-cycle in which it waits for a cell read. That is too long for a band picked at
-its cutoff, so the scan runs ahead of the pick for the target that the scheduler
-gives (ahead_valid, ahead_row, ahead_zero). The target is the mesh row of the
-valid entry with the earliest deadline, on a tie the lowest index as for the
-pick, released or not. It is scanned on the macro that will be active for that
-band, which is the shadow macro when a commit is pending and the band has n = 0.
-The scheduler registers the earliest entry and then its band, so the target
-follows an entry write by three cycles, or by two when only the band of the
-earliest entry changes. mesh_store takes MESH_PENDING as it is, so an accepted
-commit moves the target of a band 0 in the next cycle.
+mesh_store keeps both in flops, in one table for each mesh macro, so that a band
+reads no mesh word between its pick and its first job. A table holds dy_min and
+dy_max of each of the 16 mesh rows and N(0, r) and N(1, r) of each of the 17
+node rows, 1,600 bits, and the two tables take 3,200 flops.
 
-One set of results is kept, tagged with its mesh row and physical macro, and
-consecutive bands of one mesh row share it. A scan starts whenever the target's
-row or macro differs from the tag. It replaces the tag at once, discards the
-results and drops the reads still due to the scan it replaces. At the band's
-request, two cycles after the pick, the tag is compared with the band's row and
-the macro that will be active after any swap that the pick causes, including a
-swap for a commit accepted in the cycle of the request. On a match the band
-takes the results once the scan has ended, in the cycle after the request if it
-had ended already, and never the partial results of a running scan. On a
-mismatch the band scans from the next cycle, three cycles after the pick, on the
-macro that is active after any swap, which comes in that same cycle. The swap
-invalidates results tagged with the macro that becomes the shadow, which
-software may then write.
+An accepted commit starts the commit scan, which reads the 145 words of the
+shadow macro in order, one word a cycle, and fills the shadow macro's table.
+Nothing else uses the shadow macro's port while a commit is pending, so the scan
+never waits. It has filled the table 150 cycles after the core side executes
+the commit (cycle E), and the swap waits for it: a pending commit takes effect
+three cycles after the pick of the first band 0 picked in E + 150 or later. A
+band 0 picked earlier uses the active mesh, and the commit stays pending for the
+next band 0.
 
-The start nodes serve every row of the band in process, so no scan ahead of the
-pick starts from a band's request until its last row has started, at least 1,000
-cycles before its last tap read. A change of the target in that time starts the
-scan at the start of the last row, and nothing restarts a band's own scan after
-its pick. Cell reads of the band in process share the macro port and go first,
-and the scan waits for them, so a restart does not delay a cell's nodes. The
-last cell reads of a band come more than 100 cycles before its last tap read, so
-a scan that is still running at the next band's request never waits for one. The
-first pixel that results for each case is given in *Slice compositor interface*,
-section Throughput and latency.
+At the band's request, two cycles after the pick, mesh_store reads the band's
+rows from the table of the macro that is active after any swap that the pick
+causes, and answers in the next cycle. The band therefore binds at T or three
+cycles after its pick, whichever is later, whatever was written or committed
+before the pick. The table flops have no reset, since the mesh macros hold
+unknown data until the first commit has taken effect.
 
 Rings and residency
 ~~~~~~~~~~~~~~~~~~~
@@ -1037,7 +1017,7 @@ the assertion of hresetn, in which the slave could otherwise complete a transfer
 in the two hclk cycles before rst_h asserts.
 
 The second change is in the band scheduler. A band's first pixel job now waits
-for the band's mesh extent scan, and the band generator holds FRAME_PERIOD from
+for the band's mesh extent and start nodes, and the band generator holds FRAME_PERIOD from
 each band 0 to the next, so no deadline fraction carries into a later frame. The
 reasons are items I1 and I2 of *Slice compositor design review*, section
 Interface review, and the bench runs test=late and test=frame, which fail on the
