@@ -676,9 +676,9 @@ fy of the coordinate step are not the tap fractions of the same names.
 Every pixel of a band uses the band's own nodes, taken from the mesh that is
 active after any mesh swap that its pick causes, whatever the order of the bands
 and the time of the pick relative to the cutoff. The band's row range and first
-cell take dy_min, dy_max and the start nodes from the copy that the block made of
-them when the mesh was committed (see Mesh load and commit), so they read no
-mesh word after the pick.
+cell take dy_min, dy_max and the start nodes from copies in flops, made when the
+mesh was committed and when it became active (see Mesh load and commit), so they
+read no mesh word after the pick.
 
 Coordinates::
 
@@ -984,10 +984,9 @@ Mesh load and commit
 
 The mesh has 17 by 17 nodes. Node N(k, j) is MESH_NODE[17j + k] and sits at
 output pixel (128k, 128j). The block holds two meshes, the active one, which the
-pixel path reads, and the shadow one, which software writes. The block reads the shadow mesh
-only while a commit is pending, once, to take the dy extent of each mesh row and
-the first two nodes of each node row, and every MESH_NODE write is refused in
-that time.
+pixel path reads, and the shadow one, which software writes. The block reads the
+shadow mesh only while a commit is pending, to take the dy extent and the first
+nodes of mesh row 0, and every MESH_NODE write is refused in that time.
 
 The shadow mesh is 145 words of 64 bits, and word m holds nodes 2m (bits [31:0])
 and 2m + 1 (bits [63:32]). A write to an even node loads a 32-bit holding
@@ -1000,14 +999,17 @@ A write to MESH_COMMIT is accepted only when all 145 words have been written
 since the last accepted commit and no commit is pending. An accepted commit sets
 MESH_PENDING and clears MESH_REFUSED. Otherwise the commit is refused,
 MESH_REFUSED is set and nothing else changes. In both cases the write gets OKAY.
-If the core side executes the accepted commit in cycle E, the pending commit
-takes effect three cycles after the pick of the first band with n = 0 that is
-picked in cycle E + 150 or later. There the active and shadow macros swap,
-MESH_ACTIVE changes, MESH_PENDING clears and the written mask is cleared. A band
-with n = 0 picked before E + 150 uses the active mesh, and the commit stays
-pending. From an accepted commit
-until that swap, every write to a MESH_NODE address gets ERROR and changes
-nothing.
+
+The block copies the dy extent and the first two nodes of each row of the active
+mesh into flops, and the same for mesh row 0 of a committed mesh, so that a band
+reads no mesh word between its pick and its first pixel. If the core side
+executes the accepted commit in cycle E, the commit takes effect three cycles
+after the pick of the first band with n = 0 that is picked in cycle E + 20 or
+later. There the active and shadow macros swap, MESH_ACTIVE changes,
+MESH_PENDING clears and the written mask is cleared. A band with n = 0 picked
+before E + 20 uses the active mesh, and the commit stays pending. From an
+accepted commit until the swap, every write to a MESH_NODE address gets ERROR
+and changes nothing.
 
 After reset the mesh macros hold unknown data, and the active mesh is undefined
 until the first commit has taken effect. Software must load and commit a mesh
@@ -1103,18 +1105,19 @@ depends on that cycle, either of the outcomes given is correct.
        cycle of the swap
    * - MESH_COMMIT and the pick of a band with n = 0
      - an accepted commit that the core side executes in cycle E takes effect
-       at the swap of the first band with n = 0 picked in E + 150 or later,
+       at the swap of the first band with n = 0 picked in E + 20 or later,
        three cycles after its pick. A band with n = 0 picked earlier uses the
        active mesh
    * - mesh swap and mesh reads of band 0
      - band 0 reads the macro that the swap makes active, before or after the
        swap, so it uses the new mesh
-   * - mesh reads of the commit and cell reads of the pixel jobs
-     - they never meet, because the commit's reads take only the shadow macro
-       and the cell reads only the active macro
+   * - mesh reads after a commit or swap and cell reads of the pixel jobs
+     - the reads of a pending commit take only the shadow macro. After the
+       swap the block reads the whole new active mesh once, during band 0,
+       and a cell read goes first, so the cell nodes arrive as without it
    * - BAND_ENTRY write or MESH_COMMIT and the pick
-     - the band picked takes its mesh extent and start nodes from the table of
-       the macro that is active after any swap that its pick causes, so neither
+     - the band picked takes its mesh extent and start nodes from copies of
+       the mesh that is active after any swap that its pick causes, so neither
        changes its first pixel (see Throughput and latency)
    * - camera write and overlay write
      - they never meet, because the camera writes only luma and chroma macros

@@ -197,8 +197,8 @@ whichever is later. The pose table makes its age test in the cycle of the
 request, and the band binds in that cycle. A band picked less than three cycles
 before T therefore binds one to three cycles later than the table shows, which
 gives 24 cycles for a band picked at T. Such a band has no cycle to spare for a
-mesh read after its pick, so the mesh extent and the start nodes come from flop
-tables (see Mesh tables).
+mesh read after its pick, so the mesh extent and the start nodes come from a flop
+table (see Mesh table).
 
 The units are held to this split by two allowances. For a binding through case
 1, the scheduler raises band_bind at most 7 cycles after the last pose beat. The pixel path raises the first
@@ -234,8 +234,8 @@ Four units share the pixel path.
    * - mesh_store
      - streams the four nodes of the current mesh cell to the lanes in step with
        the jobs, prefetching the next cell from the active macro, and gives
-       each band dy_min, dy_max and the start nodes from the mesh tables (see
-       Mesh tables)
+       each band dy_min, dy_max and the start nodes from the mesh table (see
+       Mesh table)
    * - display_out
      - pairs pixels into beats when LANES = 1, output FIFO, credit_stop, disp
        handshake, late check
@@ -275,31 +275,40 @@ Four units share the pixel path.
      - tap_fetch to band_scheduler
      - pulse when the band's last tap read has been issued
 
-Mesh tables
-~~~~~~~~~~~
+Mesh table
+~~~~~~~~~~
 
 The row range needs dy_min and dy_max of mesh rows j and j + 1, and the band's
 first job needs the start nodes N(0, j), N(1, j), N(0, j + 1) and N(1, j + 1).
-mesh_store keeps both in flops, in one table for each mesh macro, so that a band
-reads no mesh word between its pick and its first job. A table holds dy_min and
-dy_max of each of the 16 mesh rows and N(0, r) and N(1, r) of each of the 17
-node rows, 1,600 bits, and the two tables take 3,200 flops.
+mesh_store keeps both for the active mesh in a table of flops, so that a band
+reads no mesh word between its pick and its first job. The table holds dy_min
+and dy_max of each of the 16 mesh rows and N(0, r) and N(1, r) of each of the 17
+node rows, 1,600 bits. A pending record of 160 bits holds the same for mesh row
+0 of a committed mesh.
 
-An accepted commit starts the commit scan, which reads the 145 words of the
-shadow macro in order, one word a cycle, and fills the shadow macro's table.
+An accepted commit starts the commit scan, which reads words 0 to 16 of the
+shadow macro (nodes 0 to 33), one word a cycle, and fills the pending record.
 Nothing else uses the shadow macro's port while a commit is pending, so the scan
-never waits. It has filled the table 150 cycles after the core side executes
-the commit (cycle E), and the swap waits for it: a pending commit takes effect
-three cycles after the pick of the first band 0 picked in E + 150 or later. A
-band 0 picked earlier uses the active mesh, and the commit stays pending for the
-next band 0.
+never waits. It has filled the record 20 cycles after the core side executes the
+commit (cycle E), and the swap waits for it: a pending commit takes effect three
+cycles after the pick of the first band 0 picked in E + 20 or later. A band 0
+picked earlier uses the active mesh, and the commit stays pending for the next
+band 0.
 
-At the band's request, two cycles after the pick, mesh_store reads the band's
-rows from the table of the macro that is active after any swap that the pick
-causes, and answers in the next cycle. The band therefore binds at T or three
-cycles after its pick, whichever is later, whatever was written or committed
-before the pick. The table flops have no reset, since the mesh macros hold
-unknown data until the first commit has taken effect.
+Band 0 takes its extent and start nodes from the pending record. From the swap
+on, the rebuild reads the 145 words of the new active macro in order and fills
+the table. It shares the macro's port with the cell reads of band 0, which go
+first, so the cells arrive as without the rebuild. Band 0 reads a new cell every
+128 / LANES cycles at most, in two words, so the rebuild ends within about 300
+cycles of the swap, long before band 0's last tap read (4,096 cycles or more
+after its start) and so before the next pick.
+
+At the band's request, two cycles after the pick, mesh_store answers in the
+next cycle, from the pending record for a band 0 that takes the swap and from
+the table otherwise. The band therefore binds at T or three cycles after its
+pick, whichever is later, whatever was written or committed before the pick.
+The table and the record have no reset, since the mesh macros hold unknown data
+until the first commit has taken effect.
 
 Rings and residency
 ~~~~~~~~~~~~~~~~~~~
