@@ -520,7 +520,10 @@ When no band is in process, the pick-and-retire loop selects the valid, released
 entry with the earliest deadline (on a tie, the lowest index) and makes it the
 band in process. The entry is picked in one cycle and retired in the next, which
 clears its valid bit. While no band is in process, an entry is picked in the
-first cycle in which it is valid and released. An entry that software writes in
+first cycle in which it is valid and released. The one exception is an entry
+with n = 0 while the first mesh commit after reset is pending, which is not
+picked before 20 cycles have passed since the core side executed the commit
+(see Mesh load and commit). An entry that software writes in
 the cycle of the pick is left out of that pick. A band stays in process until
 its last tap read has been issued, and the next pick may follow at once. When
 the last tap read is issued, at most 32 of the band's beats remain to be
@@ -769,6 +772,9 @@ more than one case applies, the latest time counts.
      - 3 cycles later than through case 1
    * - binding through case 2a
      - 28 cycles later than through case 1
+   * - band with n = 0 held after the first commit since reset (see Pick and
+       retire)
+     - as for a band picked in the cycle in which the hold ends
    * - disp_ready at 0 between the first and the last beat of the band before
      - the band's first beat comes after the last beat of the band before,
        and the pixel path stops while the output FIFO holds four or more beats
@@ -985,8 +991,9 @@ Mesh load and commit
 The mesh has 17 by 17 nodes. Node N(k, j) is MESH_NODE[17j + k] and sits at
 output pixel (128k, 128j). The block holds two meshes, the active one, which the
 pixel path reads, and the shadow one, which software writes. The block reads the
-shadow mesh only while a commit is pending, to take the dy extent and the first
-nodes of mesh row 0, and every MESH_NODE write is refused in that time.
+shadow mesh only while a commit is pending, to take the dy extent of mesh row 0
+(node rows 0 and 1) and its first nodes, and every MESH_NODE write is refused in
+that time.
 
 The shadow mesh is 145 words of 64 bits, and word m holds nodes 2m (bits [31:0])
 and 2m + 1 (bits [63:32]). A write to an even node loads a 32-bit holding
@@ -1007,9 +1014,11 @@ executes the accepted commit in cycle E, the commit takes effect three cycles
 after the pick of the first band with n = 0 that is picked in cycle E + 20 or
 later. There the active and shadow macros swap, MESH_ACTIVE changes,
 MESH_PENDING clears and the written mask is cleared. A band with n = 0 picked
-before E + 20 uses the active mesh, and the commit stays pending. From an
-accepted commit until the swap, every write to a MESH_NODE address gets ERROR
-and changes nothing.
+before E + 20 uses the active mesh, and the commit stays pending. While the
+first commit after reset is pending, no band with n = 0 is picked before E + 20,
+so a band 0 enabled right after the first commit waits for it and takes the new
+mesh. From an accepted commit until the swap, every write to a MESH_NODE
+address gets ERROR and changes nothing.
 
 After reset the mesh macros hold unknown data, and the active mesh is undefined
 until the first commit has taken effect. Software must load and commit a mesh
@@ -1054,7 +1063,9 @@ depends on that cycle, either of the outcomes given is correct.
    * - two register accesses
      - they never meet, because the crossing serves one access at a time in bus
        order, and the table, mesh and commit updates that follow a write are
-       done before the next access is executed
+       done before the next access is executed. The reads of the mesh after an
+       accepted commit go on, but no access can see them, because MESH_NODE
+       writes and commits are refused while the commit is pending
    * - register access and a request still outstanding from before a bus reset
      - the access waits, with ahb_hreadyout 0, until the old request's
        handshake has finished, and then goes through the crossing

@@ -282,9 +282,10 @@ The row range needs dy_min and dy_max of mesh rows j and j + 1, and the band's
 first job needs the start nodes N(0, j), N(1, j), N(0, j + 1) and N(1, j + 1).
 mesh_store keeps both for the active mesh in a table of flops, so that a band
 reads no mesh word between its pick and its first job. The table holds dy_min
-and dy_max of each of the 16 mesh rows and N(0, r) and N(1, r) of each of the 17
-node rows, 1,600 bits. A pending record of 160 bits holds the same for mesh row
-0 of a committed mesh.
+and dy_max of each of the 16 mesh rows j, taken over node rows j and j + 1, and
+N(0, r) and N(1, r) of each of the 17 node rows r, 1,600 bits. A pending record
+of 160 bits holds the same for mesh row 0 (node rows 0 and 1) of a committed
+mesh. The upper half of word 144 is not a node and is left out.
 
 An accepted commit starts the commit scan, which reads words 0 to 16 of the
 shadow macro (nodes 0 to 33), one word a cycle, and fills the pending record.
@@ -293,7 +294,10 @@ never waits. It has filled the record 20 cycles after the core side executes the
 commit (cycle E), and the swap waits for it: a pending commit takes effect three
 cycles after the pick of the first band 0 picked in E + 20 or later. A band 0
 picked earlier uses the active mesh, and the commit stays pending for the next
-band 0.
+band 0. While the first commit after reset is pending, the active mesh is
+undefined, so the scheduler picks no band 0 before the commit's record is
+complete. Software may then enable bands right after the commit, and the first
+band 0 takes the mesh.
 
 Band 0 takes its extent and start nodes from the pending record. From the swap
 on, the rebuild reads the 145 words of the new active macro in order and fills
@@ -1026,7 +1030,7 @@ the assertion of hresetn, in which the slave could otherwise complete a transfer
 in the two hclk cycles before rst_h asserts.
 
 The second change is in the band scheduler. A band's first pixel job now waits
-for the band's mesh extent and start nodes, and the band generator holds FRAME_PERIOD from
+for the band's mesh extent scan, and the band generator holds FRAME_PERIOD from
 each band 0 to the next, so no deadline fraction carries into a later frame. The
 reasons are items I1 and I2 of *Slice compositor design review*, section
 Interface review, and the bench runs test=late and test=frame, which fail on the
@@ -1042,6 +1046,13 @@ only the LANES = 2 logic of the tap fetch. The others change the band
 scheduler, the mesh store and the pose table of the LANES = 1 build, so the
 layout is built again from synthesis inside the same outline.
 
+The fix of I25 left a band picked shortly after a software entry write or a
+mesh commit with its first pixel up to 44 - k cycles after the pose beat (items
+I26, I32 and I33). The mesh table of I35 replaces the scan of the mesh rows
+ahead of the pick, so that no band reads a mesh word between its pick and its
+first pixel. It changes the band scheduler and the mesh store of the LANES = 1
+build and is built inside the same outline.
+
 .. list-table::
    :header-rows: 1
 
@@ -1049,8 +1060,8 @@ layout is built again from synthesis inside the same outline.
      - Value
    * - frozen RTL
      - commit 485f110 with the hresetn gate on ahb_hreadyout and ahb_hresp,
-       the band scheduler change for I1 and I2 and the fixes of I20 and I23
-       to I25, LANES = 1
+       the band scheduler change for I1 and I2, the fixes of I20 and I23
+       to I25 and the mesh table of I35, LANES = 1
    * - die
      - 312.336 x 195.210 um (1.600:1)
    * - core
