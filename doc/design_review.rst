@@ -327,8 +327,9 @@ and it now gives every outcome below. I1 and I2 were faults of the RTL, and both
 are fixed in the band scheduler. I20 and I23 to I25 are faults of the RTL that
 directed simulations found after release 1.1, and each is fixed in the RTL. I26
 to I34 come from a reading of the documents on the mesh extent scan after I25.
-Each was checked against the RTL, which needed no change, and the documents now
-state what the RTL does.
+Each was checked against the RTL, which needed no change, and the documents
+then stated what the RTL did. I35 replaced that scan by the mesh table, so the
+statements that I25 to I34 added on the scan are no longer in the documents.
 
 .. list-table::
    :header-rows: 1
@@ -734,6 +735,91 @@ state what the RTL does.
        cycles after the binding still gave band_start four cycles after
        band_bind, five cycles after it one cycle later.
      - Not covered by a bench run.
+   * - I35
+     - The cases of I26, I32 and I33 were a fault against the specification's
+       bound, not a statement to document. A band whose entry became the
+       earliest shortly before its pick, whose earliest entry was rewritten
+       with another mesh row, or a band 0 picked shortly after an accepted
+       MESH_COMMIT showed its first pixel up to 44 - k cycles after the pose
+       beat at T - 2, missing 24 for k up to 19 (20 in an odd mesh row).
+     - high
+     - Fixed in band_scheduler and mesh_store. The extent and start nodes of
+       the active mesh are kept in a flop table, rebuilt after each swap, and
+       those of mesh row 0 of a pending commit in a record that a 17-word
+       scan fills, so no band reads a mesh word between its pick and its
+       first pixel (specification, Mesh table). The scan ahead of the pick,
+       which I25 to I34 describe, is gone, and a commit takes effect at the
+       first band 0 picked 20 or more cycles after it.
+     - TESTS_I35
+
+Mesh table review
+-----------------
+
+The mesh table of I35 (*Slice compositor specification*, section Mesh table,
+and the changed sections of *Slice compositor interface*) was reviewed against
+the requirements alone, first in a form with one table for each mesh macro,
+filled by a scan of all 145 words after each commit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 29 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - Bring-up as the integration notes give it: the first commit after reset
+       is executed in cycle E, and GEN_ENABLE follows after two register
+       accesses, about E + 30 to E + 60, or about E + 16 when written right
+       after the commit. Band 0 is released at enable and picked before the
+       commit's scan has ended, so it keeps the undefined mesh, frame 0 is
+       warped with unknown nodes, and four-state simulation carries the
+       unknown rows into the ready outputs.
+     - high
+     - While the first commit after reset is pending, no band with n = 0 is
+       picked before E + 20. Later commits keep the rule that a band 0
+       picked before E + 20 uses the active mesh.
+     - TESTS_M1
+   * - M2
+     - Two tables of 1,600 bits take 3,200 flops, about 1,580 um2 with their
+       select, and the starting utilization of the fixed outline then comes
+       within about 0.2 points of the floorplan check's bound of 53% (r13's
+       netlist). The units table still gave mesh_store 1,000 cells.
+     - medium
+     - One table for the active mesh, rebuilt from the active macro during
+       band 0 after each swap, and a 160-bit record of mesh row 0 of a
+       pending commit: 1,760 flops. The units table gives mesh_store's
+       synthesized size.
+     - Floorplan check in CI (starting utilization).
+   * - M3
+     - "Mesh row" named both a row of cells (16, j = 0 to 15) and a row of
+       nodes (17), so the bit count of the table could not be checked.
+     - low
+     - The table holds dy_min and dy_max of each mesh row j, taken over node
+       rows j and j + 1, and the start nodes of each node row r.
+     - Documents.
+   * - M4
+     - The concurrent-request row of two register accesses said that every
+       update after a write is done before the next access, which the reads
+       after a commit are not.
+     - low
+     - The row says that those reads go on and why no access can see them
+       (MESH_NODE writes and commits are refused while a commit is pending).
+     - Documents.
+   * - M5
+     - The RTL freeze record of an earlier change was reworded for the new
+       design instead of being extended, and the frozen RTL did not name the
+       change.
+     - low
+     - The old wording is restored and the mesh table is added to the record
+       and to the frozen RTL, with its reason.
+     - Documents.
+
+The review could not check the table's read timing at 880 ps a stage, the
+effect of the added gated leaves on the clock tree, or the netlist area after
+r13. These are taken from the synthesis and layout of the change.
 
 Clock tree and grid review
 --------------------------
