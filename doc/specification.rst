@@ -132,8 +132,7 @@ Pipeline and latency
 
 The table follows a sample whose last beat is accepted at timebase T - 2 to the
 first beat of a band whose cutoff is T, which is picked three or more cycles
-before T, binds through case 1, has its mesh extent scan ended by T + 2 and its
-rows resident.
+before T, binds through case 1 and has its rows resident.
 
 .. list-table::
    :header-rows: 1
@@ -198,12 +197,11 @@ whichever is later. The pose table makes its age test in the cycle of the
 request, and the band binds in that cycle. A band picked less than three cycles
 before T therefore binds one to three cycles later than the table shows, which
 gives 24 cycles for a band picked at T. Such a band has no cycle to spare for a
-mesh read after its pick, so the mesh rows are read ahead of the pick (see Mesh
-extent scan).
+mesh read after its pick, so the mesh extent and the start nodes come from a flop
+table (see Mesh table).
 
-The units are held to this split by two allowances. For a binding through case 1
-whose mesh extent scan has ended by T + 2, the scheduler raises band_bind at
-most 7 cycles after the last pose beat. The pixel path raises the first
+The units are held to this split by two allowances. For a binding through case
+1, the scheduler raises band_bind at most 7 cycles after the last pose beat. The pixel path raises the first
 disp_valid at most 17 cycles after band_bind when band_start comes within 4
 cycles of it and disp_ready has been held at 1 from the first beat of the band
 before. The pixel path may compute coordinates after band_bind but issues no
@@ -235,9 +233,9 @@ Four units share the pixel path.
        RGB, blend), one pixel per cycle
    * - mesh_store
      - streams the four nodes of the current mesh cell to the lanes in step with
-       the jobs, prefetching the next cell from the active macro, and scans the
-       mesh rows of each band for dy_min, dy_max and the start nodes (see Mesh
-       extent scan)
+       the jobs, prefetching the next cell from the active macro, and gives
+       each band dy_min, dy_max and the start nodes from the mesh table (see
+       Mesh table)
    * - display_out
      - pairs pixels into beats when LANES = 1, output FIFO, credit_stop, disp
        handshake, late check
@@ -277,49 +275,44 @@ Four units share the pixel path.
      - tap_fetch to band_scheduler
      - pulse when the band's last tap read has been issued
 
-Mesh extent scan
-~~~~~~~~~~~~~~~~
+Mesh table
+~~~~~~~~~~
 
 The row range needs dy_min and dy_max of mesh rows j and j + 1, and the band's
 first job needs the start nodes N(0, j), N(1, j), N(0, j + 1) and N(1, j + 1).
-mesh_store gets both from one scan of 17 words (even j) or 18 words (odd j), one
-word a cycle. A scan that starts in cycle s issues its first read in s and takes
-its last word in s + 19 (even j) or s + 20 (odd j), one cycle later for each
-cycle in which it waits for a cell read. That is too long for a band picked at
-its cutoff, so the scan runs ahead of the pick for the target that the scheduler
-gives (ahead_valid, ahead_row, ahead_zero). The target is the mesh row of the
-valid entry with the earliest deadline, on a tie the lowest index as for the
-pick, released or not. It is scanned on the macro that will be active for that
-band, which is the shadow macro when a commit is pending and the band has n = 0.
-The scheduler registers the earliest entry and then its band, so the target
-follows an entry write by three cycles, or by two when only the band of the
-earliest entry changes. mesh_store takes MESH_PENDING as it is, so an accepted
-commit moves the target of a band 0 in the next cycle.
+mesh_store keeps both for the active mesh in a table of flops, so that a band
+reads no mesh word between its pick and its first job. The table holds dy_min
+and dy_max of each of the 16 mesh rows j, taken over node rows j and j + 1, and
+N(0, r) and N(1, r) of each of the 17 node rows r, 1,600 bits. A pending record
+of 160 bits holds the same for mesh row 0 (node rows 0 and 1) of a committed
+mesh. The upper half of word 144 is not a node and is left out.
 
-One set of results is kept, tagged with its mesh row and physical macro, and
-consecutive bands of one mesh row share it. A scan starts whenever the target's
-row or macro differs from the tag. It replaces the tag at once, discards the
-results and drops the reads still due to the scan it replaces. At the band's
-request, two cycles after the pick, the tag is compared with the band's row and
-the macro that will be active after any swap that the pick causes, including a
-swap for a commit accepted in the cycle of the request. On a match the band
-takes the results once the scan has ended, in the cycle after the request if it
-had ended already, and never the partial results of a running scan. On a
-mismatch the band scans from the next cycle, three cycles after the pick, on the
-macro that is active after any swap, which comes in that same cycle. The swap
-invalidates results tagged with the macro that becomes the shadow, which
-software may then write.
+An accepted commit starts the commit scan, which reads words 0 to 16 of the
+shadow macro (nodes 0 to 33), one word a cycle, and fills the pending record.
+Nothing else uses the shadow macro's port while a commit is pending, so the scan
+never waits. It has filled the record 20 cycles after the core side executes the
+commit (cycle E), and the swap waits for it: a pending commit takes effect three
+cycles after the pick of the first band 0 picked in E + 20 or later. A band 0
+picked earlier uses the active mesh, and the commit stays pending for the next
+band 0. While the first commit after reset is pending, the active mesh is
+undefined, so the scheduler picks no band 0 before the commit's record is
+complete. Software may then enable bands right after the commit, and the first
+band 0 takes the mesh.
 
-The start nodes serve every row of the band in process, so no scan ahead of the
-pick starts from a band's request until its last row has started, at least 1,000
-cycles before its last tap read. A change of the target in that time starts the
-scan at the start of the last row, and nothing restarts a band's own scan after
-its pick. Cell reads of the band in process share the macro port and go first,
-and the scan waits for them, so a restart does not delay a cell's nodes. The
-last cell reads of a band come more than 100 cycles before its last tap read, so
-a scan that is still running at the next band's request never waits for one. The
-first pixel that results for each case is given in *Slice compositor interface*,
-section Throughput and latency.
+Band 0 takes its extent and start nodes from the pending record. From the swap
+on, the rebuild reads the 145 words of the new active macro in order and fills
+the table. It shares the macro's port with the cell reads of band 0, which go
+first, so the cells arrive as without the rebuild. Band 0 reads a new cell every
+128 / LANES cycles at most, in two words, so the rebuild ends within about 300
+cycles of the swap, long before band 0's last tap read (4,096 cycles or more
+after its start) and so before the next pick.
+
+At the band's request, two cycles after the pick, mesh_store answers in the
+next cycle, from the pending record for a band 0 that takes the swap and from
+the table otherwise. The band therefore binds at T or three cycles after its
+pick, whichever is later, whatever was written or committed before the pick.
+The table and the record have no reset, since the mesh macros hold unknown data
+until the first commit has taken effect.
 
 Rings and residency
 ~~~~~~~~~~~~~~~~~~~
@@ -1053,6 +1046,13 @@ only the LANES = 2 logic of the tap fetch. The others change the band
 scheduler, the mesh store and the pose table of the LANES = 1 build, so the
 layout is built again from synthesis inside the same outline.
 
+The fix of I25 left a band picked shortly after a software entry write or a
+mesh commit with its first pixel up to 44 - k cycles after the pose beat (items
+I26, I32 and I33). The mesh table of I35 replaces the scan of the mesh rows
+ahead of the pick, so that no band reads a mesh word between its pick and its
+first pixel. It changes the band scheduler and the mesh store of the LANES = 1
+build and is built inside the same outline.
+
 .. list-table::
    :header-rows: 1
 
@@ -1060,8 +1060,8 @@ layout is built again from synthesis inside the same outline.
      - Value
    * - frozen RTL
      - commit 485f110 with the hresetn gate on ahb_hreadyout and ahb_hresp,
-       the band scheduler change for I1 and I2 and the fixes of I20 and I23
-       to I25, LANES = 1
+       the band scheduler change for I1 and I2, the fixes of I20 and I23
+       to I25 and the mesh table of I35, LANES = 1
    * - die
      - 312.336 x 195.210 um (1.600:1)
    * - core
