@@ -749,7 +749,7 @@ statements that I25 to I34 added on the scan are no longer in the documents.
        scan fills, so no band reads a mesh word between its pick and its
        first pixel (specification, Mesh table). The scan ahead of the pick,
        which I25 to I34 describe, is gone, and a commit takes effect at the
-       first band 0 picked 20 or more cycles after it.
+       first band 0 picked 18 or more cycles after it.
      - TESTS_I35
 
 Mesh table review
@@ -778,9 +778,9 @@ filled by a scan of all 145 words after each commit.
        warped with unknown nodes, and four-state simulation carries the
        unknown rows into the ready outputs.
      - high
-     - While the first commit after reset is pending, no band with n = 0 is
-       picked before E + 20. Later commits keep the rule that a band 0
-       picked before E + 20 uses the active mesh.
+     - Until the first commit after reset has taken effect, no band with
+       n = 0 is picked before E + 18 of a pending commit. Later commits keep
+       the rule that a band 0 picked before E + 18 uses the active mesh.
      - TESTS_M1
    * - M2
      - Two tables of 1,600 bits take 3,200 flops, about 1,580 um2 with their

@@ -259,13 +259,15 @@ After reset, software brings the block up in this order:
    that STATUS shows MESH_PENDING set and MESH_REFUSED clear.
 6. Set CTRL.GEN_ENABLE.
 
-The committed mesh takes effect at the first pick of band 0 that comes 20
-cycles or more after the core executes the commit. The camera, overlay and
+The committed mesh takes effect at the first pick of band 0 that comes 18
+cycles or more after the core executes the commit. Until then no band 0 is
+picked, so GEN_ENABLE may follow the commit at once. The camera, overlay and
 pose streams should be running by then, so that the rows and a fresh pose of
 each band are in place by its latest start.
 
 A new mesh is loaded in the same way once MESH_PENDING is clear, and it becomes
-active at the next band 0 picked 20 cycles or more after the commit. For variable refresh, software writes FRAME_BASE for
+active at the next band 0 picked 18 cycles or more after the commit. For
+variable refresh, software writes FRAME_BASE for
 the next frame before the generator writes that frame's band 0. With a full
 deadline table this happens about 16 band intervals plus RELEASE_LEAD before the
 band's deadline. The counters are read as needed and cleared by any write.

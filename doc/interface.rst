@@ -521,9 +521,9 @@ entry with the earliest deadline (on a tie, the lowest index) and makes it the
 band in process. The entry is picked in one cycle and retired in the next, which
 clears its valid bit. While no band is in process, an entry is picked in the
 first cycle in which it is valid and released. The one exception is an entry
-with n = 0 while the first mesh commit after reset is pending, which is not
-picked before 20 cycles have passed since the core side executed the commit
-(see Mesh load and commit). An entry that software writes in
+with n = 0 before the first mesh commit after reset has taken effect, which is
+picked only from 18 cycles after the core side executes a commit that is
+accepted (see Mesh load and commit). An entry that software writes in
 the cycle of the pick is left out of that pick. A band stays in process until
 its last tap read has been issued, and the next pick may follow at once. When
 the last tap read is issued, at most 32 of the band's beats remain to be
@@ -1011,13 +1011,13 @@ The block copies the dy extent and the first two nodes of each row of the active
 mesh into flops, and the same for mesh row 0 of a committed mesh, so that a band
 reads no mesh word between its pick and its first pixel. If the core side
 executes the accepted commit in cycle E, the commit takes effect three cycles
-after the pick of the first band with n = 0 that is picked in cycle E + 20 or
+after the pick of the first band with n = 0 that is picked in cycle E + 18 or
 later. There the active and shadow macros swap, MESH_ACTIVE changes,
 MESH_PENDING clears and the written mask is cleared. A band with n = 0 picked
-before E + 20 uses the active mesh, and the commit stays pending. While the
-first commit after reset is pending, no band with n = 0 is picked before E + 20,
-so a band 0 enabled right after the first commit waits for it and takes the new
-mesh. From an accepted commit until the swap, every write to a MESH_NODE
+before E + 18 uses the active mesh, and the commit stays pending. Until the
+first commit after reset has taken effect, no band with n = 0 is picked before
+E + 18 of an accepted commit, so a band 0 enabled right after the first commit
+waits for it and takes the new mesh. From an accepted commit until the swap, every write to a MESH_NODE
 address gets ERROR and changes nothing.
 
 After reset the mesh macros hold unknown data, and the active mesh is undefined
@@ -1116,7 +1116,7 @@ depends on that cycle, either of the outcomes given is correct.
        cycle of the swap
    * - MESH_COMMIT and the pick of a band with n = 0
      - an accepted commit that the core side executes in cycle E takes effect
-       at the swap of the first band with n = 0 picked in E + 20 or later,
+       at the swap of the first band with n = 0 picked in E + 18 or later,
        three cycles after its pick. A band with n = 0 picked earlier uses the
        active mesh
    * - mesh swap and mesh reads of band 0

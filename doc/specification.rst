@@ -40,7 +40,8 @@ Units
      - 5,500
    * - Mesh store
      - mesh_store
-     - active and shadow mesh macros, node fetch, dy extent of each mesh row
+     - active and shadow mesh macros, node fetch, mesh table of the dy
+       extents and start nodes
      - 1,000
    * - Tap fetch
      - tap_fetch
@@ -76,7 +77,9 @@ LANES (1 or 2) is set from the first synthesis to come nearest the estimate.
 That synthesis gave 141,586 cells at two lanes and 106,669 at one (run records
 r01 and r02), so LANES is 1 and the planned size is corrected to about 107,000
 cells after synthesis. The control units and the crossbar are two to three times
-their estimates, and the one lane is 22% of the cells.
+their estimates, and the one lane is 22% of the cells. The mesh table of review
+item I35 later took mesh_store from 3,558 to 9,039 cells and the design to
+112,494 (synthesis of commit 863ef1f's parent).
 
 Clocks, resets and modes
 ------------------------
@@ -290,22 +293,25 @@ mesh. The upper half of word 144 is not a node and is left out.
 An accepted commit starts the commit scan, which reads words 0 to 16 of the
 shadow macro (nodes 0 to 33), one word a cycle, and fills the pending record.
 Nothing else uses the shadow macro's port while a commit is pending, so the scan
-never waits. It has filled the record 20 cycles after the core side executes the
-commit (cycle E), and the swap waits for it: a pending commit takes effect three
-cycles after the pick of the first band 0 picked in E + 20 or later. A band 0
-picked earlier uses the active mesh, and the commit stays pending for the next
-band 0. While the first commit after reset is pending, the active mesh is
-undefined, so the scheduler picks no band 0 before the commit's record is
-complete. Software may then enable bands right after the commit, and the first
-band 0 takes the mesh.
+never waits. It starts in the cycle after the core side executes the commit
+(cycle E) and has filled the record in E + 20. A band reads the record two
+cycles after its pick, so a pending commit takes effect three cycles after the
+pick of the first band 0 picked in E + 18 or later. A band 0 picked earlier uses
+the active mesh, and the commit stays pending for the next band 0. Until the
+first commit after reset has taken effect the active mesh is undefined, so the
+scheduler picks no band 0 before E + 18 of an accepted commit. Software may then
+enable bands right after the commit, and the first band 0 takes the mesh.
 
 Band 0 takes its extent and start nodes from the pending record. From the swap
 on, the rebuild reads the 145 words of the new active macro in order and fills
 the table. It shares the macro's port with the cell reads of band 0, which go
 first, so the cells arrive as without the rebuild. Band 0 reads a new cell every
-128 / LANES cycles at most, in two words, so the rebuild ends within about 300
-cycles of the swap, long before band 0's last tap read (4,096 cycles or more
-after its start) and so before the next pick.
+128 / LANES cycles at most, in two words, so the rebuild writes the last table
+entry at most 154 cycles after the swap (148 without cell reads), long before
+band 0's last tap read (4,096 cycles or more after its start) and so before the
+next pick. Simulation assertions in mesh_store check that no band request
+comes during the rebuild and that no commit is accepted while the mesh is
+read.
 
 At the band's request, two cycles after the pick, mesh_store answers in the
 next cycle, from the pending record for a band 0 that takes the swap and from
