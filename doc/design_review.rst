@@ -792,7 +792,9 @@ filled by a scan of all 145 words after each commit.
        band 0 after each swap, and a 160-bit record of mesh row 0 of a
        pending commit: 1,760 flops. The units table gives mesh_store's
        synthesized size.
-     - Floorplan check in CI (starting utilization).
+     - Floorplan check in CI (starting utilization). A build of the two-table
+       form on the fixed die started at 53.4% and failed it; the one-table
+       form starts at 51.8%.
    * - M3
      - "Mesh row" named both a row of cells (16, j = 0 to 15) and a row of
        nodes (17), so the bit count of the table could not be checked.
