@@ -20,8 +20,10 @@ BAND_CYCLES = 4 * 2048 // LANES
 POSE_TO_PIXEL = 21
 
 # A band 0 picked this many cycles or more after the cycle in which an
-# accepted MESH_COMMIT is executed takes the commit.
-COMMIT_PICK_CYCLES = 150
+# accepted MESH_COMMIT is executed takes the commit. That cycle is the one in
+# which the register file executes the write, the cycle that OP_CALIBRATE
+# measures, and E of the interface.
+COMMIT_PICK_CYCLES = 18
 
 
 def pose_to_pixel(lead, lanes=LANES):

@@ -177,10 +177,9 @@ def test_pose_to_pixel_for_bands_picked_late():
     assert [timeline.pose_to_pixel(k, lanes=2) for k in (0, 2, 3, 2000)] == [23, 21, 20, 20]
 
 
-def test_band_0_takes_a_commit_only_from_commit_pick_cycles_after_it():
-    delay = timeline.COMMIT_PICK_CYCLES
+def test_band_0_takes_a_commit_only_from_18_cycles_after_it():
     executed = 0xFFFF_FFC0
-    picks = [(executed + d) & model.MASK32 for d in (-1, 0, 3, delay - 1, delay, delay + 1, 100_000)]
+    picks = [(executed + d) & model.MASK32 for d in (-1, 0, 3, 17, 18, 19, 100_000)]
     assert [timeline.takes_commit(executed, pick) for pick in picks] == [False, False, False, False, True, True,
                                                                          True]
 
