@@ -306,11 +306,14 @@ def released(time, deadline, release_lead):
     return s32(time - (deadline - release_lead)) >= 0
 
 
-def pick(entries, time, release_lead):
-    """Index of the entry the pick takes: released, earliest deadline, lowest index on ties."""
+def pick(entries, time, release_lead, zero_held=False):
+    """Index of the entry the pick takes: released, earliest deadline, lowest index on ties.
+    zero_held leaves out every band 0, as before the first commit after reset."""
     best = None
     for index, entry in enumerate(entries):
         if entry is None or not released(time, entry[1], release_lead):
+            continue
+        if zero_held and entry[0] == 0:
             continue
         if best is None or before(entry[1], entries[best][1]):
             best = index

@@ -51,13 +51,14 @@ OP_WRITE_RELEASE = 26
 OP_LATENCY = 27
 OP_CALIBRATE = 28
 OP_TIMED_WRITE = 29
+OP_TIMED_PAIR = 30
 OP_END = 0xFF
 
 # estimated clk_core cycles of one register access through the crossing
 ACCESS_CYCLES = 30
 # the bench starts a timed write this many cycles before it is executed at most
 TIMED_LEAD = 150
-CALIBRATE_CYCLES = 4 * (80 + ACCESS_CYCLES)
+CALIBRATE_CYCLES = 6 * (80 + ACCESS_CYCLES) + ACCESS_CYCLES
 RESET_PS = 20000
 Q20 = 1 << 20
 Q10 = 1 << 10
@@ -169,6 +170,7 @@ class Run:
         self.counters = model.Counters()
         self.shadow_mesh = None
         self.active_mesh = None
+        self.mesh_reset()
         self.op(OP_SEED, seed)
         for kind, row, column in ((1, 0, 0), (1, 2047, 2047), (2, 1023, 1023), (3, 511, 1023)):
             key = (kind << 24) | (row << 12) | column
@@ -178,15 +180,40 @@ class Run:
         self.op(OP_BOTH_RESET, RESET_PS if random_cycles else 2 * RESET_PS, 0, 0)
         self.epoch = 1
 
+    # mesh commit state, as far as the band 0 hold needs it
+
+    def mesh_reset(self):
+        self.mesh_written = set()
+        self.mesh_loaded = False
+        self.committed = None
+        self.commit_exact = False
+
+    def mesh_write(self, address, resp):
+        node = (address - model.MESH_NODE_BASE) // 4
+        if resp == OKAY and 0 <= node < model.MESH_NODES and (node % 2 or node == model.MESH_NODES - 1):
+            self.mesh_written.add(node // 2)
+
+    def mesh_commit(self, time, exact):
+        if len(self.mesh_written) == model.MESH_WORDS and self.committed is None:
+            self.committed = time & model.MASK32
+            self.commit_exact = exact
+
     # script
 
     def op(self, code, a=0, b=0, c=0, d=0, cost=0):
         self.script.append((code, a & model.MASK32, b & model.MASK32, c & model.MASK32, d & model.MASK32))
         self.now += cost
+        # a pending commit was executed at least one access before the load
+        if code == OP_TIMEBASE_LOAD and self.committed is not None:
+            self.committed = (a - ACCESS_CYCLES) & model.MASK32
+            self.commit_exact = False
 
     def write(self, register, value, resp=OKAY):
         address = R[register] if isinstance(register, str) else register
         self.op(OP_WRITE, address, value, resp, cost=ACCESS_CYCLES)
+        self.mesh_write(address, resp)
+        if address == R["MESH_COMMIT"]:
+            self.mesh_commit(self.now, exact=False)
         if isinstance(register, str) and register in model.FIELD_MASKS and resp == OKAY:
             self.registers[register] = value & model.FIELD_MASKS[register]
 
@@ -196,8 +223,22 @@ class Run:
             raise ScenarioError(f"{self.name}: schedule overrun, estimated {self.now}, write timed for {time}")
         self.op(OP_TIMED_WRITE, R[register], value, time, pick)
         self.now = time + ACCESS_CYCLES
+        if register == "MESH_COMMIT":
+            self.mesh_commit(time, exact=True)
         if register in model.FIELD_MASKS:
             self.registers[register] = value & model.FIELD_MASKS[register]
+
+    def timed_pair(self, first, first_value, second, second_value, time):
+        """Two writes back to back, the second timed like timed_write."""
+        if self.now > time - TIMED_LEAD:
+            raise ScenarioError(f"{self.name}: schedule overrun, estimated {self.now}, write timed for {time}")
+        self.op(OP_TIMED_PAIR, R[first] | R[second] << 16, first_value, second_value, time)
+        self.now = time + ACCESS_CYCLES
+        for register, value in ((first, first_value), (second, second_value)):
+            if register == "MESH_COMMIT":
+                self.mesh_commit(time, exact=True)
+            if register in model.FIELD_MASKS:
+                self.registers[register] = value & model.FIELD_MASKS[register]
 
     def read(self, register, expected, mask=model.MASK32, resp=OKAY):
         address = R[register] if isinstance(register, str) else register
@@ -275,12 +316,14 @@ class Run:
         self.now = 0
         self.registers = dict(model.RESET_VALUES)
         self.counters = model.Counters()
+        self.mesh_reset()
 
     def core_reset_bookkeeping(self):
         self.epoch += 1
         self.now = 60
         self.registers = dict(model.RESET_VALUES)
         self.counters = model.Counters()
+        self.mesh_reset()
 
     def timeline(self, mesh_of, entries, poses=None, camera_from=0, overlay_from=0):
         line = Timeline(self.registers, mesh_of)
@@ -288,6 +331,9 @@ class Run:
         line.overlay = [r for r in self.overlay[overlay_from:] if r.epoch == self.epoch]
         line.poses = poses if poses is not None else [p for p in self.poses if p.epoch == self.epoch]
         line.entries = entries
+        line.mesh_loaded = self.mesh_loaded
+        line.committed = self.committed
+        line.commit_exact = self.commit_exact
         return line
 
     def expect(self, plan, mesh, probe=False, lanes=None):
@@ -301,6 +347,10 @@ class Run:
         latency = pose_to_pixel(model.s32(plan.cutoff - plan.pick), lanes) if probe and lanes else 0
         self.bands.append((index, plan.band, probe_time, ready, latency))
         model.count_band(self.counters, result, plan.late)
+        if plan.swap:
+            self.mesh_written = set()
+            self.mesh_loaded = True
+            self.committed = None
 
     # files
 
@@ -1032,9 +1082,72 @@ def reset_core(store):
     run.pose(cut - 300, cut - 20, (q20(1.0), 0, q10(-3.0), 0, -q20(1.0), q10(3.2)))
     plans2 = run.timeline(lambda plan: mesh, entries).run(enable, enable + 40000, 1)
     finish(run, plans2, lambda plan: mesh)
+
+    # no band follows, so the display takes no beat before the next expected band
+    run.wait_time(plans2[0].start + 500)
+    run.write("CTRL", 0)
+    for index in range(16):
+        run.write("BAND_ENTRY", index << 16)
     run.wait_bands(2)
     run.read_counters(run.counters)
-    return run, plans + plans2
+    return run, plans + plans2 + first_commit(run, mesh)
+
+
+def first_commit(run, active):
+    """After a core reset no band 0 is picked until 18 cycles after the first
+    accepted commit, even with its entry released. A commit is pending, and
+    its scan has ended, at the reset."""
+    stale = strong_mesh()
+    run.load_mesh(stale)
+    run.write("MESH_COMMIT", 1)
+    run.read("STATUS", 0b10011, mask=0x1F)
+    run.core_reset(2)
+    run.op(OP_WAIT_CYCLES, 12, cost=12)
+    run.read("STATUS", 0, mask=0x1F)
+    run.op(OP_CALIBRATE, cost=CALIBRATE_CYCLES)
+    begin = run.now + 300
+    run.camera_rows(range(0, 8), begin)
+    run.overlay_rows(range(0, 4), begin)
+
+    # a released band 0 with no commit and with a refused one
+    mesh = second_mesh()
+    last = model.MESH_NODES - 1
+    run.load_mesh(mesh, nodes=range(0, last))
+    cutoff_lead = run.registers["CUTOFF_LEAD"]
+    deadline = run.now + cutoff_lead + 2000
+    run.write("BAND_DEADLINE", deadline)
+    run.write("BAND_ENTRY", 1 << 31 | 4 << 16 | 0)
+    held = Entry(run.now, 0, deadline)
+    run.write("MESH_COMMIT", 1)
+    run.op(OP_WAIT_CYCLES, 200, cost=200)
+    run.read("STATUS", 0b00100, mask=0x1F)
+    run.write("BAND_ENTRY", 4 << 16)
+    held.removed = run.now
+    run.load_mesh(mesh, nodes=[last])
+    run.read("STATUS", 0b00101, mask=0x1F)
+
+    # the entry of a released band 0 and the commit back to back; band 0 is
+    # picked one cycle before its cutoff, from the end of the hold
+    executed = run.now + 2 * ACCESS_CYCLES + TIMED_LEAD + 500
+    cutoff = executed + COMMIT_PICK_CYCLES + 1
+    deadline = cutoff + cutoff_lead
+    run.write("BAND_DEADLINE", deadline)
+    run.pose(cutoff - 2, cutoff - 37, normal_warp(0, -5.5), probe=True)
+    run.timed_pair("BAND_ENTRY", 1 << 31 | 9 << 16 | 0, "MESH_COMMIT", 1, executed)
+    line = run.timeline(lambda plan: mesh, [held, Entry(executed, 0, deadline)])
+    plans = line.run(held.available, cutoff + 2 * BAND_CYCLES, 1)
+    plan = plans[0]
+    if plan.pick != executed + COMMIT_PICK_CYCLES or not plan.swap or plan.result.binding.case != "normal":
+        raise ScenarioError(f"band 0 picked {plan.pick - executed} cycles after the first commit")
+    for other in (active, stale):
+        if mesh_changes(run, plan, mesh, other) < 1000:
+            raise ScenarioError("band 0 has nearly the same pixels on the old meshes")
+    finish(run, plans, lambda plan: mesh, probe=True, lanes=LANES)
+    run.wait_bands(3)
+    run.op(OP_LATENCY)
+    run.read("STATUS", 0b10000, mask=0x1F)
+    run.read_counters(run.counters)
+    return plans
 
 
 def reset_host(store):
@@ -1108,8 +1221,8 @@ def reset_both(store):
     mesh = standard_mesh()
     run.load_mesh(mesh)
     run.write("MESH_COMMIT", 1)
-    # band 0 is released well after the commit, since one picked shortly after
-    # the commit leaves it pending and runs on the undefined active mesh
+    # band 0 is released well after the commit, whose cycle the run only
+    # estimates
     begin = run.now + 3000
     deadline = begin + run.registers["RELEASE_LEAD"] + 1000
     run.write("BAND_DEADLINE", deadline)
@@ -1407,6 +1520,9 @@ class TimedPicks:
 
         run.pose(cutoff - 2, cutoff - 37, self.warp(band), probe=True)
         line = run.timeline(lambda plan: mesh, entries, camera_from=len(run.camera), overlay_from=len(run.overlay))
+        if way == "commit":
+            line.committed = written
+            line.commit_exact = True
         plan = line.run(run.now, cutoff + 2 * BAND_CYCLES, 1, resident=self.resident,
                         overlay_resident=self.overlay_resident)[0]
         if (plan.band != band or plan.pick != pick or plan.started_by_latest

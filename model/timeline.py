@@ -19,11 +19,15 @@ BAND_CYCLES = 4 * 2048 // LANES
 # first disp_valid after the last beat of the sample at T - 2
 POSE_TO_PIXEL = 21
 
-# A band 0 picked this many cycles or more after the cycle in which an
-# accepted MESH_COMMIT is executed takes the commit. That cycle is the one in
-# which the register file executes the write, the cycle that OP_CALIBRATE
-# measures, and E of the interface.
+# A band 0 picked this many cycles or more after the cycle E in which an
+# accepted MESH_COMMIT is executed takes the commit. Until the first commit
+# after reset has taken effect, no band 0 is picked before E + 18, and none
+# while no commit has been accepted. E is the cycle in which the register
+# file executes the write, the cycle that OP_CALIBRATE measures.
 COMMIT_PICK_CYCLES = 18
+
+# cycles by which the estimated cycle of an untimed commit may miss
+COMMIT_SLACK = 200
 
 
 def pose_to_pixel(lead, lanes=LANES):
@@ -34,6 +38,12 @@ def pose_to_pixel(lead, lanes=LANES):
 
 def takes_commit(executed, picked):
     return model.s32(picked - executed) >= COMMIT_PICK_CYCLES
+
+
+def zero_held(picked, executed):
+    """A band 0 held back before the first commit after reset has taken
+    effect, with executed the cycle of the accepted commit or None."""
+    return executed is None or not takes_commit(executed, picked)
 
 
 class ScenarioError(Exception):
@@ -98,6 +108,7 @@ class BandPlan:
     late: bool = False
     ready: ReadyMode = field(default_factory=ReadyMode)
     started_by_latest: bool = False
+    swap: bool = False
 
 
 class Stream:
@@ -143,6 +154,12 @@ class Timeline:
         self.ready = {}
         self.margin = 150
 
+        # mesh at the start: a commit has taken effect since reset, and the
+        # cycle of a pending commit, exact when the bench timed it
+        self.mesh_loaded = True
+        self.committed = None
+        self.commit_exact = True
+
     def run(self, start, end, bands_wanted, resident=(), slow=1.0, overlay_resident=None):
         registers = self.registers
         luma_slots = [None] * 8
@@ -166,6 +183,8 @@ class Timeline:
         plans = []
         current = None
         previous_warp = model.IDENTITY
+        mesh_loaded = self.mesh_loaded
+        committed = self.committed
 
         def floors():
             if current is not None:
@@ -228,6 +247,8 @@ class Timeline:
             if current is None:
                 released = [e for e in pending if e.present(t)
                             and model.released(t, e.deadline, registers["RELEASE_LEAD"])]
+                if not mesh_loaded:
+                    released = [e for e in released if e.band != 0 or not zero_held(t, committed)]
                 if released:
                     chosen = released[0]
                     for e in released[1:]:
@@ -236,6 +257,14 @@ class Timeline:
                     pending.remove(chosen)
                     cutoff = (chosen.deadline - registers["CUTOFF_LEAD"]) & model.MASK32
                     current = BandPlan(chosen.band, chosen.deadline, cutoff, pick=t)
+                    if chosen.band == 0 and committed is not None:
+                        after = model.s32(t - committed)
+                        if not self.commit_exact and abs(after - COMMIT_PICK_CYCLES) < COMMIT_SLACK:
+                            raise ScenarioError(f"band 0 picked {after} cycles after an untimed commit")
+                        if takes_commit(committed, t):
+                            current.swap = True
+                            mesh_loaded = True
+                            committed = None
                     current.ready = self.ready.get(len(plans), ReadyMode())
                     if model.s32(cutoff - (t + PICK_CYCLES)) >= 0:
                         current.bind = cutoff

@@ -117,6 +117,7 @@ module slice_compositor_tb;
   localparam int OP_LATENCY = 27;
   localparam int OP_CALIBRATE = 28;
   localparam int OP_TIMED_WRITE = 29;
+  localparam int OP_TIMED_PAIR = 30;
   localparam int OP_END = 255;
 
   localparam int RESP_OKAY = 0;
@@ -1173,18 +1174,21 @@ module slice_compositor_tb;
   // The clocks are nearly commensurate, so the cycle in which the core side
   // executes an access drifts with the phase of hclk. host_align fixes that
   // phase for the access that follows, and calibrate measures the execution
-  // cycles: a read by the TIMEBASE value that it returns, and a write by the
-  // count that a TIMEBASE load leaves. Every write is taken to be executed in
-  // the same cycle after its start, whatever its address.
+  // cycles: a read by the TIMEBASE value that it returns, and a write, alone
+  // or right behind another write, by the count that a TIMEBASE load leaves.
+  // Every write is taken to be executed in the same cycle after its start,
+  // whatever its address and that of the write before it.
 
   bit host_hold = 1'b0;
   bit host_held = 1'b0;
   bit calibrated = 1'b0;
   int read_lag;
   int write_lag;
+  int pair_lag;
 
   localparam int SETTLE_HOST_EDGES = 12;
   localparam int CALIBRATE_CYCLES = 80;
+  localparam logic [11:0] UNMAPPED = 12'h034;
 
   task automatic host_align(input int unsigned start);
     repeat (SETTLE_HOST_EDGES)
@@ -1203,31 +1207,41 @@ module slice_compositor_tb;
     value = ahb_last_rdata;
   endtask
 
-  task automatic calibrate();
-    int unsigned start;
+  // A TIMEBASE load, alone or behind a write to an unmapped address, then a
+  // read whose value gives the cycle of the load. The bench count follows.
+  task automatic measure_load(input bit behind, output int lag);
     int unsigned write_start;
     int unsigned loaded;
+    int unsigned start;
     int unsigned value;
     int unsigned executed;
     int          shift;
+    write_start = tb_now + CALIBRATE_CYCLES;
+    host_align(write_start);
+    if (behind)
+      ahb_write(UNMAPPED, 32'h0, RESP_OKAY);
+    loaded = tb_now + read_lag + 2;
+    ahb_write(12'h008, loaded, RESP_OKAY);
+    start = tb_now + CALIBRATE_CYCLES;
+    aligned_read(start, value);
+    executed = loaded + start + read_lag - 1 - value;
+    lag = executed - write_start;
+    shift = loaded - executed - 1;
+    tb_offset += shift;
+    tb_now += shift;
+  endtask
+
+  task automatic calibrate();
+    int unsigned start;
+    int unsigned value;
 
     // read
     start = tb_now + CALIBRATE_CYCLES;
     aligned_read(start, value);
     read_lag = value - start;
 
-    // a TIMEBASE load, then a read whose value gives the cycle of the load
-    write_start = tb_now + CALIBRATE_CYCLES;
-    loaded = write_start + read_lag + 1;
-    host_align(write_start);
-    ahb_write(12'h008, loaded, RESP_OKAY);
-    start = tb_now + CALIBRATE_CYCLES;
-    aligned_read(start, value);
-    executed = loaded + start + read_lag - 1 - value;
-    write_lag = executed - write_start;
-    shift = loaded - executed - 1;
-    tb_offset += shift;
-    tb_now += shift;
+    measure_load(1'b0, write_lag);
+    measure_load(1'b1, pair_lag);
 
     // the count that the bench follows must agree with the design
     start = tb_now + CALIBRATE_CYCLES;
@@ -1237,6 +1251,8 @@ module slice_compositor_tb;
     calibrated = 1'b1;
     $display("calibration: a read is executed %0d and a write %0d cycles after the cycle of its first hclk edge",
              read_lag, write_lag);
+    $display("calibration: a write right behind another is executed %0d cycles after the first one's first edge",
+             pair_lag);
   endtask
 
   task automatic timed_write(input logic [11:0] address, input logic [31:0] data, input int unsigned executed,
@@ -1250,6 +1266,17 @@ module slice_compositor_tb;
                pick - executed);
     else
       $display("write 0x%08x to 0x%03x timed for timebase %0d", data, address, executed);
+  endtask
+
+  task automatic timed_pair(input logic [11:0] first, input logic [31:0] first_data, input logic [11:0] second,
+                            input logic [31:0] second_data, input int unsigned executed);
+    if (!calibrated)
+      fail("timed write before the calibration");
+    host_align(executed - pair_lag);
+    ahb_write(first, first_data, RESP_OKAY);
+    ahb_write(second, second_data, RESP_OKAY);
+    $display("write 0x%08x to 0x%03x, then 0x%08x to 0x%03x timed for timebase %0d", first_data, first,
+             second_data, second, executed);
   endtask
 
   // script
@@ -1393,6 +1420,7 @@ module slice_compositor_tb;
         end
         OP_CALIBRATE: calibrate();
         OP_TIMED_WRITE: timed_write(a[11:0], b, c, d);
+        OP_TIMED_PAIR: timed_pair(a[11:0], b, a[27:16], c, d);
         OP_LATENCY: begin
           if (pose_to_pixel_count == 0)
             fail("no band measured for the pose to pixel latency");

@@ -150,6 +150,17 @@ def test_pick_takes_earliest_released_deadline_across_wrap():
     assert model.pick(entries, 0xFFFF_FFE0, 0x10) == 7
 
 
+def test_pick_leaves_out_band_0_while_held():
+    entries = [None] * 16
+    entries[2] = (0, 0x100)
+    entries[5] = (0, 0x080)
+    entries[6] = (33, 0x200)
+    assert model.pick(entries, 0x300, 0) == 5
+    assert model.pick(entries, 0x300, 0, zero_held=True) == 6
+    entries[6] = None
+    assert model.pick(entries, 0x300, 0, zero_held=True) is None
+
+
 def picked_band(removal, valid_from):
     """The band that the Timeline picks, and its pick against the release of
     band 33, when band 0, due one cycle earlier, is removed in the given cycle
@@ -182,6 +193,46 @@ def test_band_0_takes_a_commit_only_from_18_cycles_after_it():
     picks = [(executed + d) & model.MASK32 for d in (-1, 0, 3, 17, 18, 19, 100_000)]
     assert [timeline.takes_commit(executed, pick) for pick in picks] == [False, False, False, False, True, True,
                                                                          True]
+    assert [timeline.zero_held(pick, executed) for pick in picks] == [True, True, True, True, False, False, False]
+    assert timeline.zero_held(executed, None)
+
+
+def first_band_0(entries, committed, loaded=False, exact=True):
+    """Pick and swap of the first band that the Timeline picks, before the
+    first commit after reset has taken effect unless loaded."""
+    registers = dict(model.RESET_VALUES)
+    line = timeline.Timeline(registers, lambda plan: model.zero_mesh())
+    line.entries = entries
+    line.mesh_loaded = loaded
+    line.committed = committed
+    line.commit_exact = exact
+    plans = line.run(100, 60_000, 1, resident=list(range(0, 8)), overlay_resident=[0, 1, 66, 67])
+    return [(plan.band, plan.pick, plan.swap) for plan in plans]
+
+
+def test_band_0_waits_for_the_first_commit_after_reset():
+    deadline = 30_000
+    released = deadline - model.RESET_VALUES["RELEASE_LEAD"]
+    # no commit: band 0 is never picked, band 33 is
+    assert first_band_0([timeline.Entry(100, 0, deadline)], None) == []
+    assert first_band_0([timeline.Entry(100, 0, deadline), timeline.Entry(100, 33, deadline + 10)], None)[0][:2] == \
+        (33, released + 10)
+    # a commit after the release holds band 0 to E + 18, where it takes the commit
+    assert first_band_0([timeline.Entry(100, 0, deadline)], released + 500) == [(0, released + 518, True)]
+    # a commit 18 or more cycles before the release, or a mesh already loaded, holds nothing
+    assert first_band_0([timeline.Entry(100, 0, deadline)], released - 18) == [(0, released, True)]
+    assert first_band_0([timeline.Entry(100, 0, deadline)], released - 17, loaded=True) == [(0, released, False)]
+    assert first_band_0([timeline.Entry(100, 0, deadline)], None, loaded=True) == [(0, released, False)]
+
+
+def test_band_0_next_to_an_untimed_commit_is_rejected():
+    deadline = 30_000
+    released = deadline - model.RESET_VALUES["RELEASE_LEAD"]
+    with pytest.raises(timeline.ScenarioError):
+        first_band_0([timeline.Entry(100, 0, deadline)], released + 500, exact=False)
+    with pytest.raises(timeline.ScenarioError):
+        first_band_0([timeline.Entry(100, 0, deadline)], released - 100, loaded=True, exact=False)
+    assert first_band_0([timeline.Entry(100, 0, deadline)], released - 1000, exact=False) == [(0, released, True)]
 
 
 # binding
