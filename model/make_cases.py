@@ -117,6 +117,13 @@ def lifted_mesh():
     return mesh
 
 
+def terraced_mesh():
+    """Node row r lies r rows low, so the dy extent of mesh row j is rows j to
+    j + 1 and differs from that of every other mesh row, with the horizontal
+    offsets of strong_mesh."""
+    return [(16 * j, dx) for j in range(17) for _, dx in strong_mesh()[17 * j:17 * j + 17]]
+
+
 def first_cell_changes(seed, result, mesh, previous_band, nodes):
     """Beats of the first 128 pixels of a band's first row that change when the
     given first-cell nodes, (k, dj) with k and dj 0 or 1, hold the nodes of the
@@ -979,7 +986,65 @@ def rows(store):
     run.wait_bands(bands + 2)
     run.read_counters(run.counters)
     run.read("CAM_ROW", 44)
-    return run, plans + more
+    return run, plans + more + mesh_rows(run, more[-1].leave + 500)
+
+
+def mesh_rows(run, begin):
+    """One band in each mesh row j, band 32j + (5j mod 32), on the terraced
+    mesh. Its warp takes the band's source rows from luma rows 2 to 7 and
+    chroma rows 1 to 4 whatever j, and only camera rows 2 to 8 are resident,
+    so an extent of another mesh row needs a row that is missing and delays
+    the first pixel, and start nodes of another row move pixels."""
+    mesh = terraced_mesh()
+    run.wait_time(begin)
+
+    # rows in while the table is empty, so that nothing is held
+    bands = [32 * j + (5 * j) % 32 for j in range(16)]
+    camera_from = len(run.camera)
+    overlay_from = len(run.overlay)
+    run.camera_rows(range(2, 9), begin + 300)
+    run.overlay_rows([0, 1, 2 * bands[1], 2 * bands[1] + 1], begin + 300)
+    line = run.timeline(lambda plan: mesh, [], camera_from=camera_from, overlay_from=overlay_from)
+    line.run(begin + 300, begin + 10000, 0)
+    rows_in = max(line.luma_since[8], line.chroma_since[4], line.overlay_since[2 * bands[1] + 1])
+    run.load_mesh(mesh)
+    run.write("MESH_COMMIT", 1)
+
+    # each band picked 6 cycles before its cutoff, one after another
+    lead = 6
+    cutoff_lead = run.registers["CUTOFF_LEAD"]
+    run.write("RELEASE_LEAD", cutoff_lead + lead)
+    first = max(run.now + 16 * 2 * ACCESS_CYCLES, rows_in) + 1000
+    entries = []
+    for j, band in enumerate(bands):
+        cutoff = first + j * (BAND_CYCLES + 400)
+        entries.append(Entry(run.now, band, cutoff + cutoff_lead))
+        run.write("BAND_DEADLINE", cutoff + cutoff_lead)
+        run.write("BAND_ENTRY", 1 << 31 | j << 16 | band)
+        warp = (q20(1.0), 0, q10(-2.25 + 0.375 * j), 0, q20(1.0), q10(2.3 - 4 * band - j))
+        run.pose(cutoff - 2, cutoff - 37, warp, probe=True)
+    # each band's overlay rows take the slots of the band before the one in process
+    for band in bands[2:]:
+        run.overlay_rows([2 * band, 2 * band + 1], first)
+    line = run.timeline(lambda plan: mesh, entries, camera_from=camera_from, overlay_from=overlay_from)
+    plans = line.run(begin + 300, first + 17 * (BAND_CYCLES + 400), len(bands))
+    for band, previous, plan in zip(bands, [None] + plans, plans):
+        rows = plan.result.rows
+        if (plan.band != band or plan.pick != plan.cutoff - lead or plan.started_by_latest
+                or (rows.luma_low, rows.luma_high, rows.chroma_low, rows.chroma_high) != (2, 7, 1, 4)):
+            raise ScenarioError(f"mesh rows: band {plan.band} picked at T - {plan.cutoff - plan.pick}, rows {rows}")
+        if previous and first_cell_changes(run.seed, plan.result, mesh, previous.band,
+                                           ((0, 0), (1, 0), (0, 1), (1, 1))) < 32:
+            raise ScenarioError(f"mesh rows: stale nodes hardly change band {plan.band}")
+    if not plans[0].swap:
+        raise ScenarioError("mesh rows: band 0 does not take the terraced mesh")
+    finish(run, plans, lambda plan: mesh, probe=True, lanes=LANES)
+    run.wait_bands(len(run.bands))
+    run.op(OP_LATENCY)
+    run.read_counters(run.counters)
+    # the second swap of the run makes macro 0 active again
+    run.read("STATUS", 0, mask=0x1F)
+    return plans
 
 
 def outcome(plans):
