@@ -261,15 +261,14 @@ reviewed in the same way and added to this table.
 Surviving mutants
 -----------------
 
-Three mutants of the sign-off draw survive every bench run on the RTL with the
-fixes of I20 and I23 to I25. Each was traced through the RTL, and none changes
-any port in any run, so each stays a survivor with the argument below. The
-numbers are those of that draw. Mutants 8 and 107 are the same changes as
-mutants 7 and 105 of the earlier draw, and mutant 19 of that draw (bit 2 of
-stamp_value - age_limit in the pose table) left the draw with the pose table's
-change. Mutant 29 of the new draw (the clear of one bit of the mesh written
-mask inverted) survived until the frame run checked a partial load after a
-swap.
+Two mutants of the sign-off draw survive every bench run on the RTL with the
+mesh table of I35. Each was traced through the RTL, and neither changes any
+port in any run, so each stays a survivor with the argument below. The numbers
+are those of that draw. Mutant 106 is the same change as mutant 107 of the
+draw before it, and mutant 0 of that draw (a term of the scan ahead of the
+pick) left with the scan. Mutant 93 of the new draw (the clock gate enable of
+the extent entry of mesh row 8 inverted) survived until the rows run placed a
+band in each of the 16 mesh rows.
 
 .. list-table::
    :header-rows: 1
@@ -278,21 +277,6 @@ swap.
    * - Mutant
      - Change
      - Why no port changes
-   * - 0
-     - swap & (scan_macro == mesh_active) stuck at 0 in mesh_store, so the
-       swap no longer clears scan_valid when the kept scan read the macro
-       that was active before the swap.
-     - A swap needs extent_req in the cycle before, which band_scheduler
-       raises for one cycle only, in ST_RETIRE, with extent_swap loaded in
-       the same state. With a commit pending in that cycle the band's macro
-       is the shadow. If the band's scan matched, the kept scan read the
-       shadow and no scan starts in the swap cycle, so the term is 0 without
-       the mutant too. If it did not match, a band scan starts in the swap
-       cycle and takes the branch before the term. A k-induction proof
-       (SymbiYosys) on a copy of mesh_store, with the two band_scheduler
-       properties as assumptions, showed that the term never decides
-       scan_valid. The assumptions were read from band_scheduler and not
-       proved.
    * - 8
      - ovl_re[3] stuck at 1 in ovl_ce = ovl_we | ovl_re (slice_compositor,
        ring port sharing), so overlay macro 3 (slot 1, beats 256 to 511) is
@@ -305,7 +289,7 @@ swap.
        two states. In four states the SRAM model clears a macro enabled with an
        unknown address, which this mutant would show before the first overlay
        issue.
-   * - 107
+   * - 106
      - The condition state == ST_CLAMP for start_chroma_lo stuck at 1 in
        band_scheduler (start bounds), so start_chroma_lo follows chroma_lo in
        every state except a start with rows ready.
@@ -750,7 +734,11 @@ statements that I25 to I34 added on the scan are no longer in the documents.
        first pixel (specification, Mesh table). The scan ahead of the pick,
        which I25 to I34 describe, is gone, and a commit takes effect at the
        first band 0 picked 18 or more cycles after it.
-     - TESTS_I35
+     - Run test=late: 68 bands whose entry is written, removed or rewritten,
+       or whose band 0 follows a MESH_COMMIT, 1 to 25 cycles before a pick 0
+       to 20 cycles before T, each held to its exact first disp_valid, and a
+       band 0 picked 17 and 18 cycles after a commit. It fails on the RTL
+       before the fix. Run test=rows reads every row of the table.
 
 Mesh table review
 -----------------
@@ -772,16 +760,19 @@ filled by a scan of all 145 words after each commit.
    * - M1
      - Bring-up as the integration notes give it: the first commit after reset
        is executed in cycle E, and GEN_ENABLE follows after two register
-       accesses, about E + 30 to E + 60, or about E + 16 when written right
-       after the commit. Band 0 is released at enable and picked before the
-       commit's scan has ended, so it keeps the undefined mesh, frame 0 is
+       accesses, about E + 30 to E + 60. A band 0 released at enable, or a
+       released band 0 entry written just before the commit, is picked before
+       the commit's scan has ended, so it keeps the undefined mesh, frame 0 is
        warped with unknown nodes, and four-state simulation carries the
        unknown rows into the ready outputs.
      - high
      - Until the first commit after reset has taken effect, no band with
        n = 0 is picked before E + 18 of a pending commit. Later commits keep
        the rule that a band 0 picked before E + 18 uses the active mesh.
-     - TESTS_M1
+     - Run test=reset_core: after a core reset, a released band 0 entry and
+       the first accepted commit written back to back. Band 0 is picked in
+       E + 18 and takes the new mesh. The run fails on the RTL without the
+       hold.
    * - M2
      - Two tables of 1,600 bits take 3,200 flops, about 1,580 um2 with their
        select, and the starting utilization of the fixed outline then comes

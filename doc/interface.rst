@@ -772,8 +772,8 @@ more than one case applies, the latest time counts.
      - 3 cycles later than through case 1
    * - binding through case 2a
      - 28 cycles later than through case 1
-   * - band with n = 0 held after the first commit since reset (see Pick and
-       retire)
+   * - band with n = 0 held until the first commit since reset can take
+       effect (see Pick and retire)
      - as for a band picked in the cycle in which the hold ends
    * - disp_ready at 0 between the first and the last beat of the band before
      - the band's first beat comes after the last beat of the band before,
@@ -1118,7 +1118,8 @@ depends on that cycle, either of the outcomes given is correct.
      - an accepted commit that the core side executes in cycle E takes effect
        at the swap of the first band with n = 0 picked in E + 18 or later,
        three cycles after its pick. A band with n = 0 picked earlier uses the
-       active mesh
+       active mesh. Before the first commit after reset has taken effect, no
+       band with n = 0 is picked before E + 18 (see Pick and retire)
    * - mesh swap and mesh reads of band 0
      - band 0 reads the macro that the swap makes active, before or after the
        swap, so it uses the new mesh
