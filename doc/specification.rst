@@ -78,8 +78,8 @@ That synthesis gave 141,586 cells at two lanes and 106,669 at one (run records
 r01 and r02), so LANES is 1 and the planned size is corrected to about 107,000
 cells after synthesis. The control units and the crossbar are two to three times
 their estimates, and the one lane is 22% of the cells. The mesh table of review
-item I35 later took mesh_store from 3,558 to 9,039 cells and the design to
-112,494 (synthesis of commit 863ef1f's parent).
+item I35 later took mesh_store from 3,558 to 9,002 cells and the standard cells
+of the design from 107,041 to 112,321 (make synth before and after it).
 
 Clocks, resets and modes
 ------------------------
