@@ -14,7 +14,8 @@ with r16's sign-off output in r16_signoff.txt. r17, the same tree with the
 fixes of r16's misses, is in r17_flow.rst and r17_signoff.txt, and its
 repeat from an empty folder, r18, in r18_flow.rst and r18_signoff.txt.
 r19, the run of release 1.1, is in r19_release.rst and r19_signoff.txt, and
-r20, the first layout of the RTL fixes after release 1.1, in r20_flow.rst. The table
+r20, the first layout of the RTL fixes after release 1.1, in r20_flow.rst, and
+r21, their layout in the frozen outline, in r21_flow.rst and r21_signoff.txt. The table
 gives the stage reached and the figures at the slow corner (SS, 0.63 V,
 100 C) with the func SDC and 5% derates. Runs r01 to r05 have ideal clocks, r06
 on propagated clocks. Hold is the worse of SS and FF from r08 on. Figures up to
@@ -232,6 +233,17 @@ global routing rest on estimated parasitics.
      - 0
      - 0 router markers, deck not read
      - 31,011 with the macros (flow report), 53%
+   * - r21 RTL fixes of I20 and I23 to I25, hresetn budget, frozen outline,
+       from an empty build folder
+     - b2f0541, sign-off on c940322
+     - GDS, views, sign-off (SIGNOFF FAIL on the clock pin slew at TT, 60.339
+       ps on 3 pins), own scripts pass
+     - +4.3
+     - 0.0
+     - +7.5 (FF, func and shift)
+     - 0
+     - 0 router markers, 0 deck markers in judged rules
+     - 15,230
 
 r03 and r04 ran on the RTL of commit 485f110 except for one equivalent rewrite
 that landed in that commit after their synthesis: the pose table's bound-warp

@@ -22,12 +22,15 @@ figures.
 Main has moved on from release 1.1. Directed simulations of its RTL found four
 faults (review items I20, I23, I24 and I25), which are fixed, hresetn now takes
 the AHB input budget with its pin between the two outputs that it gates, and
-the documents were corrected. These changes are not yet laid out in a
-release, and views/ still holds release 1.1's abstract and Liberty. Run r20
-laid them out and met setup in the flow's own timing, but its floorplan sized
-the die again from the larger netlist (run record r20), so the die is now
-fixed at the frozen outline in the flow settings (commit f464ced). The
-release 1.1 layout carries the four faults.
+the mesh table (review item I35) removes the last cases in which a band's
+first pixel came more than 24 cycles after the pose. views/ still holds
+release 1.1's abstract and Liberty, and the release 1.1 layout carries the
+four faults. Run r21 laid out the fixes up to I25 in the frozen outline
+(commit b2f0541, sign-off on c940322, which adds only its views and pin
+table). Sign-off passed 28 checks and failed on the clock pin slew at TT,
+60.339 ps against 60 ps on 3 of 14,107 pins, so r21 is not released (run
+record r21, signoff/pending). The mesh table came after r21 and is not yet
+laid out.
 
 ## Release 1.1
 
@@ -67,34 +70,35 @@ is expected to give the same databases.
 ## Targets and results
 
 Figures are of release 1.1 (run r19 on commit 2cd65d6, run record r19), with
-release 1.0 (run r15) beside them. Timing figures are from sign-off with extracted
-parasitics and 5% derates, and rest on the typical-only SRAM view, so paths
-through the macros are estimates.
+run r21 (commit b2f0541, sign-off on c940322, run record r21) beside them. r21
+is not released, since its sign-off failed on the clock pin slew. Timing
+figures are from sign-off with extracted parasitics and 5% derates, and rest
+on the typical-only SRAM view, so paths through the macros are estimates.
 
-| Target | Specification | Release 1.1 (r19) | Release 1.0 (r15) |
+| Target | Specification | Release 1.1 (r19) | Run r21 |
 |---|---|---|---|
-| clk_core setup at SS with OCV | 1.111 ns (900 MHz) | worst slack +31.9 ps at SS, +230.7 ps at TT, +311.4 ps at FF (func); TNS 0 | +23.7, +235.7, +318.3 ps |
+| clk_core setup at SS with OCV | 1.111 ns (900 MHz) | worst slack +31.9 ps at SS, +230.7 ps at TT, +311.4 ps at FF (func); TNS 0 | +4.3 ps at SS (hresetn to ahb_hresp; registers +11.6 ps), +32.6 ps at TT, +48.2 ps at FF; TNS 0 |
 | hclk | 3.333 ns (300 MHz) | met in every mode and corner (sign-off slack) | met |
-| hold at SS, TT and FF | 8 ps uncertainty | func: +29.1, +21.6, +11.5 ps; shift: +17.6, +21.6, +11.5 ps | func +22.0, +18.5, +12.0; shift +22.0, +18.5, +10.2 ps |
-| clk_core insertion delay, skew | at most 350 ps, 80 ps | 313.4 ps, 45.2 ps (own script, late arrivals with derates, sign-off SS parasitics); sign-off's clocks check: mean 268.8 ps | **408.5 ps**, 73.3 ps |
-| port registers | within 5% of the period of the mean arrival | 15.6 ps clk_core, 1.6 ps hclk (sign-off clocks check, SS) | 12.5 ps |
-| clock pin slew at TT | at most 60 ps | 59.96 ps (sign-off clocks check) | 43.2 ps |
+| hold at SS, TT and FF | 8 ps uncertainty | func: +29.1, +21.6, +11.5 ps; shift: +17.6, +21.6, +11.5 ps | func +32.0, +21.7, +7.5; shift +28.4, +21.7, +7.5 ps |
+| clk_core insertion delay, skew | at most 350 ps, 80 ps | 313.4 ps, 45.2 ps (own script, late arrivals with derates, sign-off SS parasitics); sign-off's clocks check: mean 268.8 ps | 315.4 ps, 45.4 ps (own script); sign-off: mean 270.0 ps, skew 39.3 ps |
+| port registers | within 5% of the period of the mean arrival | 15.6 ps clk_core, 1.6 ps hclk (sign-off clocks check, SS) | 12.0 ps, the worse clock |
+| clock pin slew at TT | at most 60 ps | 59.96 ps (sign-off clocks check) | **60.339 ps**, 3 of 14,107 pins over |
 | slew | 0.32 ns | no pin over (sign-off electrical) | no pin over |
-| SLVT share | at most 25% of cells | 2.30% (2,661 of 115,524) | 2.12% |
-| outline | 1.6:1, 50% starting utilization | die 312.336 x 195.210 um, core 308.232 x 190.890 um, 50.1% at the start, 52.7% final | 53.1% final |
+| SLVT share | at most 25% of cells | 2.30% (2,661 of 115,524) | 1.71% (1,972 of 115,600) |
+| outline | 1.6:1, 50% starting utilization | die 312.336 x 195.210 um, core 308.232 x 190.890 um, 50.1% at the start, 52.7% final | the same die and core, 52.7% final |
 | M6, M7 grid track share | at most 20%, 30% | 19.2%, 29.0% on the final database | 19.2%, 29.0% |
-| static IR drop | at most 2.5% per rail | 2.12% (14.9 mV) on VDD, 1.92% (13.4 mV) on VSS at 106.1 mW | 2.09%, 1.93% at 108.3 mW |
+| static IR drop | at most 2.5% per rail | 2.12% (14.9 mV) on VDD, 1.92% (13.4 mV) on VSS at 106.1 mW | 2.09% (14.6 mV), 1.92% (13.4 mV) at 105.9 mW |
 | removed layers M8, M9, V7, V8, V9 | no shape in the GDS | none (own check on 6_final.gds) | none |
 | router and deck | no marker | 0 router markers; 0 deck markers in the judged rules; LVS passes | the same |
-| cells | about 52,000 placed (estimate) | 106,734 synthesized, 115,524 placed (without taps and fill), at LANES = 1; hold cells 4,876 | 117,095 placed; 4,774 hold cells |
-| scan | 8 balanced chains | 8 chains of 1,766 or 1,767 flops, all eight shift through in simulation | the same |
+| cells | about 52,000 placed (estimate) | 106,734 synthesized, 115,524 placed (without taps and fill), at LANES = 1; hold cells 4,876 | 107,019 synthesized, 115,600 placed |
+| scan | 8 balanced chains | 8 chains of 1,766 or 1,767 flops, all eight shift through in simulation | 8 chains of 1,763 or 1,764 flops, all eight shift through in simulation |
 | throughput | band_cycles less held cycles, x LANES / 8192, at most 1.01 | 8192 x 1 / 8192 = 1.00 (bench) | 1.00 |
-| pose to first pixel | at most 24 cycles | 21 cycles on the bench's bands; up to 45 for a band picked fewer than about 21 cycles before its cutoff (review item I25, not in release 1.1's bench) | 21 |
+| pose to first pixel | at most 24 cycles | 21 cycles on the bench's bands; up to 45 for a band picked fewer than about 21 cycles before its cutoff (review item I25, not in release 1.1's bench) | 21 to 24 on its bench; up to 44 - k after an entry write, rewrite or commit shortly before the pick (mended on main by I35) |
 | bench, gate simulation | every run passes | 16 bench runs and 24 gate-level runs pass | the same |
-| mutants | 85% and 70% caught | 93.3% and 95.0% | the same |
-| coverage | 90% lines and branches | 98.9% lines, 99.1% branches | the same |
+| mutants | 85% and 70% caught | 93.3% and 95.0% | 93.3% and 95.0% |
+| coverage | 90% lines and branches | 98.9% lines, 99.1% branches | 98.8%, 98.9% |
 | equivalence, LVS | pass | pass | pass |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS (make signoff from an empty build folder) | SIGNOFF PASS |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS (make signoff from an empty build folder) | SIGNOFF FAIL on the clock pin slew at TT (28 checks pass) |
 
 LANES is 1: the first synthesis gave 141,586 cells at two lanes and 106,669 at
 one, and one lane comes nearest the planned size, which is corrected to the
@@ -104,10 +108,12 @@ synthesized figure (run record r01 and r02).
 
 | Item | Figure | Cause | Next |
 |---|---|---|---|
-| layout of main | run r20 met setup in the flow (+16.9 ps at SS after the ECO session) in a die sized again to 312.876 x 195.480 um; its sign-off's timing, clock and power checks were not reached before this record | the RTL fixes of I20, I23, I24 and I25 and the hresetn budget change the LANES = 1 netlist and the pins, and the floorplan sized the die from the netlist until commit f464ced | run r21 in the frozen outline, its views committed, then a `make signoff` from an empty build folder that repeats it as release 1.2 |
-| pose to first pixel | up to 44 - k cycles (45 - k in an odd mesh row) for a band picked k cycles before its cutoff whose mesh extent scan starts after its pick; misses 24 for k up to 19 | the scan runs ahead only for the valid entry with the earliest deadline; an entry written or rewritten fewer than about 24 cycles before its pick, or a band 0 picked near an accepted MESH_COMMIT, scans after its pick (interface, Throughput and latency; review items I25, I26, I32, I33) | not fixed; no design that removes these cases has been worked out |
-| clock pin slew at TT | 59.96 ps against 60 ps at u_mesh_store.mesh_n00[16] (release 1.1) | BUFx16f leaves of up to 32 registers; passes by 0.04 ps | a placement change near that leaf can break it; to be read on r20 |
-| hclk mean arrival | 27 ps after clk_core's at SS (release 1.1) | the hclk chain is sized on the tree stage's estimate, which runs above extraction | left as it is; shift hold between the clocks passes |
+| layout of main | run r21 (fixes up to I25, frozen outline): SIGNOFF FAIL on the clock pin slew only; the mesh table of I35 is not laid out | I35 changes the LANES = 1 netlist (112,321 cells in synthesis, starting utilization 51.8% in the frozen outline) | mend the slew, then one run from synthesis on main, its views committed, then `make signoff`, as release 1.2 |
+| clock pin slew at TT | 60.339 ps against 60 ps on 3 of 14,107 pins, worst u_tap_fetch.window[9].odd_word[28] (run r21); 59.96 ps in release 1.1 | BUFx16f leaves of up to 32 registers leave no margin at TT | smaller leaf clusters or a larger leaf driver in the tree stage, or an ECO on the routed database; in signoff/pending |
+| pose to first pixel in release 1.1 and run r21 | up to 45 cycles for a band picked shortly before its cutoff (44 - k in r21 after an entry write, rewrite or commit shortly before the pick) | the scan ahead of the pick (I25, I26, I32, I33) | fixed on main by the mesh table (I35, commit d49ef38), not yet laid out |
+| hclk mean arrival | 25 ps after clk_core's at SS (run r21; 27 ps in release 1.1) | the hclk chain is sized on the tree stage's estimate, which runs above extraction | left as it is; shift hold between the clocks passes |
+| bench run time | the 12 runs took 48 s in CI on 3 loaded cores and 36.5 s alone on 4, where the sign-off command advises at most 40 s | the runs of I35 and M1 (test=late, test=rows, test=reset_core) | gate simulation and mutants take longer; shorten the runs |
+| BAND_ENTRY write of valid 0 in the cycle of the entry's release | the bench saw the removed entry picked on the RTL of commit b2f0541, where the interface leaves an entry written in the cycle of the pick out of it | the table takes a software write one cycle after the register file executes it (read in register_file, not traced further) | not investigated; the bench removes entries two or more cycles before their release |
 | LANES = 2 | one bench run (test=lanes, make test-lanes) | the other runs expect one lane's timing, and sign-off builds LANES = 1 only | none |
 
 ## Layout of the repository
@@ -172,15 +178,18 @@ routing 71 minutes, the ECO stage 36, the hold stage 36), the views 10, the
 sign-off command about 50 and the own scripts about 10. Release 1.1's run,
 r19, took 4 hours 51 minutes beside run r20 and other work on the remaining
 cores: the flow to the GDS 3 hours 13 minutes, the views 10, the sign-off
-command about 75 and the own scripts 13. `.ci/run` took 10 minutes 0 seconds and exited 0
-on 7 of the 15 cores (the rest ran run r20), from a clean clone of commit
-f464ced with an empty HOME.
+command about 75 and the own scripts 13. Run r21 took 3 hours 30 minutes from
+an empty build folder to its views on 12 cores beside other work, and the
+sign-off command about 95 minutes (run record r21). `.ci/run` took 20 minutes 23 seconds on 3 of the
+15 cores beside r21's sign-off, from a clean clone of commit d49ef38 with an
+empty HOME, and every step of `make test` passed.
 
 RTL freeze: the RTL is that of commit 485f110 with two changes, the hresetn
 gate on ahb_hreadyout and ahb_hresp (review item C6, commit 267f045) and the
-band scheduler fix of interface review items I1 and I2 (commit 1502c95), and
+band scheduler fix of interface review items I1 and I2 (commit 1502c95),
 since release 1.1 the fixes of review items I20 and I23 to I25 (merged in
-commit 068d613), with the die at 312.336 x 195.210 um and the core at
+commit 068d613), and since release 1.2 the mesh table of review item I35
+(merged in commit d49ef38), with the die at 312.336 x 195.210 um and the core at
 308.232 x 190.890 um (see the specification's RTL freeze section).
 
 ## Notes
@@ -190,13 +199,10 @@ commit 068d613), with the die at 312.336 x 195.210 um and the core at
   correctly by synthesis, but after the mutants check's own front end had
   rewritten it, Verilator simulated it wrongly and the fallback run failed with
   no mutant on. The loop is equivalent and both readings now agree.
-- Three mutants survive (0, 8 and 107 of the sign-off draw on the RTL with
-  the fixes after release 1.1). Each was traced through the RTL and changes
-  no port in any run; the review document gives the argument for each.
-  Mutant 0 is a term of the mesh store that never decides its flag, shown by
-  a k-induction proof on a copy of the mesh store whose two assumptions about
-  the band scheduler were read, not proved. For 8 and 107 no formal proof has
-  been run.
+- Two mutants survive (8 and 106 of the sign-off draw on the RTL with the
+  mesh table). Each was traced through the RTL and changes no port in any
+  run; the review document gives the argument for each. No formal proof has
+  been run for either.
 - The interface review found two faults of the RTL (review items I1 and I2):
   a band picked after its cutoff warped part of the first row of an odd mesh
   row with the previous band's mesh nodes, and a FRAME_PERIOD write while the
@@ -215,6 +221,15 @@ commit 068d613), with the die at 312.336 x 195.210 um and the core at
   of release 1.1 and pass now. Review items I21 (write data taken from the bus
   after a bus reset has fallen) and I22 (reset lengths derived) are stated in
   the interface and the integration notes.
+- The mesh table (review item I35) replaces the mesh extent scan that ran
+  ahead of each band's pick. A band whose entry was written or rewritten
+  shortly before its pick, or a band 0 picked shortly after a MESH_COMMIT,
+  showed its first pixel up to 44 - k cycles after the pose, and now shows 21
+  (24 - k for k < 3) like every other band. A commit now takes effect at the
+  first band 0 picked 18 or more cycles after the core executes it, and no
+  band 0 is picked before the first commit after reset can take effect
+  (review item M1). Run test=late fails on the RTL before the change, and
+  run test=reset_core on the RTL without the band 0 hold.
 - The flow's own shift-mode timing sets scan_en free, because OpenSTA passes
   no clock edge through an ICG whose test enable is held at 1. Sign-off times
   those registers itself.
