@@ -534,8 +534,8 @@ the pick, and the band uses the new mesh.
 Binding
 ~~~~~~~
 
-A band picked three or more cycles before its cutoff T binds in the cycle with
-timebase T. A band picked later, at or after T - 2, binds three cycles after its
+A band picked three or more cycles before its cutoff T binds in the first cycle
+in which the timebase is at or past T. A band picked later, at or after T - 2, binds three cycles after its
 pick. Binding looks at the pose table entries whose stamp is not after T, that
 is (stamp - T) <= 0 as a signed difference. Among them P1 is the entry with the
 newest stamp (t1) and P0 the next newest (t0). Of two equal stamps the later
