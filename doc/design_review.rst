@@ -308,8 +308,8 @@ kinds of fault: a statement that the RTL does not follow, two requests that can
 meet on one address or resource with no outcome given, and a rule that the bench
 does not check. Where the RTL was right, the document was corrected or completed,
 and it now gives every outcome below. I1 and I2 were faults of the RTL, and both
-are fixed in the band scheduler. I20 and I23 to I25 are faults of the RTL that
-directed simulations found after release 1.1, and each is fixed in the RTL. I26
+are fixed in the band scheduler. I20, I23 to I25 and I36 are faults of the RTL
+that directed simulations found after release 1.1, and each is fixed in the RTL. I26
 to I34 come from a reading of the documents on the mesh extent scan after I25.
 Each was checked against the RTL, which needed no change, and the documents
 then stated what the RTL did. I35 replaced that scan by the mesh table, so the
@@ -739,6 +739,27 @@ statements that I25 to I34 added on the scan are no longer in the documents.
        to 20 cycles before T, each held to its exact first disp_valid, and a
        band 0 picked 17 and 18 cycles after a commit. It fails on the RTL
        before the fix. Run test=rows reads every row of the table.
+   * - I36
+     - A band whose first pixel's taps span two words of a ring macro showed
+       its first pixel one cycle late: 25 cycles for a band picked at its
+       cutoff with a pose of c = 7.5 px, 22 for one picked long before, and
+       with LANES = 2 and lanes in two passes 25 at k = 0. Every window is
+       emptied at band_start, so the first job read one word and was held a
+       cycle for the second.
+     - high
+     - Fixed in tap_fetch. A job reads its first word of a macro whose
+       window is still empty from the head of the coordinate queue, a cycle
+       before the read stage. With LANES = 2 a first pass that leaves a
+       macro idle reads the second pass's word of the other parity, and the
+       first job stays two cycles in the read stage, so both builds give 21
+       cycles and 24 - k for k < 3 (interface, Throughput and latency, with
+       the condition that pixels 0 and 1 lie at most 8 pixels apart).
+     - Run test=late: bands 0 to 64 cycles before T whose first taps cross a
+       word in luma and chroma, in chroma alone, from an odd word, at scales
+       of 7.5 of both signs, and where pixel 1 reads a row that pixel 0 does
+       not, each held to its exact first disp_valid. Run test=lanes (make
+       test-lanes): first jobs with lanes apart in one or two passes, up to
+       8 pixels apart. Both fail on the RTL before the fix.
 
 Mesh table review
 -----------------

@@ -746,16 +746,25 @@ the taps come back to a row at a column far from its last read.
 The latency from pose to pixel runs from the last beat of a sample accepted in
 the cycle with timebase T - 2, where T is the band's cutoff, to the band's first
 disp_valid. For a band picked k cycles before T, with k >= 0, it is 21 cycles for
-k >= 3 and 24 - k cycles for k < 3, one cycle less with LANES = 2, which meets
-the specification's limit of 24 cycles. This holds when all of the following
-are true:
+k >= 3 and 24 - k cycles for k < 3, with either LANES value, which meets the
+specification's limit of 24 cycles. This holds when all of the following are
+true:
 
 - the band binds through case 1 (see Binding),
 - every row that the band needs (see Start and residency) has its last beat
   accepted no later than one cycle after the band binds,
 - disp_ready stays at 1 from the first beat of the band before to its last beat,
 - TIMEBASE is not loaded between the sample's last beat and the band's first
-  disp_valid.
+  disp_valid,
+- the luma source coordinates u of output pixels 0 and 1 of the band's first
+  row, after the mesh and the affine and clamped to the row, differ by at most
+  8 pixels.
+
+The figure does not depend on where the first pixel's taps fall in the ring
+words. The first tap job of a band reads the first word that it needs from each
+macro before it reaches the read stage, and with LANES = 2 it stays two cycles in
+the read stage in every band (see Concurrent requests, tap reads of one job and
+the read of the next row's first word on one ring macro).
 
 Otherwise the first disp_valid comes later, as listed below for LANES = 1. Where
 more than one case applies, the latest time counts.
@@ -778,6 +787,9 @@ more than one case applies, the latest time counts.
    * - disp_ready at 0 between the first and the last beat of the band before
      - the band's first beat comes after the last beat of the band before,
        and the pixel path stops while the output FIFO holds four or more beats
+   * - luma source coordinates u of output pixels 0 and 1 of the band's
+       first row more than 8 pixels apart
+     - up to 1 cycle later, with either LANES value
 
 AHB-Lite slave
 --------------
@@ -1141,16 +1153,24 @@ depends on that cycle, either of the outcomes given is correct.
        ring macro
      - each macro serves one read in a cycle. A job that needs two new words
        from one macro reads the even word first and is held for one cycle for
-       the odd word. With LANES = 2, a job whose two lanes need more than one
-       even or more than one odd word of one macro, which includes every job
-       that needs more than two new words of a macro, is served in two passes.
-       The second pass reads the new words of lane 1 in the macros where the
-       lanes need more than one word of a parity, and the first pass reads all
-       other new words. Each pass takes one cycle, or two where it needs two
-       new words of one macro, so the job is held for one to three cycles.
-       With LANES = 1 a job needs at most two words of a macro. The read of
-       the next row's first word waits for a cycle in which that macro has no
-       tap read
+       the odd word. Where the macro's window holds no word of the band yet,
+       which is so for every macro at the band's first job, the job reads its
+       first word of that macro in the cycle in which it leaves the coordinate
+       queue, the even word where it needs both, and is not held. With
+       LANES = 2, a job whose two lanes need more than one even or more than
+       one odd word of one macro, which includes every job that needs more
+       than two new words of a macro, is served in two passes. The second
+       pass reads the new words of lane 1 in the macros where the lanes need
+       more than one word of a parity, and the first pass reads all other new
+       words. In a cycle of the first pass in which a macro has no read, the
+       word of lane 1 of the parity that the first pass does not use there is
+       read already. Each pass takes one cycle, or two where it still needs
+       two new words of one macro, so the job is held for one to three cycles.
+       The first job of a band spends two cycles in the read stage with
+       LANES = 2 even where one would do, so that its first pixel comes at a
+       fixed time. With LANES = 1 a job needs at most two words of a macro.
+       The read of the next row's first word waits for a cycle in which that
+       macro has no tap read
    * - binding of a band and the pixels of the band before it
      - they never meet on the warp or the deadline, because a band binds only
        after the last tap read of the band before, whose coordinates are all

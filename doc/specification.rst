@@ -201,7 +201,12 @@ request, and the band binds in that cycle. A band picked less than three cycles
 before T therefore binds one to three cycles later than the table shows, which
 gives 24 cycles for a band picked at T. Such a band has no cycle to spare for a
 mesh read after its pick, so the mesh extent and the start nodes come from a flop
-table (see Mesh table).
+table (see Mesh table). Nor has it a cycle to spare for a tap job held for a
+word, so the first job of a band reads its first word of each macro from the
+head of the coordinate queue (see Three-word windows). With LANES = 1 the first
+beat waits for the second job, one cycle after the first. With LANES = 2 the
+first job stays two cycles in the read stage, so both builds give the table's
+figures.
 
 The units are held to this split by two allowances. For a binding through case
 1, the scheduler raises band_bind at most 7 cycles after the last pose beat. The pixel path raises the first
@@ -354,7 +359,16 @@ further apart in some bank, as at horizontal scales above about six or across
 steep mesh cells, make the job take two passes through the read stage. In the
 banks where the lanes are apart the first pass places the pair at lane 0's word
 and the second at lane 1's, and each lane's first select stage registers load
-only in its own pass.
+only in its own pass. A bank that the first pass leaves idle in a cycle already
+reads the second pass's word of the parity that the first pass does not use
+there.
+
+Every window is emptied at band_start. A job that needs a word of a bank whose
+window is still empty reads its first word of that bank in the cycle in which it
+leaves the coordinate queue, a cycle before it reaches the read stage. No job in
+the read stage can need such a bank, so the read never collides with one. The
+band's first job therefore gets two words from a bank without being held, and
+its first pixel comes at the same time wherever its taps fall in the words.
 
 Memories
 --------
@@ -1059,6 +1073,12 @@ ahead of the pick, so that no band reads a mesh word between its pick and its
 first pixel. It changes the band scheduler and the mesh store of the LANES = 1
 build and is built inside the same outline.
 
+A band whose first pixel's taps spanned two words of a ring macro still showed
+its first pixel one cycle late, 25 cycles for a band picked at its cutoff
+(review item I36). The first job of a band now reads from the head of the
+coordinate queue (see Three-word windows). This changes the tap fetch of the
+LANES = 1 build and is built inside the same outline.
+
 .. list-table::
    :header-rows: 1
 
@@ -1067,7 +1087,7 @@ build and is built inside the same outline.
    * - frozen RTL
      - commit 485f110 with the hresetn gate on ahb_hreadyout and ahb_hresp,
        the band scheduler change for I1 and I2, the fixes of I20 and I23
-       to I25 and the mesh table of I35, LANES = 1
+       to I25, the mesh table of I35 and the first tap job of I36, LANES = 1
    * - die
      - 312.336 x 195.210 um (1.600:1)
    * - core
