@@ -11,8 +11,8 @@ import numpy as np
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import compositor_model as model  # noqa: E402
-from timeline import (BAND_CYCLES, COMMIT_PICK_CYCLES, LANES, BandPlan, Entry, PoseSend, ReadyMode, Row,  # noqa: E402
-                      ScenarioError, Timeline, pose_to_pixel, takes_commit)
+from timeline import (BAND_CYCLES, COMMIT_PICK_CYCLES, BandPlan, Entry, PoseSend, ReadyMode, Row,  # noqa: E402
+                      ScenarioError, Timeline, latency_exception, pose_to_pixel, takes_commit)
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases")
@@ -171,6 +171,7 @@ class Run:
         self.camera = []
         self.overlay = []
         self.bands = []
+        self.notes = []
         self.now = 0
         self.epoch = 0
         self.registers = dict(model.RESET_VALUES)
@@ -343,15 +344,24 @@ class Run:
         line.commit_exact = self.commit_exact
         return line
 
-    def expect(self, plan, mesh, probe=False, lanes=None):
-        """lanes, where given, makes the bench check the first disp_valid of a
-        probed band against the figure for a build with that many lanes."""
+    def expect(self, plan, mesh, probe=False, exact=False):
+        """exact makes the bench check the first disp_valid of a probed band
+        against pose_to_pixel. The scenario must keep the band's rows resident
+        and disp_ready at 1. A band whose warp fails a condition of the figure
+        is left to the limit, with a note of the condition."""
         result = plan.result
         beats = model.band_beats(self.seed, plan.band, result.binding.warp, mesh, result.bounds)
         index = self.store.add(beats)
         probe_time = (plan.cutoff - 2) & model.MASK32 if probe else 0
         ready = plan.ready.hold << 16 | plan.ready.probability16
-        latency = pose_to_pixel(model.s32(plan.cutoff - plan.pick), lanes) if probe and lanes else 0
+        latency = 0
+        if probe and exact:
+            lead = model.s32(plan.cutoff - plan.pick)
+            failed = latency_exception(result, mesh)
+            if failed:
+                self.notes.append(f"band {plan.band} picked at T - {lead}: {failed}, limit only")
+            else:
+                latency = pose_to_pixel(lead)
         self.bands.append((index, plan.band, probe_time, ready, latency))
         model.count_band(self.counters, result, plan.late)
         if plan.swap:
@@ -644,6 +654,58 @@ def band_warp(scale, band, column_offset, row_offset, shear=0.0):
     return (a, q20(shear), q10(column_offset), 0, e, f)
 
 
+def placed_warp(mesh, band, column, row, scale=1.0, vertical=1.0, row_offset=1 << 15):
+    """Warp that puts the source of output pixel 0 of the band's first row at
+    (column, row) pixels, after the mesh offset there. The column is placed
+    half a step of 1/16 pixel in and the row row_offset (2^-20 pixel) in, at
+    least, so that both tap fractions are exact."""
+    y = 4 * band
+    j = y >> 7
+    fy = y & 127
+    dy0, dx0 = model.mesh_node(mesh, 0, j)
+    dy1, dx1 = model.mesh_node(mesh, 0, j + 1)
+    mesh_u = (dx0 * (128 - fy) + dx1 * fy) * 128 * 4
+    mesh_v = (dy0 * (128 - fy) + dy1 * fy) * 128 * 4
+    e = q20(vertical)
+    c = -((mesh_u - q20(column) - (1 << 15)) >> 10)
+    f = -((mesh_v + e * y - q20(row) - row_offset) >> 10)
+    return (q20(scale), 0, c, 0, e, f)
+
+
+def first_words(result, mesh):
+    """Words of each luma and chroma ring macro that output pixels 0 and 1 of
+    the band's first row read, as {(ring, macro): words} for each pixel."""
+    u4, v4 = model.band_coordinates(result.binding.warp, mesh, result.band)
+    bounds = result.bounds
+    pixels = []
+    for x in (0, 1):
+        uc = min(max(int(u4[0, x]), 0), 2047 * 16)
+        columns = {uc >> 4, (uc + 15) >> 4}
+        vc = min(max(int(v4[0, x]), bounds.luma_low * 16), bounds.luma_high * 16)
+        rows = {vc >> 4, (vc + 15) >> 4}
+        pairs = {uc >> 5, min((uc + 30) >> 5, 1023)}
+        v2 = min(max(int(v4[0, x]) >> 1, bounds.chroma_low * 16), bounds.chroma_high * 16)
+        chroma_rows = {v2 >> 4, (v2 + 15) >> 4}
+        words = {("luma", row % 8): {column >> 3 for column in columns} for row in rows}
+        words.update({("chroma", row % 4): {pair >> 2 for pair in pairs} for row in chroma_rows})
+        pixels.append(words)
+    return pixels
+
+
+def check_first_words(plan, mesh, pixels, fresh_row=False):
+    """pixels gives, for pixel 0 and optionally pixel 1, the words that the
+    pixel must read of every luma and of every chroma macro that it reads.
+    Pixel 1 must read two words of a luma macro that pixel 0 does not read
+    exactly when fresh_row."""
+    words = first_words(plan.result, mesh)
+    wrong = any(read != wanted[ring == "chroma"]
+                for wanted, pixel in zip(pixels, words) for (ring, _), read in pixel.items())
+    fresh = any(ring == "luma" and len(read) == 2 and (ring, macro) not in words[0]
+                for (ring, macro), read in words[1].items())
+    if wrong or fresh != fresh_row:
+        raise ScenarioError(f"band {plan.band} picked at T - {plan.cutoff - plan.pick}: first words {words}")
+
+
 def setup(run, frame_period, mesh, **registers):
     run.program(FRAME_PERIOD=frame_period, **registers)
     run.load_mesh(mesh)
@@ -671,9 +733,9 @@ def cutoff_of(run, entry):
     return (entry.deadline - run.registers["CUTOFF_LEAD"]) & model.MASK32
 
 
-def finish(run, plans, mesh_of, probe=False, lanes=None):
+def finish(run, plans, mesh_of, probe=False, exact=False):
     for plan in plans:
-        run.expect(plan, mesh_of(plan), probe, lanes)
+        run.expect(plan, mesh_of(plan), probe, exact)
 
 
 def workload(store):
@@ -1038,7 +1100,7 @@ def mesh_rows(run, begin):
             raise ScenarioError(f"mesh rows: stale nodes hardly change band {plan.band}")
     if not plans[0].swap:
         raise ScenarioError("mesh rows: band 0 does not take the terraced mesh")
-    finish(run, plans, lambda plan: mesh, probe=True, lanes=LANES)
+    finish(run, plans, lambda plan: mesh, probe=True, exact=True)
     run.wait_bands(len(run.bands))
     run.op(OP_LATENCY)
     run.read_counters(run.counters)
@@ -1207,7 +1269,7 @@ def first_commit(run, active):
     for other in (active, stale):
         if mesh_changes(run, plan, mesh, other) < 1000:
             raise ScenarioError("band 0 has nearly the same pixels on the old meshes")
-    finish(run, plans, lambda plan: mesh, probe=True, lanes=LANES)
+    finish(run, plans, lambda plan: mesh, probe=True, exact=True)
     run.wait_bands(3)
     run.op(OP_LATENCY)
     run.read("STATUS", 0b10000, mask=0x1F)
@@ -1449,12 +1511,37 @@ def late(store):
     run.read_counters(run.counters)
     run.read("STATUS", 0b000, mask=0xF)
 
-    # bands picked shortly before their cutoff: the first pixel must follow the
-    # sample at T - 2 by at most 24 cycles whatever the pick
+    # Bands picked shortly before their cutoff: the first pixel must follow the
+    # sample at T - 2 by pose_to_pixel whatever the pick, also where the first
+    # job needs two words of one ring macro. Each entry gives k, the arguments
+    # of placed_warp from the source column and row of pixel 0 on, and the
+    # words that pixel 0 reads of every luma and every chroma macro. At T - 20
+    # pixel 1 also reads row 680, which pixel 0 does not, and crosses words 0
+    # and 1 there. Bands next to each other differ in their warp, so that a
+    # band which bound the sample before its own would show it.
     begin = plans[-1].leave + 1000
     run.wait_time(begin)
-    sweep = pick_sweep(run, mesh, 170, (64, 23, 22, 21, 20, 19, 14, 6, 1, 0), begin, list(range(680, 686)))
-    finish(run, sweep, lambda plan: mesh, probe=True, lanes=LANES)
+    words = ({0, 1}, {0, 1})
+    shapes = [(64, None),
+              (23, (15.5, 680.5), ({1, 2}, {1, 2})),
+              (22, (6.5, 680.5), ({0}, {0, 1})),
+              (21, (1031.6875, 680.5, 0.9), ({128, 129}, {128, 129})),
+              (20, (5.0, 681.0, 2.5, 0.75, 0), ({0}, {0})),
+              (19, (7.5, 680.5, -7.5), ({0, 1}, {0, 1})),
+              (14, None),
+              (10, (7.5, 680.5), words),
+              (6, (7.5, 680.5, 7.5), words),
+              (3, (7.25, 680.5), words),
+              (2, (7.75, 680.25), words),
+              (1, (7.125, 680.5), words),
+              (0, (7.875, 680.75), words)]
+    warps = [placed_warp(mesh, 170, *shape[1]) if shape[1] else normal_warp(170, -2.0 + 0.375 * index)
+             for index, shape in enumerate(shapes)]
+    sweep = pick_sweep(run, mesh, 170, [shape[0] for shape in shapes], begin, list(range(680, 686)), warps=warps)
+    for shape, plan in zip(shapes, sweep):
+        if shape[1]:
+            check_first_words(plan, mesh, shape[2:], fresh_row=(shape[0] == 20))
+    finish(run, sweep, lambda plan: mesh, probe=True, exact=True)
 
     # band 0 picked 6 cycles before its cutoff with a commit pending, so its
     # nodes come from the mesh that its pick makes active
@@ -1475,7 +1562,7 @@ def late(store):
     stale = model.row_range(swapped[0].result.binding.warp, 0, mesh)
     if stale == swapped[0].result.rows:
         raise ScenarioError("late run: band 0 has the same row range on both meshes")
-    finish(run, swapped, lambda plan: second, probe=True, lanes=LANES)
+    finish(run, swapped, lambda plan: second, probe=True, exact=True)
     run.wait_time(swapped[0].leave + 200, check=False)
     timed = timed_writes(run, second)
     run.wait_bands(len(run.bands))
@@ -1600,7 +1687,7 @@ class TimedPicks:
             run.timed_write("MESH_COMMIT", 1, written, pick)
         else:
             run.timed_write("BAND_ENTRY", valid | band, written, pick)
-        run.expect(plan, mesh, probe=True, lanes=LANES)
+        run.expect(plan, mesh, probe=True, exact=True)
         self.plans.append(plan)
         self.cutoff = cutoff + self.SPACING
         run.wait_time(cutoff + 500)
@@ -1704,27 +1791,42 @@ def lanes(store):
     warps = [(q20(scale), 0, q10(offset), 0, q20(1.0), q10(0.3)) for scale, offset in scales]
     wide = pick_sweep(run, mesh, 0, (2000,) * len(warps), begin, resident, warps=warps)
     sweep = pick_sweep(run, mesh, 0, (64, 23, 22, 20, 14, 6, 1, 0), wide[-1].leave + 500, resident)
-    # a job whose taps span several words of a macro is held, which can delay
-    # the first beat of a wide band, so only the limit applies to those
-    finish(run, wide, lambda plan: mesh, probe=True)
-    finish(run, sweep, lambda plan: mesh, probe=True, lanes=2)
+    finish(run, wide, lambda plan: mesh, probe=True, exact=True)
+    finish(run, sweep, lambda plan: mesh, probe=True, exact=True)
+
+    # Lanes at most 8 pixels apart, picked shortly before the cutoff. Each
+    # entry gives k, the scale, the source column of pixel 0 and the words
+    # that pixels 0 and 1 read of every luma and every chroma macro. In the
+    # first three, lane 1 crosses a luma word boundary and lane 0 stays inside
+    # one word. In the last, both lanes cross one, 8 pixels apart.
+    pairs = [(2, 6.5, 1.0, ({0}, {0}), ({0, 1}, {0, 1})),
+             (1, -6.5, 14.0, ({1}, {1}), ({0, 1}, {0, 1})),
+             (0, -7.5, 15.0, ({1}, {1, 2}), ({0, 1}, {0, 1})),
+             (3, 7.5, 7.5, ({0, 1}, {0, 1}), ({1}, {1, 2})),
+             (10, 7.5, 7.25, ({0, 1}, {0, 1}), ({1}, {1, 2})),
+             (0, 0x7FFFFF / Q20, 7.5, ({0, 1}, {0, 1}), ({1, 2}, {1, 2}))]
+    warps = [placed_warp(mesh, 0, column, 0.5, scale) for _, scale, column, *_ in pairs]
+    close = pick_sweep(run, mesh, 0, [pair[0] for pair in pairs], sweep[-1].leave + 500, resident, warps=warps)
+    for pair, plan in zip(pairs, close):
+        check_first_words(plan, mesh, pair[3:])
+    finish(run, close, lambda plan: mesh, probe=True, exact=True)
 
     # a mesh whose nodes alternate by hundreds of pixels, active from the pick
     # of a band picked 6 cycles before its cutoff
-    run.wait_time(sweep[-1].cutoff + 1000)
+    run.wait_time(close[-1].cutoff + 1000)
     zigzag = zigzag_mesh()
     run.load_mesh(zigzag)
     run.write("MESH_COMMIT", 1)
-    swapped = pick_sweep(run, zigzag, 0, (6,), sweep[-1].leave + 500, resident,
+    swapped = pick_sweep(run, zigzag, 0, (6,), close[-1].leave + 500, resident,
                          warps=[(q20(1.0), 0, q10(0.3), 0, q20(1.0), q10(0.3))])
-    finish(run, swapped, lambda plan: zigzag, probe=True, lanes=2)
+    finish(run, swapped, lambda plan: zigzag, probe=True, exact=True)
 
     # no rate check, since taps far apart may hold a job
     run.wait_bands(len(run.bands))
     run.op(OP_LATENCY)
     run.read_counters(run.counters)
     run.read("STATUS", 0b000, mask=0xF)
-    return run, wide + sweep + swapped
+    return run, wide + sweep + close + swapped
 
 
 def main():
@@ -1737,6 +1839,8 @@ def main():
         runs.append(run)
         summary = ", ".join(f"{p.band}:{p.result.binding.case}" for p in plans)
         print(f"{run.name}: {len(plans)} bands ({summary})")
+        for note in run.notes:
+            print(f"{run.name}: {note}")
     if os.path.isdir(CASES):
         shutil.rmtree(CASES)
     os.makedirs(os.path.join(CASES, "beats"))
