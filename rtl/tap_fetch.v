@@ -414,6 +414,14 @@ module tap_fetch #(
   wire [BANKS-1:0]   copy_even;
   wire [BANKS-1:0]   copy_odd;
   wire [BANKS-1:0]   prefetch;
+  wire [BANKS-1:0]   early_even;
+  wire [BANKS-1:0]   early_odd;
+  wire [BANKS-1:0]   extra_need_even;
+  wire [BANKS-1:0]   extra_need_odd;
+  wire [6:0]         extra_even_index;
+  wire [6:0]         extra_odd_index;
+  wire [BANKS-1:0]   extra_even;
+  wire [BANKS-1:0]   extra_odd;
   wire               row_begin;
   wire [BANKS-1:0]   pass_need_even;
   wire [BANKS-1:0]   pass_need_odd;
@@ -442,6 +450,9 @@ module tap_fetch #(
       wire       miss_odd;
       wire       turn_even;
       wire       turn_odd;
+      wire       window_empty;
+      wire       load_even;
+      wire       load_odd;
       wire       tag_gclk;
 
       assign want_even = pass_even_index[7*k +: 7];
@@ -457,24 +468,47 @@ module tap_fetch #(
       assign read_odd[k] = miss_odd & ~turn_odd;
       assign issue_even[k] = read_even[k];
       assign issue_odd[k] = read_odd[k] & ~read_even[k];
-      assign prefetch[k] = prefetch_pending[k] & ~read_even[k] & ~read_odd[k];
+
+      // A window that holds no word of the band yet is read from the queue
+      // head, a cycle before the job reaches the read stage, so that a job
+      // needing two words of it is not held. No job in the read stage can
+      // need such a macro, because its own first word would be there.
+      assign window_empty = band_start | ~(even_valid | odd_valid);
+      assign early_even[k] = coord_pop & window_empty & need_even[k];
+      assign early_odd[k] = coord_pop & window_empty & need_odd[k] & ~need_even[k];
+
+      // In a cycle of a first pass that leaves the macro free, a word that only
+      // the second pass needs is read, where the first pass uses no word of its parity.
+      assign extra_even[k] = extra_need_even[k] & ~read_even[k] & ~read_odd[k]
+                             & ~(even_valid & (even_tag == extra_even_index));
+      assign extra_odd[k] = extra_need_odd[k] & ~read_even[k] & ~read_odd[k] & ~extra_even[k]
+                            & ~(odd_valid & (odd_tag == extra_odd_index));
+
+      assign load_even = miss_even | early_even[k] | extra_even[k];
+      assign load_odd = issue_odd[k] | copy_odd[k] | early_odd[k] | extra_odd[k];
+      assign prefetch[k] = prefetch_pending[k] & ~read_even[k] & ~read_odd[k] & ~early_even[k] & ~early_odd[k]
+                           & ~extra_even[k] & ~extra_odd[k];
 
       clock_gate tag_gate (
         .clk         (clk),
-        .enable      (miss_even | miss_odd | prefetch[k] | band_start | rst),
+        .enable      (load_even | load_odd | prefetch[k] | band_start | rst),
         .test_enable (scan_en),
         .gclk        (tag_gclk)
       );
 
       always @(posedge tag_gclk) begin
-        if (rst | band_start) begin
+        if (rst) begin
           even_valid <= 1'b0;
           odd_valid <= 1'b0;
           turn_valid <= 1'b0;
+        end else if (band_start) begin
+          even_valid <= early_even[k];
+          odd_valid <= early_odd[k];
+          turn_valid <= 1'b0;
         end else begin
-          if (miss_even)
+          if (load_even)
             even_valid <= 1'b1;
-          if (issue_odd[k] | copy_odd[k])
+          if (load_odd)
             odd_valid <= 1'b1;
           if (prefetch[k])
             turn_valid <= 1'b1;
@@ -482,18 +516,41 @@ module tap_fetch #(
       end
 
       always @(posedge tag_gclk) begin
-        if (miss_even)
+        if (early_even[k])
+          even_tag <= even_index[7*k +: 7];
+        else if (extra_even[k])
+          even_tag <= extra_even_index;
+        else if (miss_even)
           even_tag <= want_even;
-        if (issue_odd[k] | copy_odd[k])
+        if (early_odd[k])
+          odd_tag <= odd_index[7*k +: 7];
+        else if (extra_odd[k])
+          odd_tag <= extra_odd_index;
+        else if (issue_odd[k] | copy_odd[k])
           odd_tag <= want_odd;
         if (prefetch[k])
           turn_tag <= row_start_word;
-        if (issue_even[k])
+        if (early_even[k])
+          address <= {even_index[7*k +: 7], 1'b0};
+        else if (early_odd[k])
+          address <= {odd_index[7*k +: 7], 1'b1};
+        else if (issue_even[k])
           address <= {want_even, 1'b0};
         else if (issue_odd[k])
           address <= {want_odd, 1'b1};
+        else if (extra_even[k])
+          address <= {extra_even_index, 1'b0};
+        else if (extra_odd[k])
+          address <= {extra_odd_index, 1'b1};
         else
           address <= row_start_word;
+      end
+
+      always @(posedge clk) begin
+        if (!rst) begin
+          assert (!((early_even[k] | early_odd[k]) & (miss_even | miss_odd)));
+          assert (!((extra_even[k] | extra_odd[k]) & (early_even[k] | early_odd[k])));
+        end
       end
 
       assign ring_raddr[8*k +: 8] = address;
@@ -526,9 +583,9 @@ module tap_fetch #(
       act1_copy_even <= {BANKS{1'b0}};
       act1_copy_odd <= {BANKS{1'b0}};
     end else begin
-      ring_re <= issue_even | issue_odd | prefetch;
-      act1_even <= issue_even;
-      act1_odd <= issue_odd;
+      ring_re <= issue_even | issue_odd | prefetch | early_even | early_odd | extra_even | extra_odd;
+      act1_even <= issue_even | early_even | extra_even;
+      act1_odd <= issue_odd | early_odd | extra_odd;
       act1_turn <= prefetch;
       act1_copy_even <= copy_even;
       act1_copy_odd <= copy_odd;
@@ -793,6 +850,7 @@ module tap_fetch #(
       wire [BANKS-1:0]  late_need_odd;
       wire              double_read;
       wire              pass_switch;
+      wire              first_wait;
       reg               first_pass;
       reg               second_pass;
       reg  [BANKS-1:0]  r_late_need_even;
@@ -854,8 +912,26 @@ module tap_fetch #(
       // select, the second reads the words of lane 1 and carries lane 1.
       assign double_read = |(read_even & read_odd);
       assign pass_switch = first_pass & ~double_read;
-      assign stall = double_read | first_pass;
+      assign stall = double_read | first_pass | first_wait;
       assign r_emit = r_advance | pass_switch;
+
+      // The first job of a band stays two cycles in the read stage, so that
+      // the band's first pixel comes at one time whether it takes one pass or two.
+      reg r_fresh;
+
+      always @(posedge clk) begin
+        if (rst)
+          r_fresh <= 1'b0;
+        else
+          r_fresh <= coord_pop;
+      end
+
+      assign first_wait = r_fresh & r_job[0];
+
+      assign extra_need_even = {BANKS{r_valid & first_pass}} & r_late_need_even & ~r_need_even;
+      assign extra_need_odd = {BANKS{r_valid & first_pass}} & r_late_need_odd & ~r_need_odd;
+      assign extra_even_index = r_late_even_index;
+      assign extra_odd_index = r_late_odd_index;
 
       always @(posedge clk) begin
         if (rst) begin
@@ -904,6 +980,10 @@ module tap_fetch #(
       end
     end else begin : lane_single
       assign r_emit = r_advance;
+      assign extra_need_even = {BANKS{1'b0}};
+      assign extra_need_odd = {BANKS{1'b0}};
+      assign extra_even_index = 7'd0;
+      assign extra_odd_index = 7'd0;
       assign pass_need_even = r_need_even;
       assign pass_need_odd = r_need_odd;
       assign pass_even_index = r_even_index;
