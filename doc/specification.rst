@@ -79,7 +79,9 @@ r01 and r02), so LANES is 1 and the planned size is corrected to about 107,000
 cells after synthesis. The control units and the crossbar are two to three times
 their estimates, and the one lane is 22% of the cells. The mesh table of review
 item I35 later took mesh_store from 3,558 to 9,002 cells and the standard cells
-of the design from 107,041 to 112,321 (make synth before and after it).
+of the design from 107,041 to 112,321 (make synth before and after it), and the
+first tap job of item I36 took tap_fetch from 23,320 cells (run r21) to 24,168
+and the design to 113,433 (run r22).
 
 Clocks, resets and modes
 ------------------------
