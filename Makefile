@@ -153,7 +153,12 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb
 # pins at the feed points.
 VIEW_CORNERS = SS TT FF
 VIEW_MODES   = func shift
-views: $(FLOW_DIR)/6_final.gds
+$(FLOW_DIR)/stamps/views: $(FLOW_DIR)/6_final.gds FORCE
+	@$(STAMP) $@ "design platform synthesis floorplan power_grid scan placement clock_tree routing finishing" \
+	  flow/common.tcl flow/views.tcl $(FUNC_SDC) $(SHIFT_SDC) signoff/feed_points.toml \
+	  $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds
+views: $(FLOW_DIR)/views/$(DESIGN).gds
+$(FLOW_DIR)/views/$(DESIGN).gds: $(FLOW_DIR)/stamps/views
 	@mkdir -p $(FLOW_DIR)/views
 	for corner in $(VIEW_CORNERS); do \
 	  VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl > $(FLOW_DIR)/logs/views_$$corner.log 2>&1 || exit 1; \
@@ -161,7 +166,7 @@ views: $(FLOW_DIR)/6_final.gds
 	for mode in $(VIEW_MODES); do \
 	  VIEW_MODE=$$mode $(OPENROAD) flow/views.tcl > $(FLOW_DIR)/logs/views_$$mode.log 2>&1 || exit 1; \
 	done
-	cp $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/views/$(DESIGN).gds
+	cp $(FLOW_DIR)/6_final.gds $@
 	ls -l $(FLOW_DIR)/views
 
 # The abstract and the Liberty views are also kept in the checkout under
