@@ -101,7 +101,10 @@ export CLOCK_TAP_LOADS   = 16
 export CLOCK_GATE_CELL   = ICGx4_ASAP7_75t_L
 export CLOCK_FREE_BUFFER = BUFx4f_ASAP7_75t_L
 export CLOCK_LEAF_BUFFER = BUFx16f_ASAP7_75t_L
-export CLOCK_LEAF_SIZE   = 32
+# The router can wind a leaf net through every register of a dense leaf on M2
+# and M3, and the edge at the far end slows with about the square of the count.
+# A leaf of 32 reached 60.3 ps at TT in run r21, so leaves take 24.
+export CLOCK_LEAF_SIZE   = 24
 export CLOCK_LEAVES_PER_GATE = 1
 export CLOCK_PAD_BUFFER  = BUFx4f_ASAP7_75t_L
 export CLOCK_PAD_DELAY   = 20
