@@ -1031,7 +1031,8 @@ in OpenSTA on the kit's SS and FF Liberty where a finding needed them.
        while its registers spread over several tap cells.
      - high
      - The tree below the taps stays in its tap cell: a gate copy and one leaf
-       level per leaf of at most 32 registers, taps on an 8 by 4 grid. The top
+       level per leaf of at most 32 registers (24 from run r22 on, for the
+       clock pin slew at TT), taps on an 8 by 4 grid. The top
        level is SLVT on the minimum width. The clock tree check names the
        parts of each path (commit 840e537).
      - Run record r16 (tree stage on r15's placement, attempts 5A to 5R) and

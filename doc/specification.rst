@@ -694,10 +694,16 @@ Gate level
 Every register of clk_core belongs to the cell of its nearest tap, whether a
 clock gate drives it or the port net. Within a tap cell the registers of one
 gate, or the ungated ones, form a group, so no gated subtree leaves its tap
-cell. Each group is cut into leaves of at most 32 registers, and each leaf gets
+cell. Each group is cut into leaves of at most 24 registers, and each leaf gets
 a BUFx16f at the centre of its registers. With a BUFx12f there, run r16's
-clock pins reached 62.9 ps of slew at TT against sign-off's 60 ps. With the
-BUFx16f, run r17's worst pin reached 59.96 ps, which leaves almost no margin. A gated leaf gets its own copy of the
+clock pins reached 62.9 ps of slew at TT against the specification's 60 ps.
+With leaves of up to 32 registers, the router wound the M2 and M3 net of a
+compact leaf through its registers, and run r21's worst pin read 60.339 ps
+behind 35 um of wire to a register 12.8 um from its buffer. The delay of such a
+chain grows with about the square of its register count, and a stronger leaf
+buffer gained under 2 ps on it. On r21's placement, leaves of 24 took the
+worst pin to 40.0 ps after the hold stage (flow extraction), for 307 more tree
+cells. A gated leaf gets its own copy of the
 gate (ICGx4), and an ungated leaf gets a BUFx4f, which drives alike, beside its
 leaf buffer. Every register therefore sees its tap buffer, one gate or
 ungated buffer and one leaf buffer. An ICGx4 drives like a BUFx4f (2.95 kohm at

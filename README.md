@@ -188,8 +188,8 @@ RTL freeze: the RTL is that of commit 485f110 with two changes, the hresetn
 gate on ahb_hreadyout and ahb_hresp (review item C6, commit 267f045) and the
 band scheduler fix of interface review items I1 and I2 (commit 1502c95),
 since release 1.1 the fixes of review items I20 and I23 to I25 (merged in
-commit 068d613), and since release 1.2 the mesh table of review item I35
-(merged in commit d49ef38), with the die at 312.336 x 195.210 um and the core at
+commit 068d613), the mesh table of review item I35 (merged in commit
+d49ef38) and the first tap job of review item I36 (merged in commit 6abddb6), with the die at 312.336 x 195.210 um and the core at
 308.232 x 190.890 um (see the specification's RTL freeze section).
 
 ## Notes
@@ -199,8 +199,8 @@ commit 068d613), and since release 1.2 the mesh table of review item I35
   correctly by synthesis, but after the mutants check's own front end had
   rewritten it, Verilator simulated it wrongly and the fallback run failed with
   no mutant on. The loop is equivalent and both readings now agree.
-- Two mutants survive (8 and 106 of the sign-off draw on the RTL with the
-  mesh table). Each was traced through the RTL and changes no port in any
+- Two mutants survive (8 and 107 of the sign-off draw on the RTL with the
+  first tap job of I36). Each was traced through the RTL and changes no port in any
   run; the review document gives the argument for each. No formal proof has
   been run for either.
 - The interface review found two faults of the RTL (review items I1 and I2):
@@ -230,6 +230,14 @@ commit 068d613), and since release 1.2 the mesh table of review item I35
   band 0 is picked before the first commit after reset can take effect
   (review item M1). Run test=late fails on the RTL before the change, and
   run test=reset_core on the RTL without the band 0 hold.
+- A band whose first pixel's taps spanned two words of a ring macro showed its
+  first pixel a cycle late, 25 cycles for a band picked at its cutoff (review
+  item I36), because every bank window is emptied at band start and the first
+  tap job was held for its second word. A job now reads its first word of a
+  macro whose window is still empty from the head of the coordinate queue, a
+  cycle ahead, and with LANES = 2 the first job stays two cycles in the read
+  stage, so both builds give 21 cycles (24 - k for k < 3) wherever the taps
+  fall. Runs test=late and test=lanes fail on the RTL before the change.
 - The flow's own shift-mode timing sets scan_en free, because OpenSTA passes
   no clock edge through an ICG whose test enable is held at 1. Sign-off times
   those registers itself.
