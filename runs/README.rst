@@ -15,7 +15,8 @@ fixes of r16's misses, is in r17_flow.rst and r17_signoff.txt, and its
 repeat from an empty folder, r18, in r18_flow.rst and r18_signoff.txt.
 r19, the run of release 1.1, is in r19_release.rst and r19_signoff.txt, and
 r20, the first layout of the RTL fixes after release 1.1, in r20_flow.rst, and
-r21, their layout in the frozen outline, in r21_flow.rst and r21_signoff.txt. The table
+r21, their layout in the frozen outline, in r21_flow.rst and r21_signoff.txt,
+and r22, all of main with the smaller clock leaves, in r22_flow.rst. The table
 gives the stage reached and the figures at the slow corner (SS, 0.63 V,
 100 C) with the func SDC and 5% derates. Runs r01 to r05 have ideal clocks, r06
 on propagated clocks. Hold is the worse of SS and FF from r08 on. Figures up to
@@ -244,6 +245,16 @@ global routing rest on estimated parasitics.
      - 0
      - 0 router markers, 0 deck markers in judged rules
      - 15,230
+   * - r22 all of main (I35, I36), leaves of 24, frozen outline, from an
+       empty build folder
+     - 3c75fa2 (tree stage), views on a3e3484
+     - GDS, views; sign-off not run
+     - +2.5 (hclk, hresetn arc; clk_core +24.0), flow extraction
+     - 0.0
+     - +11.9 (FF, func), flow extraction
+     - 0
+     - 0 router markers
+     - 16,519
 
 r03 and r04 ran on the RTL of commit 485f110 except for one equivalent rewrite
 that landed in that commit after their synthesis: the pose table's bound-warp

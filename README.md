@@ -19,27 +19,28 @@ the clock-tree script included (313.4 ps of insertion, 45.2 ps of skew). Its
 layout is that of runs r17 and r18: the same views and the same recorded
 figures.
 
-Main has moved on from release 1.1. Directed simulations of its RTL found four
-faults (review items I20, I23, I24 and I25), which are fixed, hresetn now takes
-the AHB input budget with its pin between the two outputs that it gates, and
-the mesh table (review item I35) removes the last cases in which a band's
-first pixel came more than 24 cycles after the pose. views/ still holds
-release 1.1's abstract and Liberty, and the release 1.1 layout carries the
-four faults. Run r21 laid out the fixes up to I25 in the frozen outline
-(commit b2f0541, sign-off on c940322, which adds only its views and pin
-table). Sign-off passed 28 checks and failed on the clock pin slew at TT,
-60.339 ps against 60 ps on 3 of 14,107 pins, so r21 is not released (run
-record r21, signoff/pending). The mesh table came after r21 and is not yet
-laid out.
+Main has moved on from release 1.1. Directed simulations of its RTL found
+faults that are now fixed (review items I20, I23 to I25 and I36), hresetn
+takes the AHB input budget with its pin between the two outputs that it gates,
+and the mesh table (review item I35) and the first tap job (I36) remove the
+last cases in which a band's first pixel came more than 24 cycles after the
+pose. The release 1.1 layout carries those faults. Run r21 laid out the fixes
+up to I25 and failed sign-off on the clock pin slew at TT (60.339 ps against
+60 ps on 3 of 14,107 pins, run record r21). The tree stage now cuts clock
+leaves at 24 registers, which took the worst pin to 40.0 ps on r21's placement
+by the flow's extraction. Run r22 laid out all of main in the frozen outline
+to the GDS and the views with 0 router markers, and views/ and the pin table
+now hold r22's (commit a3e3484). The sign-off command and the own scripts
+have not yet run on r22, so it is not signed off (run record r22,
+signoff/pending).
 
 ## Release 1.1
 
 Run r19 ran `make signoff THREADS=8` on commit 2cd65d6 from an empty build
 folder, from 12:27 to 17:18 in one make process that nothing stopped or
 moved, on 8 of the 15 cores with other work on the rest, and ended with
-status 0. The committed LEF
-and Liberty under views/ equal the views that it built, and its recorded
-figures equal runs/signoff.csv. The figures in the targets table below are
+status 0. The LEF and Liberty under views/ at commit 2cd65d6 equal the views
+that it built, and its recorded figures equal runs/signoff.csv. The figures in the targets table below are
 r19's. The views are those of the table below, built by `make views`.
 
 | View | File | Size in release 1.1 (bytes) | Size in release 1.0 (bytes) |
@@ -108,11 +109,11 @@ synthesized figure (run record r01 and r02).
 
 | Item | Figure | Cause | Next |
 |---|---|---|---|
-| layout of main | run r21 (fixes up to I25, frozen outline): SIGNOFF FAIL on the clock pin slew only; the mesh table of I35 is not laid out | I35 changes the LANES = 1 netlist (112,321 cells in synthesis, starting utilization 51.8% in the frozen outline) | mend the slew, then one run from synthesis on main, its views committed, then `make signoff`, as release 1.2 |
-| clock pin slew at TT | 60.339 ps against 60 ps on 3 of 14,107 pins, worst u_tap_fetch.window[9].odd_word[28] (run r21); 59.96 ps in release 1.1 | BUFx16f leaves of up to 32 registers leave no margin at TT | smaller leaf clusters or a larger leaf driver in the tree stage, or an ECO on the routed database; in signoff/pending |
-| pose to first pixel in release 1.1 and run r21 | up to 45 cycles for a band picked shortly before its cutoff (44 - k in r21 after an entry write, rewrite or commit shortly before the pick) | the scan ahead of the pick (I25, I26, I32, I33) | fixed on main by the mesh table (I35, commit d49ef38), not yet laid out |
+| layout of main | run r22 (all of main, frozen outline): flow to the GDS and views, setup +24.0 ps (clk_core) and +2.5 ps (hclk, the hresetn arc) at SS and hold +11.9 ps at FF by the flow's extraction, 0 router markers | the sign-off command and the own scripts have not run on it | `make signoff THREADS=8` in r22's build folder, then release 1.2 |
+| clock pin slew at TT | 60.339 ps against 60 ps on 3 of 14,107 pins in run r21; 40.0 ps on r21's placement with leaves of 24 (flow extraction, not sign-off) | r21's leaves of 32 registers were routed as chains on M2 and M3 (run record r22) | leaves of 24 in r22; to be confirmed by sign-off; in signoff/pending |
+| pose to first pixel in release 1.1 and run r21 | up to 45 cycles for a band picked shortly before its cutoff (44 - k in r21 after an entry write, rewrite or commit shortly before the pick), and one cycle over the figure where the first taps span two words of a ring macro (25 at k = 0) | the scan ahead of the pick (I25, I26, I32, I33) and the emptied bank windows (I36) | fixed on main by the mesh table (I35) and the first tap job (I36), laid out in r22, not yet signed off |
 | hclk mean arrival | 25 ps after clk_core's at SS (run r21; 27 ps in release 1.1) | the hclk chain is sized on the tree stage's estimate, which runs above extraction | left as it is; shift hold between the clocks passes |
-| bench run time | the 12 runs took 48 s in CI on 3 loaded cores and 36.5 s alone on 4, where the sign-off command advises at most 40 s | the runs of I35 and M1 (test=late, test=rows, test=reset_core) | gate simulation and mutants take longer; shorten the runs |
+| bench run time | the 12 runs took 47 s in the sign-off bench check on 4 cores beside a layout run, where the sign-off command advises at most 40 s | the runs of I35, M1 and I36 (test=late, test=rows, test=reset_core) | gate simulation and mutants take longer; shorten the runs |
 | BAND_ENTRY write of valid 0 in the cycle of the entry's release | the bench saw the removed entry picked on the RTL of commit b2f0541, where the interface leaves an entry written in the cycle of the pick out of it | the table takes a software write one cycle after the register file executes it (read in register_file, not traced further) | not investigated; the bench removes entries two or more cycles before their release |
 | LANES = 2 | one bench run (test=lanes, make test-lanes) | the other runs expect one lane's timing, and sign-off builds LANES = 1 only | none |
 
