@@ -65,7 +65,10 @@ $(FLOW_DIR)/stamps/eco: $(FLOW_DIR)/5_3_eco_shift.odb FORCE
 $(FLOW_DIR)/stamps/eco_hold: $(FLOW_DIR)/5_3_eco.odb FORCE
 	@$(STAMP) $@ "design platform placement clock_tree routing" flow/common.tcl flow/eco.tcl flow/eco_hold.tcl \
 	  $(FUNC_SDC) $(SHIFT_SDC) $<
-$(FLOW_DIR)/stamps/finish: $(FLOW_DIR)/5_4_eco_hold.odb FORCE
+$(FLOW_DIR)/stamps/eco_lockup: $(FLOW_DIR)/5_4_eco_hold.odb FORCE
+	@$(STAMP) $@ "design platform placement scan routing" flow/common.tcl flow/eco.tcl flow/eco_lockup.tcl \
+	  $(FUNC_SDC) $(SHIFT_SDC) $<
+$(FLOW_DIR)/stamps/finish: $(FLOW_DIR)/5_5_eco_lockup.odb FORCE
 	@$(STAMP) $@ "design platform placement finishing" flow/common.tcl flow/finish.tcl $<
 
 # platform
@@ -125,14 +128,17 @@ $(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/stamps/detail_route
 # The last hold, setup and electrical misses are repaired on the routed
 # database: shift-mode hold first, then func, then every signal net is
 # routed again. The hold misses left after that routing get delay cells, and
-# only their nets are routed again.
-eco: $(FLOW_DIR)/5_4_eco_hold.odb
+# every net is routed again. Last, each scan lockup latch moves beside the
+# flop before it in its chain, whose clock leaf it shares.
+eco: $(FLOW_DIR)/5_5_eco_lockup.odb
 $(FLOW_DIR)/5_3_eco_shift.odb: $(FLOW_DIR)/stamps/eco_shift
 	$(OPENROAD) flow/eco_shift.tcl $(RUN_LOG)
 $(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/stamps/eco
 	$(OPENROAD) flow/eco.tcl $(RUN_LOG)
 $(FLOW_DIR)/5_4_eco_hold.odb: $(FLOW_DIR)/stamps/eco_hold
 	$(OPENROAD) flow/eco_hold.tcl $(RUN_LOG)
+$(FLOW_DIR)/5_5_eco_lockup.odb: $(FLOW_DIR)/stamps/eco_lockup
+	$(OPENROAD) flow/eco_lockup.tcl $(RUN_LOG)
 
 # fill, final database and stream
 # The SRAM macros have an abstract only, so their cells stay empty in the GDS.

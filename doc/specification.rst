@@ -786,6 +786,15 @@ slack at SS is under 40 ps. Routing only the changed nets flooded in the same
 way here (3,340,635 markers in the first pass on r14's ECO result with 10
 changed nets), so every net is routed again once more.
 
+Stitching places a lockup latch beside the first flop of the new clock, while
+the latch is clocked from the leaf of the flop before it, so the latch's clock
+wire can cross the core. In run r22 it ran 110 um from the hclk leaf by the
+AHB port to the latch, and the latch's clock pin reached 81.8 ps at TT against
+the 60 ps limit. A last ECO stage therefore moves every lockup latch onto the
+flop that drives its D, which shares its clock net, legalizes only the
+latches, and routes every net again. The long wire is then the latch's Q net,
+a scan link timed at 100 MHz.
+
 Budget and results
 ~~~~~~~~~~~~~~~~~~
 

@@ -1,6 +1,6 @@
 source flow/common.tcl
 
-load_checkpoint 5_4_eco_hold
+load_checkpoint 5_5_eco_lockup
 
 # fill
 # Filler cells carry only the rails, so they go in after routing. Decap cells
