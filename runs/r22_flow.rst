@@ -114,12 +114,66 @@ utilization (2.30%, 2,819 of 122,572 cells, pass; 54.9% final against the
 chain trace (8 chains of 1,988 or 1,989 flops, one lockup), and the scan shift
 simulation (all eight chains shift through at their traced length, pass).
 
-What was not run
-----------------
+First sign-off
+--------------
 
-The sign-off command has not run on r22, nor the four-state reset simulation,
-the clock tree check (which reads sign-off's SS parasitics) or the
-spoiled-input tests of the layout checks. Its views and pin table are
-committed (a3e3484) so that `make signoff THREADS=8` in the same build folder
-takes every stage as built. Until it passes, release 1.1 stays the hand-off
-of record and signoff/pending keeps the slew and rebuilt rows.
+`make signoff THREADS=8` in the same build folder on commit c2fb117 took
+every stage as built and ran the sign-off command from 09:20 to 10:49
+(excerpt in r22_signoff_first.txt). It gave SIGNOFF FAIL with 28 checks
+passed and one failed, clocks:
+
+::
+
+    FAIL  clocks       14 of 16 items passed, 4634 s
+            fail slew/func/TT: 81.761 ps (at most 60), scan_lockup_0/CLK; 1 of 15909 pins over
+            fail slew/shift/TT: 81.761 ps (at most 60), scan_lockup_0/CLK; 1 of 15909 pins over
+
+The leaves of 24 registers held every register's clock pin under the limit.
+The one pin over is the scan lockup latch of chain 0, a DLLx1 on hclk. Its
+clock net is the hclk leaf clknet_1_0__leaf_hclk_regs, whose buffer and its
+seven other sinks stand at the AHB port (74, 7 um), while the latch stood at
+(29.5, 72.4 um), 110 um away. Stitching places a latch beside the first flop
+of the new clock, here u_mesh_store.extent_table[6].min_value[6], but the latch
+is clocked with the flop before it. The mesh table of I35 added the register
+that now follows the hclk flops on chain 0, and in run r21 the next flop stood
+near the port. Sign-off's worst slack was +2.5 ps for setup (hresetn to
+ahb_hresp, hclk, SS) and +7.8 ps for hold (hresetn to h_reset_sync.stage1,
+shift, FF).
+
+The four-state reset simulation (pass) and the scan trace and scan shift
+simulation (8 chains of 1,988 or 1,989 flops, pass) ran after it. The make
+then began the new lockup stage for its remaining scripts, beside the same
+stage started by hand, and was stopped.
+
+Lockup stage
+------------
+
+A stage after the hold stage (flow/eco_lockup.tcl, 5_5_eco_lockup.odb) moves
+each lockup latch onto the flop that drives its D, after checking that both
+are on one clock net, legalizes only the latches, and routes every net again
+as the hold stage does. On r22 it ran from 10:56 to 12:03 at 8 threads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure (flow extraction)
+     - hold stage
+     - lockup stage
+   * - scan_lockup_0 clock wire from its leaf buffer (Manhattan)
+     - 110.1 um
+     - 3.2 um
+   * - scan_lockup_0/CLK slew at SS
+     - 84.7 ps
+     - 11.1 ps
+   * - setup at SS: clk_core, hclk (func)
+     - +24.0, +2.5 ps
+     - +25.3, +2.5 ps
+   * - hold at FF: clk_core, hclk (func); shift
+     - +11.9 ps; not recorded
+     - +12.8, +15.1 ps; +12.8, +10.1 ps
+   * - nets rerouted globally, router markers after the full route
+     - -
+     - 3, 0
+
+The fill, the GDS and the views were then written from the stage's database.

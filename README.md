@@ -161,7 +161,9 @@ Other targets: `make synth`, `make floorplan`, `make place`, `make cts` (the
 tree, then shift-mode hold in a stage of its own), `make global_route`,
 `make route`, `make eco` (hold in shift and func, slew and setup on the routed
 database with extracted parasitics, then every net routed again, then a delay
-cell at each endpoint left within 10 ps of a hold miss and a last full route),
+cell at each endpoint left within 10 ps of a hold miss and a full route, then
+each scan lockup latch moved onto the flop before it in its chain and a last
+full route),
 `make gds`
 (checkpoints under build/flow/), `make views` (LEF abstract, Liberty at SS, TT
 and FF, SPEF, netlist, the SDC of each mode and a shift power report),
