@@ -16,7 +16,9 @@ repeat from an empty folder, r18, in r18_flow.rst and r18_signoff.txt.
 r19, the run of release 1.1, is in r19_release.rst and r19_signoff.txt, and
 r20, the first layout of the RTL fixes after release 1.1, in r20_flow.rst, and
 r21, their layout in the frozen outline, in r21_flow.rst and r21_signoff.txt,
-and r22, all of main with the smaller clock leaves, in r22_flow.rst. The table
+and r22, all of main with the smaller clock leaves and the lockup stage, the
+run of release 1.2, in r22_flow.rst, with its first sign-off in
+r22_signoff_first.txt and its passing sign-off in r22_signoff.txt. The table
 gives the stage reached and the figures at the slow corner (SS, 0.63 V,
 100 C) with the func SDC and 5% derates. Runs r01 to r05 have ideal clocks, r06
 on propagated clocks. Hold is the worse of SS and FF from r08 on. Figures up to
@@ -248,12 +250,21 @@ global routing rest on estimated parasitics.
    * - r22 all of main (I35, I36), leaves of 24, frozen outline, from an
        empty build folder
      - 3c75fa2 (tree stage), views on a3e3484
-     - GDS, views; sign-off not run
+     - GDS, views; sign-off on c2fb117 failed on the lockup latch's clock pin slew
      - +2.5 (hclk, hresetn arc; clk_core +24.0), flow extraction
      - 0.0
      - +11.9 (FF, func), flow extraction
      - 0
      - 0 router markers
+     - 16,519
+   * - r22 with the lockup stage (release 1.2)
+     - aab0538 (lockup stage), sign-off on cf06601
+     - SIGNOFF PASS (29 checks), own scripts pass
+     - +2.5 (hclk, hresetn arc; clk_core +25.3), sign-off
+     - 0.0
+     - +8.9 (FF, shift), sign-off
+     - 0
+     - 0 router markers, 0 deck markers
      - 16,519
 
 r03 and r04 ran on the RTL of commit 485f110 except for one equivalent rewrite

@@ -4,7 +4,7 @@ r22: the RTL of main with leaves of 24 registers, to the views
 Run r22 lays out the RTL of main in the frozen outline: the fixes of review
 items I20 and I23 to I25, the hresetn budget, the mesh table of I35 and the
 first tap job of I36, with clock leaves of at most 24 registers for the clock
-pin slew that failed r21. It is the candidate for release 1.2. It ran from an
+pin slew that failed r21. It is release 1.2. It ran from an
 empty build folder at 8 threads: synthesis to placement from commit 09a28d1's
 checkout, the tree stage with the leaf change (content equal to commit
 3c75fa2), and `make views` from the checkout of main from the tree's scan
@@ -177,3 +177,50 @@ as the hold stage does. On r22 it ran from 10:56 to 12:03 at 8 threads.
      - 3, 0
 
 The fill, the GDS and the views were then written from the stage's database.
+
+Sign-off of release 1.2
+-----------------------
+
+The views after the lockup stage were committed (cf06601), and `make signoff
+THREADS=8` on that commit took every stage as built and ran the sign-off
+command from 12:21 to 13:54 (excerpt in r22_signoff.txt). It gave SIGNOFF
+PASS with 29 checks passed. The own scripts then passed on the same
+database: the four-state reset simulation, the scan trace and shift
+simulation (8 chains of 1,988 or 1,989 flops), the removed layers, the clock
+tree check (322.4 ps of insertion, 49.0 ps of skew, with sign-off's SS
+parasitics), SLVT 2.30% (2,819 of 122,572) at 54.9% utilization, the track
+share (M6 19.2%, M7 29.0%) and the spoiled-input tests of the layout and scan
+checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure (sign-off)
+     - first sign-off
+     - after the lockup stage
+   * - setup WNS func SS, TT, FF
+     - +2.5, +32.2, +48.6 ps
+     - +2.5, +32.2, +48.6 ps
+   * - hold WNS func SS, TT, FF
+     - +22.5, +20.6, +11.9 ps
+     - +23.6, +20.5, +12.8 ps
+   * - hold WNS shift FF
+     - +7.8 ps
+     - +8.9 ps
+   * - worst clock pin slew at TT
+     - 81.761 ps (scan_lockup_0), 1 pin over
+     - 42.5 ps (lanes[0].u_warp_lane.warp[72])
+   * - clk_core, hclk mean arrival at SS
+     - 273.4, 299.5 ps
+     - 273.1, 299.1 ps
+   * - static IR drop, VDD and VSS; power
+     - not kept; 107.4 mW
+     - 2.08%, 1.98%; 107.4 mW
+
+The first sign-off's figures other than its failed item are read from its
+timing tables, which were copied aside before the second run emptied the
+folder. Its grid analysis was not kept. The port register
+window was not extracted from either sign-off, only its pass. A run of
+cf06601 from an empty build folder has not been made.
+

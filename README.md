@@ -11,47 +11,53 @@ fakeram_256x64 macros (luma, chroma and overlay rings and two mesh stores).
 
 ![Routed layout](runs/layout.png)
 
-Release 1.1 (commit 2cd65d6, run r19) is the hand-off of record. One `make
-signoff THREADS=8` from an empty build folder on that commit, in one make
-process, rebuilt the layout to the GDS and the views, and the sign-off command
-gave **SIGNOFF PASS** (29 checks) with every own script passing,
-the clock-tree script included (313.4 ps of insertion, 45.2 ps of skew). Its
-layout is that of runs r17 and r18: the same views and the same recorded
-figures.
+Release 1.2 (run r22) is the hand-off of record. `make signoff THREADS=8` on
+commit cf06601 took every stage of r22's build folder as built, since each
+stage's content stamp matched the checkout, and the sign-off command gave
+**SIGNOFF PASS** (29 checks) with every own script passing (run record r22,
+excerpt r22_signoff.txt, figures in runs/signoff.csv). The release commit
+adds only this README, doc/ and runs/ to cf06601, none of which the flow
+reads. r22 holds every RTL fix made since release 1.1: review items I20 and
+I23 to I25, hresetn on the AHB input budget, the mesh table of I35 and the
+first tap job of I36, so a band picked at or before its cutoff shows its first
+pixel 21 cycles after the pose (24 - k when picked k < 3 cycles before it).
 
-Main has moved on from release 1.1. Directed simulations of its RTL found
-faults that are now fixed (review items I20, I23 to I25 and I36), hresetn
-takes the AHB input budget with its pin between the two outputs that it gates,
-and the mesh table (review item I35) and the first tap job (I36) remove the
-last cases in which a band's first pixel came more than 24 cycles after the
-pose. The release 1.1 layout carries those faults. Run r21 laid out the fixes
-up to I25 and failed sign-off on the clock pin slew at TT (60.339 ps against
-60 ps on 3 of 14,107 pins, run record r21). The tree stage now cuts clock
-leaves at 24 registers, which took the worst pin to 40.0 ps on r21's placement
-by the flow's extraction. Run r22 laid out all of main in the frozen outline
-to the GDS and the views with 0 router markers, and views/ and the pin table
-now hold r22's (commit a3e3484). The sign-off command and the own scripts
-have not yet run on r22, so it is not signed off (run record r22,
-signoff/pending).
+r22 was built in stages, not in one make from an empty folder. Synthesis to
+placement ran from the checkout of commit 09a28d1, the tree stage with the
+clock leaves of 24 registers of commit 3c75fa2, the rest from main, and the
+lockup stage of commit aab0538 was added after r22's first sign-off had failed
+on the lockup latch's clock pin (81.761 ps at TT). Each stage's stamp hashes the
+content of its scripts, settings and input database, and every stamp matched
+cf06601's checkout. A run of cf06601 from an empty build folder has not been
+made.
+
+## Release 1.2
+
+The sign-off of r22 ran from 12:21 to 13:54 in the build folder that the
+flow stages had filled, at 8 threads beside other work, and its rebuilt
+check held the LEF and Liberty under views/ at commit cf06601 equal to the
+views that `make views` wrote there. The figures in the targets table below
+are r22's.
+
+| View | File | Size in release 1.2 (bytes) | Size in release 1.1 (bytes) |
+|---|---|---|---|
+| LEF abstract, seven-metal stack | views/slice_compositor.lef | 62,730 | 62,730 |
+| Liberty at SS, TT, FF | views/slice_compositor_{SS,TT,FF}.lib | 274,079, 273,993, 273,811 | 273,901, 273,812, 273,716 |
+| GDS | build/flow/views/slice_compositor.gds (make views, not committed) | 208,313,936 | 200,020,860 |
+| routed database | build/flow/6_final.odb (not committed) | 470,385,058 | 459,096,068 |
+| netlist | build/flow/views/slice_compositor.v | 14,542,608 | 13,539,310 |
+| SPEF at SS, TT, FF | build/flow/views/slice_compositor_{SS,TT,FF}.spef | 213,075,162 each | 196,071,238 each |
+| SDC of func and shift | build/flow/views/slice_compositor_{func,shift}.sdc | 6,956,278, 172,971 | 6,153,646, 175,215 |
 
 ## Release 1.1
 
-Run r19 ran `make signoff THREADS=8` on commit 2cd65d6 from an empty build
-folder, from 12:27 to 17:18 in one make process that nothing stopped or
-moved, on 8 of the 15 cores with other work on the rest, and ended with
-status 0. The LEF and Liberty under views/ at commit 2cd65d6 equal the views
-that it built, and its recorded figures equal runs/signoff.csv. The figures in the targets table below are
-r19's. The views are those of the table below, built by `make views`.
-
-| View | File | Size in release 1.1 (bytes) | Size in release 1.0 (bytes) |
-|---|---|---|---|
-| LEF abstract, seven-metal stack | views/slice_compositor.lef | 62,730 | 62,730 |
-| Liberty at SS, TT, FF | views/slice_compositor_{SS,TT,FF}.lib | 273,901, 273,812, 273,716 | 274,206, 273,974, 273,764 |
-| GDS | build/flow/views/slice_compositor.gds (make views, not committed) | 200,020,860 | 202,451,530 |
-| routed database | build/flow/6_final.odb (not committed) | 459,096,068 | 459,339,526 |
-| netlist | build/flow/views/slice_compositor.v | 13,539,310 | 14,212,601 |
-| SPEF at SS, TT, FF | build/flow/views/slice_compositor_{SS,TT,FF}.spef | 196,071,238 each | 197,001,502 each |
-| SDC of func and shift | build/flow/views/slice_compositor_{func,shift}.sdc | 6,153,646, 175,215 | 6,149,607, 176,577 |
+Release 1.1 is commit 2cd65d6. Run r19 ran `make signoff THREADS=8` on it
+from an empty build folder, from 12:27 to 17:18 in one make process that
+nothing stopped or moved, and ended with status 0 and SIGNOFF PASS (29
+checks), with the clock-tree script at 313.4 ps of insertion and 45.2 ps of
+skew. Its views are those of commit 2cd65d6. Its layout carries the faults of
+review items I20, I23 to I25, I35 and I36, and times hresetn 0.1 ns after the
+hclk edge.
 
 ## Release 1.0
 
@@ -70,36 +76,36 @@ is expected to give the same databases.
 
 ## Targets and results
 
-Figures are of release 1.1 (run r19 on commit 2cd65d6, run record r19), with
-run r21 (commit b2f0541, sign-off on c940322, run record r21) beside them. r21
-is not released, since its sign-off failed on the clock pin slew. Timing
-figures are from sign-off with extracted parasitics and 5% derates, and rest
-on the typical-only SRAM view, so paths through the macros are estimates.
+Figures are of release 1.2 (run r22, sign-off on commit cf06601, run record
+r22), with release 1.1 (run r19 on commit 2cd65d6, run record r19) beside
+them. Timing figures are from sign-off with extracted parasitics and 5%
+derates, and rest on the typical-only SRAM view, so paths through the macros
+are estimates.
 
-| Target | Specification | Release 1.1 (r19) | Run r21 |
+| Target | Specification | Release 1.2 (r22) | Release 1.1 (r19) |
 |---|---|---|---|
-| clk_core setup at SS with OCV | 1.111 ns (900 MHz) | worst slack +31.9 ps at SS, +230.7 ps at TT, +311.4 ps at FF (func); TNS 0 | +4.3 ps at SS (hresetn to ahb_hresp; registers +11.6 ps), +32.6 ps at TT, +48.2 ps at FF; TNS 0 |
-| hclk | 3.333 ns (300 MHz) | met in every mode and corner (sign-off slack) | met |
-| hold at SS, TT and FF | 8 ps uncertainty | func: +29.1, +21.6, +11.5 ps; shift: +17.6, +21.6, +11.5 ps | func +32.0, +21.7, +7.5; shift +28.4, +21.7, +7.5 ps |
-| clk_core insertion delay, skew | at most 350 ps, 80 ps | 313.4 ps, 45.2 ps (own script, late arrivals with derates, sign-off SS parasitics); sign-off's clocks check: mean 268.8 ps | 315.4 ps, 45.4 ps (own script); sign-off: mean 270.0 ps, skew 39.3 ps |
-| port registers | within 5% of the period of the mean arrival | 15.6 ps clk_core, 1.6 ps hclk (sign-off clocks check, SS) | 12.0 ps, the worse clock |
-| clock pin slew at TT | at most 60 ps | 59.96 ps (sign-off clocks check) | **60.339 ps**, 3 of 14,107 pins over |
+| clk_core setup at SS with OCV | 1.111 ns (900 MHz) | worst slack +2.5 ps at SS (hresetn to ahb_hresp, hclk; registers +25.3 ps), +32.2 ps at TT, +48.6 ps at FF (func); TNS 0 | +31.9 ps at SS, +230.7 ps at TT, +311.4 ps at FF (func); TNS 0 |
+| hclk | 3.333 ns (300 MHz), AHB 1.6 ns in and out | met in every mode and corner, hresetn included at the AHB budget (sign-off slack) | met, with hresetn timed 0.1 ns after the hclk edge |
+| hold at SS, TT and FF | 8 ps uncertainty | func: +23.6, +20.5, +12.8 ps; shift: +16.1, +18.8, +8.9 ps | func: +29.1, +21.6, +11.5 ps; shift: +17.6, +21.6, +11.5 ps |
+| clk_core insertion delay, skew | at most 350 ps, 80 ps | 322.4 ps, 49.0 ps (own script, late arrivals with derates, sign-off SS parasitics); sign-off's clocks check: mean 273.1 ps | 313.4 ps, 45.2 ps; mean 268.8 ps |
+| port registers | within 5% of the period of the mean arrival | pass (sign-off clocks check; the window was not extracted for r22) | 15.6 ps clk_core, 1.6 ps hclk |
+| clock pin slew at TT | at most 60 ps | 42.5 ps (sign-off clocks check, lanes[0].u_warp_lane.warp[72]) | 59.96 ps |
 | slew | 0.32 ns | no pin over (sign-off electrical) | no pin over |
-| SLVT share | at most 25% of cells | 2.30% (2,661 of 115,524) | 1.71% (1,972 of 115,600) |
-| outline | 1.6:1, 50% starting utilization | die 312.336 x 195.210 um, core 308.232 x 190.890 um, 50.1% at the start, 52.7% final | the same die and core, 52.7% final |
+| SLVT share | at most 25% of cells | 2.30% (2,819 of 122,572) | 2.30% (2,661 of 115,524) |
+| outline | 1.6:1, 50% starting utilization | die 312.336 x 195.210 um, core 308.232 x 190.890 um, 52.0% at the start, 54.9% final | the same die and core, 50.1% at the start, 52.7% final |
 | M6, M7 grid track share | at most 20%, 30% | 19.2%, 29.0% on the final database | 19.2%, 29.0% |
-| static IR drop | at most 2.5% per rail | 2.12% (14.9 mV) on VDD, 1.92% (13.4 mV) on VSS at 106.1 mW | 2.09% (14.6 mV), 1.92% (13.4 mV) at 105.9 mW |
+| static IR drop | at most 2.5% per rail | 2.08% (14.6 mV) on VDD, 1.98% (13.9 mV) on VSS at 107.4 mW | 2.12% (14.9 mV), 1.92% (13.4 mV) at 106.1 mW |
 | removed layers M8, M9, V7, V8, V9 | no shape in the GDS | none (own check on 6_final.gds) | none |
 | router and deck | no marker | 0 router markers; 0 deck markers in the judged rules; LVS passes | the same |
-| cells | about 52,000 placed (estimate) | 106,734 synthesized, 115,524 placed (without taps and fill), at LANES = 1; hold cells 4,876 | 107,019 synthesized, 115,600 placed |
-| scan | 8 balanced chains | 8 chains of 1,766 or 1,767 flops, all eight shift through in simulation | 8 chains of 1,763 or 1,764 flops, all eight shift through in simulation |
+| cells | about 52,000 placed (estimate) | 113,433 synthesized, 122,572 placed (without taps and fill), at LANES = 1 | 106,734 synthesized, 115,524 placed; hold cells 4,876 |
+| scan | 8 balanced chains | 8 chains of 1,988 or 1,989 flops, all eight shift through in simulation | 8 chains of 1,766 or 1,767 flops |
 | throughput | band_cycles less held cycles, x LANES / 8192, at most 1.01 | 8192 x 1 / 8192 = 1.00 (bench) | 1.00 |
-| pose to first pixel | at most 24 cycles | 21 cycles on the bench's bands; up to 45 for a band picked fewer than about 21 cycles before its cutoff (review item I25, not in release 1.1's bench) | 21 to 24 on its bench; up to 44 - k after an entry write, rewrite or commit shortly before the pick (mended on main by I35) |
+| pose to first pixel | at most 24 cycles | 21 cycles for a band picked 3 or more cycles before its cutoff, 24 - k for k < 3 (bench, test=late from k = 0 to 64) | 21 cycles on the bench's bands; up to 45 for a band picked shortly before its cutoff (I25), 25 where the first taps span two words of a ring macro (I36) |
 | bench, gate simulation | every run passes | 16 bench runs and 24 gate-level runs pass | the same |
-| mutants | 85% and 70% caught | 93.3% and 95.0% | 93.3% and 95.0% |
-| coverage | 90% lines and branches | 98.9% lines, 99.1% branches | 98.8%, 98.9% |
+| mutants | 85% and 70% caught | 96.7% and 95.0% (survivors 8 and 107) | 93.3% and 95.0% |
+| coverage | 90% lines and branches | pass (sign-off coverage check); 98.9% lines and 99.1% branches in the function group on commit c56ae5c, with the same RTL and bench | 98.9% lines, 99.1% branches |
 | equivalence, LVS | pass | pass | pass |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS (make signoff from an empty build folder) | SIGNOFF FAIL on the clock pin slew at TT (28 checks pass) |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks) | SIGNOFF PASS (make signoff from an empty build folder) |
 
 LANES is 1: the first synthesis gave 141,586 cells at two lanes and 106,669 at
 one, and one lane comes nearest the planned size, which is corrected to the
@@ -109,13 +115,13 @@ synthesized figure (run record r01 and r02).
 
 | Item | Figure | Cause | Next |
 |---|---|---|---|
-| layout of main | run r22 (all of main, frozen outline): flow to the GDS and views, setup +24.0 ps (clk_core) and +2.5 ps (hclk, the hresetn arc) at SS and hold +11.9 ps at FF by the flow's extraction, 0 router markers | the sign-off command and the own scripts have not run on it | `make signoff THREADS=8` in r22's build folder, then release 1.2 |
-| clock pin slew at TT | 60.339 ps against 60 ps on 3 of 14,107 pins in run r21; 40.0 ps on r21's placement with leaves of 24 (flow extraction, not sign-off) | r21's leaves of 32 registers were routed as chains on M2 and M3 (run record r22) | leaves of 24 in r22; to be confirmed by sign-off; in signoff/pending |
-| pose to first pixel in release 1.1 and run r21 | up to 45 cycles for a band picked shortly before its cutoff (44 - k in r21 after an entry write, rewrite or commit shortly before the pick), and one cycle over the figure where the first taps span two words of a ring macro (25 at k = 0) | the scan ahead of the pick (I25, I26, I32, I33) and the emptied bank windows (I36) | fixed on main by the mesh table (I35) and the first tap job (I36), laid out in r22, not yet signed off |
-| hclk mean arrival | 25 ps after clk_core's at SS (run r21; 27 ps in release 1.1) | the hclk chain is sized on the tree stage's estimate, which runs above extraction | left as it is; shift hold between the clocks passes |
-| bench run time | the 12 runs took 47 s in the sign-off bench check on 4 cores beside a layout run, where the sign-off command advises at most 40 s | the runs of I35, M1 and I36 (test=late, test=rows, test=reset_core) | gate simulation and mutants take longer; shorten the runs |
+| hclk mean arrival | 26.0 ps after clk_core's at SS (release 1.2; 27 ps in release 1.1) | the hclk chain is sized on the tree stage's estimate, which runs above extraction | left as it is; shift hold between the clocks passes |
+| bench run time | the 12 runs took 44 s in release 1.2's sign-off bench check beside other work, where the sign-off command advises at most 40 s | the runs of I35, M1 and I36 (test=late, test=rows, test=reset_core) | gate simulation and mutants take longer; shorten the runs |
 | BAND_ENTRY write of valid 0 in the cycle of the entry's release | the bench saw the removed entry picked on the RTL of commit b2f0541, where the interface leaves an entry written in the cycle of the pick out of it | the table takes a software write one cycle after the register file executes it (read in register_file, not traced further) | not investigated; the bench removes entries two or more cycles before their release |
 | LANES = 2 | one bench run (test=lanes, make test-lanes) | the other runs expect one lane's timing, and sign-off builds LANES = 1 only | none |
+| lockup latch placement in stitching | stitching places a lockup latch beside the first flop of the next clock, 110 um from its clock leaf in r22 (81.761 ps at its clock pin at TT before the lockup stage) | the latch is clocked from the leaf of the flop before it | the lockup stage moves it after routing (11.1 ps at SS by the flow's extraction); stitching itself is unchanged, since a change there reruns every stage from placement |
+| synthesis hang in a CI rehearsal | once, Yosys's abc step stopped with Yosys waiting on the abc pipe and yosys-abc waiting on its input, both idle for an hour | not traced; that rehearsal ran with an emptied environment, and the rerun with the usual one passed | none; a hang leaves CI without a pass |
+| thin timing margins | setup +2.5 ps on hresetn to ahb_hresp at SS, hold +8.9 ps on hresetn to h_reset_sync.stage1 in shift at FF (release 1.2 sign-off) | the combinational hresetn arc takes the whole AHB budget less 0.1 ns, and its hold cells lengthen it | both meet their limits; none |
 
 ## Layout of the repository
 
@@ -183,9 +189,14 @@ r19, took 4 hours 51 minutes beside run r20 and other work on the remaining
 cores: the flow to the GDS 3 hours 13 minutes, the views 10, the sign-off
 command about 75 and the own scripts 13. Run r21 took 3 hours 30 minutes from
 an empty build folder to its views on 12 cores beside other work, and the
-sign-off command about 95 minutes (run record r21). `.ci/run` took 20 minutes 23 seconds on 3 of the
-15 cores beside r21's sign-off, from a clean clone of commit d49ef38 with an
-empty HOME, and every step of `make test` passed.
+sign-off command about 95 minutes (run record r21). The stages of release
+1.2's run, r22, took 6 hours 38 minutes of wall time at 8 threads beside
+other work, in the pieces that its run record lists: 5 hours 17 minutes to
+the first views, then 81 minutes for the lockup stage, the fill, the GDS and
+the views again. Its sign-off command took 93 minutes and the own scripts
+about 15. `.ci/run` took 11 minutes 12 seconds on 7 of the 15 cores
+beside r22's sign-off, from a clean clone of commit 04ec3c0 (cf06601 with run
+test=pick_writes) with an empty HOME, and every step of `make test` passed.
 
 RTL freeze: the RTL is that of commit 485f110 with two changes, the hresetn
 gate on ahb_hreadyout and ahb_hresp (review item C6, commit 267f045) and the
