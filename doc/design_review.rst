@@ -761,6 +761,28 @@ statements that I25 to I34 added on the scan are no longer in the documents.
        not, each held to its exact first disp_valid. Run test=lanes (make
        test-lanes): first jobs with lanes apart in one or two passes, up to
        8 pixels apart. Both fail on the RTL before the fix.
+   * - I37
+     - The interface left an entry that software writes in the cycle of the
+       pick out of that pick, and it takes the cycle of a write to be the cycle
+       in which the core side executes it. The register file registers the
+       BAND_ENTRY write, so the table takes it one cycle after its execution.
+       An entry removed or rewritten by a write executed in the cycle of its
+       pick is picked with its old contents, its band runs and BANDS_DONE
+       counts it. A write executed one cycle earlier leaves the entry out.
+     - low
+     - The interface now states that a write executed in cycle E reaches the
+       table in E + 1, where it leaves the entry out of the pick, and that the
+       new contents can be picked from E + 2. The RTL is unchanged, because
+       software cannot place the cycle of execution, so a write close to the
+       pick is a race with either timing, and leaving the entry out in E as
+       well would put the register decode into the pick path.
+     - Run test=pick_writes: a write of valid 0, and one of valid 1 with
+       another band and a later deadline, executed 3 cycles before to 3
+       cycles after the cycle in which the entry would be picked, each
+       followed by a read of BAND_BUSY, the bands that leave checked against
+       the model and every counter read once those bands have left. It is not
+       among the sign-off runs. The same run, with the entry expected to be left out by
+       a write executed in the cycle of the pick, fails at that write.
 
 Mesh table review
 -----------------

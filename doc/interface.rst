@@ -523,13 +523,16 @@ clears its valid bit. While no band is in process, an entry is picked in the
 first cycle in which it is valid and released. The one exception is an entry
 with n = 0 before the first mesh commit after reset has taken effect, which is
 picked only from 18 cycles after the core side executes a commit that is
-accepted (see Mesh load and commit). An entry that software writes in
-the cycle of the pick is left out of that pick. A band stays in process until
-its last tap read has been issued, and the next pick may follow at once. When
-the last tap read is issued, at most 32 of the band's beats remain to be
-accepted. When the picked band has n = 0 and a pending mesh commit can take
-effect (see Mesh load and commit), the commit takes effect three cycles after
-the pick, and the band uses the new mesh.
+accepted (see Mesh load and commit). A BAND_ENTRY write that the core side
+executes in cycle E reaches the table in E + 1. The entry that it writes is left
+out of a pick in E + 1, and its new contents can be picked from E + 2. If the
+entry was picked in E or earlier, its band runs with the contents it was picked
+with, and the write leaves the entry with the written valid bit, band and
+deadline. A band stays in process until its last tap read has been issued, and
+the next pick may follow at once. When the last tap read is issued, at most 32
+of the band's beats remain to be accepted. When the picked band has n = 0 and a
+pending mesh commit can take effect (see Mesh load and commit), the commit takes
+effect three cycles after the pick, and the band uses the new mesh.
 
 Binding
 ~~~~~~~
@@ -1091,12 +1094,15 @@ depends on that cycle, either of the outcomes given is correct.
        that cycle. It writes its band in a later cycle into the lowest-numbered
        invalid entry at that time
    * - software entry write and pick of the same entry
-     - the entry is left out of that pick and can be picked in a later cycle
-       with its new contents
+     - a write that the core side executes in the cycle before the pick leaves
+       the entry out of that pick, and the entry can be picked in a later cycle
+       with its new contents. A write executed in the cycle of the pick or
+       later does not change that pick (see Pick and retire)
    * - software entry write and retire of the same entry
-     - the software write takes effect and the entry keeps the written valid
-       bit, so a valid written entry stays valid, while the picked band goes on
-       with the contents it was picked with
+     - a write that the core side executes in the cycle of the pick reaches the
+       table in the retire cycle. The software write takes effect and the entry
+       keeps the written valid bit, so a valid written entry stays valid, while
+       the picked band goes on with the contents it was picked with
    * - generator write and retire
      - they never meet on one entry, because the generator writes only invalid
        entries

@@ -1754,6 +1754,114 @@ def timed_writes(run, active):
     return picks.plans
 
 
+def rows_in_place(run, mesh):
+    """Commits the mesh and sends luma rows 0 to 7 and overlay rows 0 to 3.
+    Returns a time 1000 cycles after the last of them is resident."""
+    run.load_mesh(mesh)
+    run.write("MESH_COMMIT", 1)
+    begin = run.now + 300
+    run.camera_rows(range(0, 8), begin)
+    run.overlay_rows(range(0, 4), begin)
+    line = run.timeline(lambda plan: mesh, [])
+    line.run(begin, begin + 8000, 0)
+    return max(line.luma_since[7], line.chroma_since[3], line.overlay_since[3]) + 1000
+
+
+class PickWrites:
+    """A BAND_ENTRY write to the only entry of the table, which the bench
+    times to be executed offset cycles from the cycle P in which the entry
+    would be picked, LEAD cycles before its cutoff. A removal writes valid 0.
+    A rewrite writes band 0 with a deadline REWRITE_DELAY cycles later, which
+    is released after band 1 has ended, so that both bands run where band 1
+    is picked."""
+
+    INDEX = 4
+    OLD_BAND = 1
+    NEW_BAND = 0
+    LEAD = 10
+    REWRITE_DELAY = BAND_CYCLES + 800
+    ROW_OFFSET = 1.3
+
+    def __init__(self, run, mesh):
+        self.run = run
+        self.mesh = mesh
+        self.plans = []
+        run.write("RELEASE_LEAD", run.registers["CUTOFF_LEAD"] + self.LEAD)
+        run.op(OP_CALIBRATE, cost=CALIBRATE_CYCLES)
+
+    def warp(self, band):
+        """Source rows 1 to 5 for either band, in another column for each
+        sample, so that a band bound to the wrong sample would show it."""
+        column_offset = -2.25 + 0.375 * (len(self.run.poses) % 5)
+        return (q20(1.0), 0, q10(column_offset), 0, q20(1.0), q10(self.ROW_OFFSET - 4 * band))
+
+    def trial(self, offset, rewrite):
+        run = self.run
+        cutoff_lead = run.registers["CUTOFF_LEAD"]
+        cutoff = run.now + 5 * ACCESS_CYCLES + TIMED_LEAD + self.LEAD
+        deadline = cutoff + cutoff_lead
+        pick = cutoff - self.LEAD
+        written = pick + offset
+        run.write("BAND_DEADLINE", deadline)
+        run.write("BAND_ENTRY", 1 << 31 | self.INDEX << 16 | self.OLD_BAND)
+        run.pose(cutoff - 2, cutoff - 37, self.warp(self.OLD_BAND), probe=True)
+
+        # The write reaches the table in the cycle after its execution, which
+        # leaves the entry out of that cycle's pick, and the written contents
+        # can be picked from the cycle after that.
+        entries = [Entry(run.now, self.OLD_BAND, deadline, removed=written + 1)]
+        value = self.INDEX << 16
+        wanted = [(self.OLD_BAND, pick)] if offset >= 0 else []
+        if rewrite:
+            later = deadline + self.REWRITE_DELAY
+            later_cutoff = later - cutoff_lead
+            run.write("BAND_DEADLINE", later)
+            run.pose(later_cutoff - 2, later_cutoff - 37, self.warp(self.NEW_BAND), probe=True)
+            entries.append(Entry(written + 2, self.NEW_BAND, later))
+            value |= 1 << 31 | self.NEW_BAND
+            wanted.append((self.NEW_BAND, later_cutoff - self.LEAD))
+
+        line = run.timeline(lambda plan: self.mesh, entries, camera_from=len(run.camera),
+                            overlay_from=len(run.overlay))
+        plans = line.run(run.now, cutoff + self.REWRITE_DELAY + 2 * BAND_CYCLES, 2, resident=list(range(8)))
+        if ([(p.band, p.pick) for p in plans] != wanted
+                or any(p.started_by_latest or p.result.binding.case != "normal" for p in plans)):
+            raise ScenarioError(f"write {offset} cycles from the pick: bands {[(p.band, p.pick) for p in plans]}")
+
+        run.timed_write("BAND_ENTRY", value, written, pick)
+        run.wait_time(pick + 300)
+        run.read("STATUS", int(offset >= 0) << 3, mask=0b1000)
+        for plan in plans:
+            run.expect(plan, self.mesh, probe=True, exact=True)
+        run.wait_time((plans[-1].leave if plans else pick) + 200, check=False)
+        run.wait_bands(len(run.bands))
+        run.read_counters(run.counters)
+        self.plans += plans
+
+
+def pick_writes(store):
+    """A BAND_ENTRY write of valid 0, then one of valid 1 with a new band and
+    deadline, executed 3 cycles before to 3 cycles after the cycle in which
+    the entry would be picked. The bands that are picked must leave and no
+    other, and BAND_BUSY and the counters are read after every write."""
+    run = Run("pick_writes", 0x3E4F5A6B, store)
+    mesh = standard_mesh()
+    begin = rows_in_place(run, mesh)
+
+    # band 0 makes the committed mesh active
+    first = pick_sweep(run, mesh, 0, (64,), begin, list(range(8)))
+    finish(run, first, lambda plan: mesh, probe=True, exact=True)
+    run.wait_time(first[0].leave + 200, check=False)
+
+    writes = PickWrites(run, mesh)
+    for rewrite in (False, True):
+        for offset in range(-3, 4):
+            writes.trial(offset, rewrite)
+    run.op(OP_LATENCY)
+    run.read("STATUS", 0b000, mask=0xF)
+    return run, first + writes.plans
+
+
 def zigzag_mesh():
     """Horizontal offsets of alternating sign that grow from 300 to 1180 pixels
     along and down the mesh, so that neighbouring nodes differ by 645 to 2315
@@ -1775,14 +1883,7 @@ def lanes(store):
     (make test-lanes) and is not one of the sign-off runs."""
     run = Run("lanes", 0x2C3D4E5F, store)
     mesh = model.zero_mesh()
-    run.load_mesh(mesh)
-    run.write("MESH_COMMIT", 1)
-    begin = run.now + 300
-    run.camera_rows(range(0, 8), begin)
-    run.overlay_rows(range(0, 4), begin)
-    line = run.timeline(lambda plan: mesh, [])
-    line.run(begin, begin + 8000, 0)
-    begin = max(line.luma_since[7], line.chroma_since[3], line.overlay_since[3]) + 1000
+    begin = rows_in_place(run, mesh)
     resident = list(range(0, 8))
 
     # scale and column offset (pixels) of band 0 on the zero mesh
@@ -1832,7 +1933,7 @@ def lanes(store):
 def main():
     store = BeatStore()
     builders = [workload, fallback, frame, overlay_gap, rows, backpressure, reset_core, reset_host, reset_both,
-                entries, late, lanes]
+                entries, late, lanes, pick_writes]
     runs = []
     for builder in builders:
         run, plans = builder(store)

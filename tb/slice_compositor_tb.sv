@@ -1262,8 +1262,7 @@ module slice_compositor_tb;
     host_align(executed - write_lag);
     ahb_write(address, data, RESP_OKAY);
     if (pick != 0)
-      $display("write 0x%08x to 0x%03x timed for timebase %0d, pick %0d cycles later", data, address, executed,
-               pick - executed);
+      $display("write 0x%08x to 0x%03x timed for timebase %0d, pick at %0d", data, address, executed, pick);
     else
       $display("write 0x%08x to 0x%03x timed for timebase %0d", data, address, executed);
   endtask
