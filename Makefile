@@ -315,9 +315,9 @@ FORCE:
 SIGNOFF_CONFIG = signoff/slice_compositor.toml
 SIGNOFF_OUT   ?= build/signoff
 
-.PHONY: test test-model test-signoff test-lanes test-early signoff reset-x test-reset-x
+.PHONY: test test-model test-signoff test-lanes test-pick-writes test-early signoff reset-x test-reset-x
 
-test: test-model test-signoff test-lanes test-reset-x ci-place test-early test-checks
+test: test-model test-signoff test-lanes test-pick-writes test-reset-x ci-place test-early test-checks
 
 test-model:
 	python3 -m pytest -q tests
@@ -331,6 +331,10 @@ test-signoff:
 # and clock gate models of the reset simulation, and runs test=lanes: the
 # taps of two lanes far apart in one ring macro and picks shortly before the
 # cutoff. The run must end with BENCH PASS and no failure.
+BENCH_VERILATOR = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+  -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique \
+  --build-jobs $(THREADS) --top-module slice_compositor_tb -o bench \
+  tests/reset_x/ICGx1_ASAP7_75t_L.v tests/reset_x/fakeram_256x64.v
 LANES_DIR     = build/lanes
 LANES_TIMEOUT = 300
 
@@ -339,10 +343,7 @@ test-lanes:
 	cp $(RTL_FILES) $(LANES_DIR)/rtl/
 	sed -i 's/^  parameter LANES = 1$$/  parameter LANES = 2/' $(LANES_DIR)/rtl/slice_compositor.v
 	grep -q '^  parameter LANES = 2$$' $(LANES_DIR)/rtl/slice_compositor.v
-	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
-	  -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique --build-jobs $(THREADS) \
-	  --Mdir $(LANES_DIR)/obj --top-module slice_compositor_tb -o bench \
-	  tests/reset_x/ICGx1_ASAP7_75t_L.v tests/reset_x/fakeram_256x64.v \
+	$(BENCH_VERILATOR) --Mdir $(LANES_DIR)/obj \
 	  $(addprefix $(LANES_DIR)/rtl/,$(notdir $(RTL_FILES))) tb/slice_compositor_tb.sv \
 	  > $(LANES_DIR)/build.log 2>&1 || { tail -n 20 $(LANES_DIR)/build.log; exit 1; }
 	{ timeout $(LANES_TIMEOUT) $(LANES_DIR)/obj/bench +test=lanes +period_ns=1.111 || \
@@ -350,6 +351,22 @@ test-lanes:
 	grep -E 'MISMATCH|ERROR|first disp_valid|BENCH' $(LANES_DIR)/lanes.log
 	grep -q '^BENCH PASS$$' $(LANES_DIR)/lanes.log
 	! grep -q -E 'BENCH FAIL|%Error|Assertion failed' $(LANES_DIR)/lanes.log
+
+# software entry writes around the pick
+# Run test=pick_writes stays out of the sign-off bench, whose run time is
+# already near the command's advice, so it gets a LANES = 1 build of its own.
+PICK_DIR = build/pick_writes
+
+test-pick-writes:
+	@mkdir -p $(PICK_DIR)
+	$(BENCH_VERILATOR) --Mdir $(PICK_DIR)/obj \
+	  $(RTL_FILES) tb/slice_compositor_tb.sv \
+	  > $(PICK_DIR)/build.log 2>&1 || { tail -n 20 $(PICK_DIR)/build.log; exit 1; }
+	{ timeout $(LANES_TIMEOUT) $(PICK_DIR)/obj/bench +test=pick_writes +period_ns=1.111 || \
+	    echo "BENCH FAIL: the bench ended with status $$?"; } > $(PICK_DIR)/pick_writes.log 2>&1
+	grep -E 'MISMATCH|ERROR|pick at|BENCH' $(PICK_DIR)/pick_writes.log
+	grep -q '^BENCH PASS$$' $(PICK_DIR)/pick_writes.log
+	! grep -q -E 'BENCH FAIL|%Error|Assertion failed' $(PICK_DIR)/pick_writes.log
 
 test-early: $(FLOW_DIR)/4_2_scan_stitch.odb
 	signoff run $(SIGNOFF_CONFIG) --early $< --out $(SIGNOFF_OUT)/early

@@ -780,9 +780,10 @@ statements that I25 to I34 added on the scan are no longer in the documents.
        another band and a later deadline, executed 3 cycles before to 3
        cycles after the cycle in which the entry would be picked, each
        followed by a read of BAND_BUSY, the bands that leave checked against
-       the model and every counter read once those bands have left. It is not
-       among the sign-off runs. The same run, with the entry expected to be left out by
-       a write executed in the cycle of the pick, fails at that write.
+       the model and every counter read once those bands have left. It runs
+       in make test (make test-pick-writes), outside the sign-off bench. The
+       same run, with the entry expected to be left out by a write executed in
+       the cycle of the pick, fails at that write.
 
 Mesh table review
 -----------------

@@ -114,7 +114,7 @@ synthesized figure (run record r01 and r02).
 | pose to first pixel in release 1.1 and run r21 | up to 45 cycles for a band picked shortly before its cutoff (44 - k in r21 after an entry write, rewrite or commit shortly before the pick), and one cycle over the figure where the first taps span two words of a ring macro (25 at k = 0) | the scan ahead of the pick (I25, I26, I32, I33) and the emptied bank windows (I36) | fixed on main by the mesh table (I35) and the first tap job (I36), laid out in r22, not yet signed off |
 | hclk mean arrival | 25 ps after clk_core's at SS (run r21; 27 ps in release 1.1) | the hclk chain is sized on the tree stage's estimate, which runs above extraction | left as it is; shift hold between the clocks passes |
 | bench run time | the 12 runs took 47 s in the sign-off bench check on 4 cores beside a layout run, where the sign-off command advises at most 40 s | the runs of I35, M1 and I36 (test=late, test=rows, test=reset_core) | gate simulation and mutants take longer; shorten the runs |
-| BAND_ENTRY write in the cycle of the pick | a removal or rewrite executed in the cycle of the pick leaves the entry picked with its old contents, and one executed a cycle earlier leaves it out (run test=pick_writes, offsets -3 to +3) | the register file registers the write, so the table takes it one cycle after its execution (review item I37) | the interface states the cycles, and the RTL is unchanged. test=pick_writes is not among the sign-off runs, whose bench time is already over the advice |
+| BAND_ENTRY write in the cycle of the pick | a removal or rewrite executed in the cycle of the pick leaves the entry picked with its old contents, and one executed a cycle earlier leaves it out (run test=pick_writes, offsets -3 to +3) | the register file registers the write, so the table takes it one cycle after its execution (review item I37) | the interface states the cycles, and the RTL is unchanged. test=pick_writes runs in make test (`make test-pick-writes`), outside the sign-off bench, whose run time is near the advice |
 | LANES = 2 | one bench run (test=lanes, make test-lanes) | the other runs expect one lane's timing, and sign-off builds LANES = 1 only | none |
 
 ## Layout of the repository
@@ -148,7 +148,8 @@ signoff/slice_compositor.toml` counts as signed off.
 
 runs the model unit tests, `signoff run --only lock,design,bench,mutants,coverage`, the
 bench built with LANES = 2 on run test=lanes (`make test-lanes`, Verilator, since
-sign-off builds the bench at LANES = 1 only), the
+sign-off builds the bench at LANES = 1 only), the bench at LANES = 1 on run
+test=pick_writes (`make test-pick-writes`), the
 four-state reset simulation (Icarus, tests/reset_x), the flow
 through global placement and scan stitching with its constraint, macro, supply and
 floorplan checks, `signoff run --early` on the placed database, and the own checks
