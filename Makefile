@@ -321,9 +321,9 @@ FORCE:
 SIGNOFF_CONFIG = signoff/slice_compositor.toml
 SIGNOFF_OUT   ?= build/signoff
 
-.PHONY: test test-model test-signoff test-lanes test-early signoff reset-x test-reset-x
+.PHONY: test test-model test-signoff test-lanes test-pick-writes test-early signoff reset-x test-reset-x
 
-test: test-model test-signoff test-lanes test-reset-x ci-place test-early test-checks
+test: test-model test-signoff test-lanes test-pick-writes test-reset-x ci-place test-early test-checks
 
 test-model:
 	python3 -m pytest -q tests
@@ -337,25 +337,40 @@ test-signoff:
 # and clock gate models of the reset simulation, and runs test=lanes: the
 # taps of two lanes far apart in one ring macro and picks shortly before the
 # cutoff. The run must end with BENCH PASS and no failure.
-LANES_DIR     = build/lanes
-LANES_TIMEOUT = 300
+BENCH_VERILATOR = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+  -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique \
+  --build-jobs $(THREADS) --top-module slice_compositor_tb -o bench \
+  tests/reset_x/ICGx1_ASAP7_75t_L.v tests/reset_x/fakeram_256x64.v
+BENCH_TIMEOUT = 300
+
+# bench build and one run: folder, RTL files, test name, log lines to show
+define bench_run
+$(BENCH_VERILATOR) --Mdir $(1)/obj $(2) tb/slice_compositor_tb.sv \
+  > $(1)/build.log 2>&1 || { tail -n 20 $(1)/build.log; exit 1; }
+{ timeout $(BENCH_TIMEOUT) $(1)/obj/bench +test=$(3) +period_ns=1.111 || \
+    echo "BENCH FAIL: the bench ended with status $$?"; } > $(1)/$(3).log 2>&1
+grep -E 'MISMATCH|ERROR|$(4)|BENCH' $(1)/$(3).log
+grep -q '^BENCH PASS$$' $(1)/$(3).log
+! grep -q -E 'BENCH FAIL|%Error|Assertion failed' $(1)/$(3).log
+endef
+
+LANES_DIR = build/lanes
 
 test-lanes:
 	@mkdir -p $(LANES_DIR)/rtl
 	cp $(RTL_FILES) $(LANES_DIR)/rtl/
 	sed -i 's/^  parameter LANES = 1$$/  parameter LANES = 2/' $(LANES_DIR)/rtl/slice_compositor.v
 	grep -q '^  parameter LANES = 2$$' $(LANES_DIR)/rtl/slice_compositor.v
-	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
-	  -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique --build-jobs $(THREADS) \
-	  --Mdir $(LANES_DIR)/obj --top-module slice_compositor_tb -o bench \
-	  tests/reset_x/ICGx1_ASAP7_75t_L.v tests/reset_x/fakeram_256x64.v \
-	  $(addprefix $(LANES_DIR)/rtl/,$(notdir $(RTL_FILES))) tb/slice_compositor_tb.sv \
-	  > $(LANES_DIR)/build.log 2>&1 || { tail -n 20 $(LANES_DIR)/build.log; exit 1; }
-	{ timeout $(LANES_TIMEOUT) $(LANES_DIR)/obj/bench +test=lanes +period_ns=1.111 || \
-	    echo "BENCH FAIL: the bench ended with status $$?"; } > $(LANES_DIR)/lanes.log 2>&1
-	grep -E 'MISMATCH|ERROR|first disp_valid|BENCH' $(LANES_DIR)/lanes.log
-	grep -q '^BENCH PASS$$' $(LANES_DIR)/lanes.log
-	! grep -q -E 'BENCH FAIL|%Error|Assertion failed' $(LANES_DIR)/lanes.log
+	$(call bench_run,$(LANES_DIR),$(addprefix $(LANES_DIR)/rtl/,$(notdir $(RTL_FILES))),lanes,first disp_valid)
+
+# software entry writes around the pick
+# Run test=pick_writes stays out of the sign-off bench, whose run time is
+# already near the command's advice, so it gets a LANES = 1 build of its own.
+PICK_DIR = build/pick_writes
+
+test-pick-writes:
+	@mkdir -p $(PICK_DIR)
+	$(call bench_run,$(PICK_DIR),$(RTL_FILES),pick_writes,pick at)
 
 test-early: $(FLOW_DIR)/4_2_scan_stitch.odb
 	signoff run $(SIGNOFF_CONFIG) --early $< --out $(SIGNOFF_OUT)/early

@@ -11,7 +11,7 @@ fakeram_256x64 macros (luma, chroma and overlay rings and two mesh stores).
 
 ![Routed layout](runs/layout.png)
 
-Release 1.2 (run r22) is the hand-off of record. `make signoff THREADS=8` on
+Release 1.2 (commit 06f1438, run r22) is the hand-off of record. `make signoff THREADS=8` on
 commit cf06601 took every stage of r22's build folder as built, since each
 stage's content stamp matched the checkout, and the sign-off command gave
 **SIGNOFF PASS** (29 checks) with every own script passing (run record r22,
@@ -21,6 +21,8 @@ reads. r22 holds every RTL fix made since release 1.1: review items I20 and
 I23 to I25, hresetn on the AHB input budget, the mesh table of I35 and the
 first tap job of I36, so a band picked at or before its cutoff shows its first
 pixel 21 cycles after the pose (24 - k when picked k < 3 cycles before it).
+Main after the release adds review item I37 to the interface and run
+test=pick_writes to `make test`, and changes neither the RTL nor the flow.
 
 r22 was built in stages, not in one make from an empty folder. Synthesis to
 placement ran from the checkout of commit 09a28d1, the tree stage with the
@@ -117,7 +119,7 @@ synthesized figure (run record r01 and r02).
 |---|---|---|---|
 | hclk mean arrival | 26.0 ps after clk_core's at SS (release 1.2; 27 ps in release 1.1) | the hclk chain is sized on the tree stage's estimate, which runs above extraction | left as it is; shift hold between the clocks passes |
 | bench run time | the 12 runs took 44 s in release 1.2's sign-off bench check beside other work, where the sign-off command advises at most 40 s | the runs of I35, M1 and I36 (test=late, test=rows, test=reset_core) | gate simulation and mutants take longer; shorten the runs |
-| BAND_ENTRY write of valid 0 in the cycle of the entry's release | the bench saw the removed entry picked on the RTL of commit b2f0541, where the interface leaves an entry written in the cycle of the pick out of it | the table takes a software write one cycle after the register file executes it (read in register_file, not traced further) | not investigated; the bench removes entries two or more cycles before their release |
+| BAND_ENTRY write in the cycle of the pick | a removal or rewrite executed in the cycle of the pick leaves the entry picked with its old contents, and one executed a cycle earlier leaves it out (run test=pick_writes, offsets -3 to +3) | the register file registers the write, so the table takes it one cycle after its execution (review item I37) | the interface states the cycles, and the RTL is unchanged. test=pick_writes runs in make test (`make test-pick-writes`), outside the sign-off bench, whose run time is near the advice |
 | LANES = 2 | one bench run (test=lanes, make test-lanes) | the other runs expect one lane's timing, and sign-off builds LANES = 1 only | none |
 | lockup latch placement in stitching | stitching places a lockup latch beside the first flop of the next clock, 110 um from its clock leaf in r22 (81.761 ps at its clock pin at TT before the lockup stage) | the latch is clocked from the leaf of the flop before it | the lockup stage moves it after routing (11.1 ps at SS by the flow's extraction); stitching itself is unchanged, since a change there reruns every stage from placement |
 | synthesis hang in a CI rehearsal | once, Yosys's abc step stopped with Yosys waiting on the abc pipe and yosys-abc waiting on its input, both idle for an hour | not traced; that rehearsal ran with an emptied environment, and the rerun with the usual one passed | none; a hang leaves CI without a pass |
@@ -154,7 +156,8 @@ signoff/slice_compositor.toml` counts as signed off.
 
 runs the model unit tests, `signoff run --only lock,design,bench,mutants,coverage`, the
 bench built with LANES = 2 on run test=lanes (`make test-lanes`, Verilator, since
-sign-off builds the bench at LANES = 1 only), the
+sign-off builds the bench at LANES = 1 only), the bench at LANES = 1 on run
+test=pick_writes (`make test-pick-writes`), the
 four-state reset simulation (Icarus, tests/reset_x), the flow
 through global placement and scan stitching with its constraint, macro, supply and
 floorplan checks, `signoff run --early` on the placed database, and the own checks
