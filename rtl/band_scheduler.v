@@ -37,11 +37,11 @@ module band_scheduler (
   input  wire         zero_hold,
   input  wire [15:0]  dy_min,
   input  wire [15:0]  dy_max,
-  output reg          band_bind,
-  output reg  [8:0]   band_n,
-  output reg  [143:0] band_warp,
+  output wire         band_bind,
+  output wire [8:0]   band_n,
+  output wire [143:0] band_warp,
   output reg  [31:0]  band_deadline,
-  output reg          band_start,
+  output wire         band_start,
   output reg  [10:0]  start_luma_lo,
   output reg  [10:0]  start_luma_hi,
   output reg          start_luma_blank,
@@ -285,14 +285,21 @@ module band_scheduler (
       start_soon <= $signed(timebase - start_soon_limit) >= 0;
 
   // row range
-  // A reused binding starts its range one cycle later from band_warp, which
-  // keeps bind_reuse out of the select of this wide multiplexer.
+  // A reused binding starts its range one cycle later from kept_warp, which
+  // keeps bind_reuse out of the select of this wide multiplexer. The lanes
+  // take the same warp and start their first job in the same cycle, so that
+  // the first coordinates meet the start bounds.
   reg          binding;
+  reg          clamp_start;
+  reg  [143:0] kept_warp;
   wire         range_fire  = (binding & bind_done & ~bind_reuse) | (state == ST_REUSE);
-  wire [71:0]  warp_source = binding ? bind_warp[143:72] : band_warp[143:72];
-  wire [23:0]  coef_d      = warp_source[23:0];
-  wire [23:0]  coef_e      = warp_source[47:24];
-  wire [23:0]  coef_f      = warp_source[71:48];
+  wire [143:0] warp_source = binding ? bind_warp : kept_warp;
+  wire [23:0]  coef_d      = warp_source[95:72];
+  wire [23:0]  coef_e      = warp_source[119:96];
+  wire [23:0]  coef_f      = warp_source[143:120];
+
+  assign band_bind = range_fire;
+  assign band_warp = warp_source;
 
   wire signed [39:0] d_wide      = {{16{coef_d[23]}}, coef_d};
   wire signed [39:0] e_wide      = {{16{coef_e[23]}}, coef_e};
@@ -390,11 +397,14 @@ module band_scheduler (
     end
   end
 
+  wire [10:0] luma_top_next   = luma_cap ? luma_lo + {8'd0, luma_limit} : luma_hi;
+  wire [9:0]  chroma_top_next = chroma_cap ? chroma_lo + 10'd3 : chroma_hi;
+
   always @(posedge clk)
     if (state == ST_RANGE4) begin
-      luma_top <= luma_cap ? luma_lo + {8'd0, luma_limit} : luma_hi;
+      luma_top <= luma_top_next;
       luma_extent <= luma_reach;
-      chroma_top <= chroma_cap ? chroma_lo + 10'd3 : chroma_hi;
+      chroma_top <= chroma_top_next;
       chroma_extent <= chroma_cap ? 2'd3 : chroma_span[1:0];
       luma_in_range <= luma_in_range_next;
       chroma_in_range <= chroma_in_range_next;
@@ -481,8 +491,7 @@ module band_scheduler (
       band_busy <= 1'b0;
       bind_req <= 1'b0;
       extent_req <= 1'b0;
-      band_bind <= 1'b0;
-      band_start <= 1'b0;
+      clamp_start <= 1'b0;
       binding <= 1'b0;
       range_known <= 1'b0;
       pick_q <= 16'd0;
@@ -494,8 +503,7 @@ module band_scheduler (
     end else begin
       bind_req <= 1'b0;
       extent_req <= 1'b0;
-      band_bind <= 1'b0;
-      band_start <= 1'b0;
+      clamp_start <= 1'b0;
       cnt_fallback <= 1'b0;
       cnt_reuse <= 1'b0;
       cnt_env_clamp <= 1'b0;
@@ -522,16 +530,13 @@ module band_scheduler (
           end
         ST_BIND:
           if (bind_done) begin
-            band_bind <= ~bind_reuse;
             binding <= 1'b0;
             cnt_fallback <= bind_fallback;
             cnt_reuse <= bind_reuse;
             state <= bind_reuse ? ST_REUSE : ST_RANGE2;
           end
-        ST_REUSE: begin
-          band_bind <= 1'b1;
+        ST_REUSE:
           state <= ST_RANGE2;
-        end
         ST_RANGE2:
           state <= ST_RANGE3;
         ST_RANGE3: begin
@@ -543,14 +548,13 @@ module band_scheduler (
           state <= ST_WAIT;
         end
         ST_WAIT:
-          if (rows_ready) begin
-            band_start <= 1'b1;
+          if (rows_ready)
             state <= ST_RUN;
-          end else if (start_soon) begin
+          else if (start_soon) begin
             state <= ST_CLAMP;
           end
         ST_CLAMP: begin
-          band_start <= 1'b1;
+          clamp_start <= 1'b1;
           cnt_res_clamp <= luma_cut | chroma_cut;
           cnt_camera_only <= ~ovl_snapshot;
           state <= ST_RUN;
@@ -592,7 +596,7 @@ module band_scheduler (
     end
   end
 
-  // A reused binding keeps band_warp, which holds the previous band's warp
+  // A reused binding keeps kept_warp, which holds the previous band's warp
   // (identity after reset).
   wire bind_load = (state == ST_BIND) & bind_done;
   wire bind_clk;
@@ -606,18 +610,22 @@ module band_scheduler (
 
   always @(posedge bind_clk) begin
     if (rst) begin
-      band_warp <= IDENTITY;
-      band_n <= 9'd0;
+      kept_warp <= IDENTITY;
       band_deadline <= 32'd0;
     end else begin
       if (!bind_reuse)
-        band_warp <= bind_warp;
-      band_n <= band_number;
+        kept_warp <= bind_warp;
       band_deadline <= band_due;
     end
   end
 
+  assign band_n = band_number;
+
   // start bounds, frozen for the band
+  // The bounds of a start with every row resident are set a cycle ahead, so
+  // that the start in WAIT goes to tap_fetch without a register.
+  assign band_start = ((state == ST_WAIT) & rows_ready) | clamp_start;
+
   always @(posedge clk)
     if (rst) begin
       start_luma_lo <= 11'd0;
@@ -627,12 +635,12 @@ module band_scheduler (
       start_chroma_hi <= 10'd0;
       start_chroma_blank <= 1'b1;
       start_ovl_enable <= 1'b0;
-    end else if (state == ST_WAIT && rows_ready) begin
+    end else if (state == ST_RANGE4) begin
       start_luma_lo <= luma_lo;
-      start_luma_hi <= luma_top;
+      start_luma_hi <= luma_top_next;
       start_luma_blank <= 1'b0;
       start_chroma_lo <= chroma_lo;
-      start_chroma_hi <= chroma_top;
+      start_chroma_hi <= chroma_top_next;
       start_chroma_blank <= 1'b0;
       start_ovl_enable <= 1'b1;
     end else if (state == ST_CLAMP) begin

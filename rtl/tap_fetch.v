@@ -428,10 +428,26 @@ module tap_fetch #(
   wire [BANKS*7-1:0] pass_even_index;
   wire [BANKS*7-1:0] pass_odd_index;
 
-  // a bank that needs two new words holds the job for one more cycle
+  // first cycle of a job in the read stage
+  reg r_fresh;
+
+  always @(posedge clk) begin
+    if (rst)
+      r_fresh <= 1'b0;
+    else
+      r_fresh <= coord_pop;
+  end
+
+  // A bank that needs two new words holds the job for one more cycle. The
+  // second job of a band completes its first beat and always stays two
+  // cycles, so the first pixel comes at one time however many words the
+  // beat reads from one macro.
   generate
     if (LANES == 1) begin : single_stall
-      assign stall = |(read_even & read_odd);
+      wire second_wait;
+
+      assign second_wait = r_fresh & (r_x == 11'd1) & (r_row == 2'd0);
+      assign stall = (|(read_even & read_odd)) | second_wait;
     end
   endgenerate
 
@@ -915,18 +931,19 @@ module tap_fetch #(
       assign stall = double_read | first_pass | first_wait;
       assign r_emit = r_advance | pass_switch;
 
-      // The first job of a band stays two cycles in the read stage, so that
-      // the band's first pixel comes at one time whether it takes one pass or two.
-      reg r_fresh;
+      // The first job of a band stays three cycles in the read stage, so that
+      // the band's first pixel comes at one time whether it takes one pass or
+      // two and reads up to four words of one macro.
+      reg r_second;
 
       always @(posedge clk) begin
         if (rst)
-          r_fresh <= 1'b0;
+          r_second <= 1'b0;
         else
-          r_fresh <= coord_pop;
+          r_second <= r_fresh & stall;
       end
 
-      assign first_wait = r_fresh & r_job[0];
+      assign first_wait = (r_fresh | r_second) & r_job[0];
 
       assign extra_need_even = {BANKS{r_valid & first_pass}} & r_late_need_even & ~r_need_even;
       assign extra_need_odd = {BANKS{r_valid & first_pass}} & r_late_need_odd & ~r_need_odd;
