@@ -753,8 +753,8 @@ statements that I25 to I34 added on the scan are no longer in the documents.
        before the read stage. With LANES = 2 a first pass that leaves a
        macro idle reads the second pass's word of the other parity, and the
        first job stays two cycles in the read stage, so both builds give 21
-       cycles and 24 - k for k < 3 (interface, Throughput and latency, with
-       the condition that pixels 0 and 1 lie at most 8 pixels apart).
+       cycles and 24 - k for k < 3 where pixels 0 and 1 lie at most 8 pixels
+       apart. I38 covers the rest.
      - Run test=late: bands 0 to 64 cycles before T whose first taps cross a
        word in luma and chroma, in chroma alone, from an odd word, at scales
        of 7.5 of both signs, and where pixel 1 reads a row that pixel 0 does
@@ -784,6 +784,30 @@ statements that I25 to I34 added on the scan are no longer in the documents.
        in make test (make test-pick-writes), outside the sign-off bench. The
        same run, with the entry expected to be left out by a write executed in
        the cycle of the pick, fails at that write.
+   * - I38
+     - The fix of I36 still gave 25 cycles for a band picked at its cutoff,
+       and 22 for one picked long before, where the first beat reads three or
+       four words of one ring macro. With LANES = 1 and a mesh cell that adds
+       1 px per output pixel, a = 7.5 and c = 7.0 px put pixel 0 in word 0
+       and pixel 1 in words 1 and 2, and the second job was held a cycle for
+       its second word. With LANES = 2, 8.5 px per pixel and c = 7.5 px, lane 0
+       read words 0 and 1 and lane 1 words 2 and 3, and the first job stayed
+       three cycles in the read stage. The first read came in the cycle in
+       which the first coordinates arrived, and four words of one
+       single-port macro need four cycles, one more than the first beat had.
+     - high
+     - Fixed in band_scheduler and tap_fetch. band_bind and band_start are
+       raised without a register, so the lanes start the first job in the
+       cycle of the binding and the first job leaves the coordinate queue a
+       cycle earlier. The first beat's reads then have four cycles of each
+       macro. With LANES = 1 the second job stays two cycles in the read
+       stage, and with LANES = 2 the first job three, so both builds give 21
+       cycles and 24 - k for k < 3 for every warp and mesh.
+     - Run test=first_beat (make test-first-beat, on both LANES builds):
+       bands whose first beat reads three or four words of one luma or
+       chroma macro, from an even or an odd word, with pixel 1 right or left
+       of pixel 0, picked 0 to 10 cycles before T, each held to its exact
+       first disp_valid. It fails on the RTL before the fix.
 
 Mesh table review
 -----------------

@@ -758,16 +758,13 @@ true:
   accepted no later than one cycle after the band binds,
 - disp_ready stays at 1 from the first beat of the band before to its last beat,
 - TIMEBASE is not loaded between the sample's last beat and the band's first
-  disp_valid,
-- the luma source coordinates u of output pixels 0 and 1 of the band's first
-  row, after the mesh and the affine and clamped to the row, differ by at most
-  8 pixels.
+  disp_valid.
 
-The figure does not depend on where the first pixel's taps fall in the ring
-words. The first tap job of a band reads the first word that it needs from each
-macro before it reaches the read stage, and with LANES = 2 it stays two cycles in
-the read stage in every band (see Concurrent requests, tap reads of one job and
-the read of the next row's first word on one ring macro).
+The figure does not depend on the warp or the mesh, nor on where the taps of the
+band's first beat fall in the ring words. The first beat can need up to four
+words of one ring macro, two for each of its two pixels, and every band leaves
+room for four reads of each macro ahead of it (see Concurrent requests, tap
+reads of one job and the read of the next row's first word on one ring macro).
 
 Otherwise the first disp_valid comes later, as listed below for LANES = 1. Where
 more than one case applies, the latest time counts.
@@ -790,9 +787,6 @@ more than one case applies, the latest time counts.
    * - disp_ready at 0 between the first and the last beat of the band before
      - the band's first beat comes after the last beat of the band before,
        and the pixel path stops while the output FIFO holds four or more beats
-   * - luma source coordinates u of output pixels 0 and 1 of the band's
-       first row more than 8 pixels apart
-     - up to 1 cycle later, with either LANES value
 
 AHB-Lite slave
 --------------
@@ -1172,11 +1166,14 @@ depends on that cycle, either of the outcomes given is correct.
        word of lane 1 of the parity that the first pass does not use there is
        read already. Each pass takes one cycle, or two where it still needs
        two new words of one macro, so the job is held for one to three cycles.
-       The first job of a band spends two cycles in the read stage with
-       LANES = 2 even where one would do, so that its first pixel comes at a
-       fixed time. With LANES = 1 a job needs at most two words of a macro.
-       The read of the next row's first word waits for a cycle in which that
-       macro has no tap read
+       With LANES = 1 a job needs at most two words of a macro. The jobs of
+       a band's first beat take fixed times whatever words they need: with
+       LANES = 1 the second job of the band spends two cycles in the read
+       stage, and with LANES = 2 the first job spends three, so that the
+       beat's reads of each macro have the cycle in which the first job
+       leaves the queue and the three cycles after it. The read of the next
+       row's first word waits for a cycle in which that macro has no tap
+       read
    * - binding of a band and the pixels of the band before it
      - they never meet on the warp or the deadline, because a band binds only
        after the last tap read of the band before, whose coordinates are all

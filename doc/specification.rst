@@ -151,19 +151,15 @@ before T, binds through case 1 and has its rows resident.
      - ingest, pose_table
      - 2
      - T (sample visible)
-   * - bind request and pose select
+   * - bind request, pose select and band_bind
      - band_scheduler, pose_table
      - 1
      - T + 1
-   * - band broadcast (band_bind)
-     - band_scheduler
-     - 1
-     - T + 2
    * - mesh and affine coordinates, row range in parallel
      - warp_lane, mesh_store, band_scheduler
-     - 3
+     - 4
      - T + 5
-   * - tap address and bank read (SRAM, then register)
+   * - tap addresses and bank reads of the first beat (SRAM, then register)
      - tap_fetch
      - 3
      - T + 8
@@ -192,8 +188,11 @@ before T, binds through case 1 and has its rows resident.
      - 21
      -
 
-The scheduler takes 4 cycles from band_bind to band_start when all rows are
-resident, one more than the coordinate stages. A band is picked in cycle P and
+The scheduler raises band_bind in the cycle in which the pose table answers
+the bind request, without a register, and the lanes start the band's first job
+in that cycle from the bound warp. The row range takes the same 4 cycles as the
+coordinates, so band_start, also without a register, comes in the cycle in
+which the first coordinates reach tap_fetch when all rows are resident. A band is picked in cycle P and
 retired in P + 1. The retire loads the bind time straight from the picked entry
 and raises the band's extent request, which the mesh store sees in P + 2. From
 that cycle on the cutoff is compared in every cycle, and the band requests its
@@ -204,16 +203,14 @@ before T therefore binds one to three cycles later than the table shows, which
 gives 24 cycles for a band picked at T. Such a band has no cycle to spare for a
 mesh read after its pick, so the mesh extent and the start nodes come from a flop
 table (see Mesh table). Nor has it a cycle to spare for a tap job held for a
-word, so the first job of a band reads its first word of each macro from the
-head of the coordinate queue (see Three-word windows). With LANES = 1 the first
-beat waits for the second job, one cycle after the first. With LANES = 2 the
-first job stays two cycles in the read stage, so both builds give the table's
-figures.
+word, so the reads of the band's first beat get four cycles of each macro (see
+Three-word windows), and both builds give the table's figures for every warp
+and mesh.
 
 The units are held to this split by two allowances. For a binding through case
-1, the scheduler raises band_bind at most 7 cycles after the last pose beat. The pixel path raises the first
-disp_valid at most 17 cycles after band_bind when band_start comes within 4
-cycles of it and disp_ready has been held at 1 from the first beat of the band
+1, the scheduler raises band_bind at most 6 cycles after the last pose beat. The
+pixel path raises the first disp_valid at most 18 cycles after band_bind when
+band_start comes within 4 cycles of it and disp_ready has been held at 1 from the first beat of the band
 before. The pixel path may compute coordinates after band_bind but issues no
 ring read before band_start.
 
@@ -369,8 +366,17 @@ Every window is emptied at band_start. A job that needs a word of a bank whose
 window is still empty reads its first word of that bank in the cycle in which it
 leaves the coordinate queue, a cycle before it reaches the read stage. No job in
 the read stage can need such a bank, so the read never collides with one. The
-band's first job therefore gets two words from a bank without being held, and
-its first pixel comes at the same time wherever its taps fall in the words.
+band's first job therefore gets two words from a bank without being held.
+
+The first beat can need four words of one bank, two for each of its pixels.
+Its reads have the cycle of band_start and the three cycles after it. With
+LANES = 1 the first job reads in the first two of them and the second job,
+which stays two cycles in the read stage, in the last two. With LANES = 2 the
+first pass reads in the first two and the second pass in the last two, and the
+first job stays three cycles in the read stage. The first pass's select comes
+before the second pass's words reach the window, so its words are never
+overwritten too early, and the first pixel comes at the same time wherever the
+taps of the first beat fall.
 
 Memories
 --------
@@ -1090,11 +1096,11 @@ ahead of the pick, so that no band reads a mesh word between its pick and its
 first pixel. It changes the band scheduler and the mesh store of the LANES = 1
 build and is built inside the same outline.
 
-A band whose first pixel's taps spanned two words of a ring macro still showed
-its first pixel one cycle late, 25 cycles for a band picked at its cutoff
-(review item I36). The first job of a band now reads from the head of the
-coordinate queue (see Three-word windows). This changes the tap fetch of the
-LANES = 1 build and is built inside the same outline.
+A band whose first beat needs more than one word of a ring macro for a pixel
+showed its first pixel late (review items I36 and I38). The first beat's reads
+now have four cycles of each macro (see Pipeline and latency and Three-word
+windows). This changes the band scheduler and the tap fetch of the LANES = 1
+build, which is built again inside the same outline.
 
 .. list-table::
    :header-rows: 1
@@ -1104,7 +1110,8 @@ LANES = 1 build and is built inside the same outline.
    * - frozen RTL
      - commit 485f110 with the hresetn gate on ahb_hreadyout and ahb_hresp,
        the band scheduler change for I1 and I2, the fixes of I20 and I23
-       to I25, the mesh table of I35 and the first tap job of I36, LANES = 1
+       to I25, the mesh table of I35 and the first beat of I36 and I38,
+       LANES = 1
    * - die
      - 312.336 x 195.210 um (1.600:1)
    * - core
