@@ -262,11 +262,11 @@ Surviving mutants
 -----------------
 
 Two mutants of the sign-off draw survive every bench run on the RTL with the
-first tap job of I36. Each was traced through the RTL, and neither changes any
+first beat of I38. Each was traced through the RTL, and neither changes any
 port in any run, so each stays a survivor with the argument below. The numbers
-are those of that draw. Mutant 107 is the same change as mutant 106 of the
-draw on the RTL with the mesh table of I35, and as mutant 107 of the draw
-before that, and mutant 0 of that draw (a term of the scan ahead of the pick)
+are those of that draw. Mutant 108 is the same change as mutant 107 of the
+draw on the RTL with the first tap job of I36, as mutant 106 of the draw on
+the RTL with the mesh table of I35, and as mutant 107 of the draw before that, and mutant 0 of that draw (a term of the scan ahead of the pick)
 left with the scan. Mutant 93 of the mesh table's draw (the clock gate enable of
 the extent entry of mesh row 8 inverted) survived until the rows run placed a
 band in each of the 16 mesh rows.
@@ -290,13 +290,13 @@ band in each of the 16 mesh rows.
        two states. In four states the SRAM model clears a macro enabled with an
        unknown address, which this mutant would show before the first overlay
        issue.
-   * - 107
+   * - 108
      - The condition state == ST_CLAMP for start_chroma_lo stuck at 1 in
        band_scheduler (start bounds), so start_chroma_lo follows chroma_lo in
-       every state except a start with rows ready.
-     - chroma_lo is loaded only in ST_RANGE3, and both start branches load
-       chroma_lo itself, so the mutant differs only from the next band's
-       ST_RANGE3 until its start. tap_fetch reads start_chroma_lo only when it
+       every state except ST_RANGE4.
+     - chroma_lo is loaded only in ST_RANGE3, and both branches that set the
+       start bounds load chroma_lo itself, so the mutant differs only in the
+       next band's ST_RANGE4. tap_fetch reads start_chroma_lo only when it
        takes a coordinate, which needs band_start or fetch_open. fetch_open
        closes at the band's last coordinate, before band_reads_done ends
        ST_RUN, and the bank range is latched at band_start.
