@@ -347,8 +347,8 @@ class Run:
     def expect(self, plan, mesh, probe=False, exact=False):
         """exact makes the bench check the first disp_valid of a probed band
         against pose_to_pixel. The scenario must keep the band's rows resident
-        and disp_ready at 1. A band whose warp fails a condition of the figure
-        is left to the limit, with a note of the condition."""
+        and disp_ready at 1. A band that binds through cases 2a to 2d is left
+        to the limit, with a note of its case."""
         result = plan.result
         beats = model.band_beats(self.seed, plan.band, result.binding.warp, mesh, result.bounds)
         index = self.store.add(beats)
@@ -357,7 +357,7 @@ class Run:
         latency = 0
         if probe and exact:
             lead = model.s32(plan.cutoff - plan.pick)
-            failed = latency_exception(result, mesh)
+            failed = latency_exception(result)
             if failed:
                 self.notes.append(f"band {plan.band} picked at T - {lead}: {failed}, limit only")
             else:

@@ -19,10 +19,6 @@ BAND_CYCLES = 4 * 2048 // LANES
 # first disp_valid after the last beat of the sample at T - 2, at either LANES
 POSE_TO_PIXEL = 21
 
-# the figure also needs the luma source columns of output pixels 0 and 1 of
-# the band's first row at most 8 pixels apart (1/16 pixel)
-FIRST_PAIR_SPREAD = 8 * 16
-
 # A band 0 picked this many cycles or more after the cycle E in which an
 # accepted MESH_COMMIT is executed takes the commit. Until the first commit
 # after reset has taken effect, no band 0 is picked before E + 18, and none
@@ -40,23 +36,12 @@ def pose_to_pixel(lead):
     return max(POSE_TO_PIXEL, 24 - lead)
 
 
-def first_pair_spread(warp, mesh, band):
-    """Distance between the clamped luma source columns of output pixels 0
-    and 1 of the band's first row, in 1/16 pixel."""
-    u4, _ = model.band_coordinates(warp, mesh, band)
-    uc = model.clamp(u4[0, :2], 0, 2047 * 16)
-    return abs(int(uc[1]) - int(uc[0]))
-
-
-def latency_exception(result, mesh):
-    """The condition of the pose to pixel figure that a band fails, among those
-    that its warp decides, or None. Rows, disp_ready and TIMEBASE are left to
-    the scenario."""
+def latency_exception(result):
+    """The condition of the pose to pixel figure that the band's binding
+    fails, or None. Rows, disp_ready and TIMEBASE are left to the scenario,
+    and the warp and the mesh do not matter."""
     if result.binding.case != "normal":
         return f"binds through case {result.binding.case}"
-    spread = first_pair_spread(result.binding.warp, mesh, result.band)
-    if spread > FIRST_PAIR_SPREAD:
-        return f"luma source columns of pixels 0 and 1 are {spread / 16:g} pixels apart"
     return None
 
 

@@ -192,25 +192,18 @@ def bound_band(warp, mesh, max_age=1000):
     return model.band_outcome(0, 12_200, 12_000, table((1, 100, warp)), registers, model.IDENTITY, mesh)
 
 
-def test_pose_to_pixel_needs_pixels_0_and_1_within_8_pixels():
+def test_pose_to_pixel_holds_whatever_the_warp_and_the_mesh():
     zero = model.zero_mesh()
-    # scale, column of pixel 0 and spread of the clamped source columns (1/16 pixel)
-    for scale, column, spread in ((1.0, 7.5, 16), (7.5, 7.5, 120), (-8.0, 2040.25, 128), (7.0, -5.0, 32),
-                                  (7.5, 2044.0, 48), (-7.0, 3.0, 48)):
-        warp = warp_with(a=int(scale * Q20), c=int(column * 1024))
-        assert timeline.first_pair_spread(warp, zero, 0) == spread
-        assert timeline.latency_exception(bound_band(warp, zero), zero) is None
-    assert timeline.latency_exception(bound_band(W1, zero, max_age=50), zero) == "binds through case b"
-
-    # with a at most 8 only the mesh puts pixel 1 further off: node (1, 0)
-    # 9 pixels right moves pixel 1 of band 0 by 9/128 pixel
-    mesh = [(0, 9 * 16 if node == 1 else 0) for node in range(model.MESH_NODES)]
-    for a, without, spread in ((0x7F8000, 127, 128), (0x7FFFFF, 127, 129)):
-        assert timeline.first_pair_spread(warp_with(a=a), zero, 0) == without
-        assert timeline.first_pair_spread(warp_with(a=a), mesh, 0) == spread
-    assert timeline.latency_exception(bound_band(warp_with(a=0x7F8000), mesh), mesh) is None
-    assert timeline.latency_exception(bound_band(warp_with(a=0x7FFFFF), mesh), mesh) == \
-        "luma source columns of pixels 0 and 1 are 8.0625 pixels apart"
+    # 1,088 pixels from node column 1 on add 8.5 pixels per output pixel in the first cell
+    steep = [(0, 17408 if node % 17 else 0) for node in range(model.MESH_NODES)]
+    # mesh, scale and distance of the luma source columns of pixels 0 and 1 (pixels)
+    for mesh, scale, spread in ((zero, 7.5, 7.5), (zero, -8.0, 8.0), (steep, 7.5, 16.0), (steep, -7.5, 1.0),
+                                (steep, 0x7FFFFF / Q20, 16.4375)):
+        warp = warp_with(a=int(scale * Q20), c=1000 * 1024)
+        u4, _ = model.band_coordinates(warp, mesh, 0)
+        assert abs(int(u4[0, 1]) - int(u4[0, 0])) == int(spread * 16)
+        assert timeline.latency_exception(bound_band(warp, mesh)) is None
+    assert timeline.latency_exception(bound_band(W1, zero, max_age=50)) == "binds through case b"
 
 
 def test_band_0_takes_a_commit_only_from_18_cycles_after_it():
