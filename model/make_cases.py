@@ -695,14 +695,15 @@ def first_words(result, mesh):
 def check_first_words(plan, mesh, pixels, fresh_row=False):
     """pixels gives, for pixel 0 and optionally pixel 1, the words that the
     pixel must read of every luma and of every chroma macro that it reads.
-    Pixel 1 must read two words of a luma macro that pixel 0 does not read
-    exactly when fresh_row."""
+    Pixel 1 reads the macros that pixel 0 reads, except with fresh_row, where
+    it must read two words of a luma macro that pixel 0 does not read."""
     words = first_words(plan.result, mesh)
     wrong = any(read != wanted[ring == "chroma"]
                 for wanted, pixel in zip(pixels, words) for (ring, _), read in pixel.items())
     fresh = any(ring == "luma" and len(read) == 2 and (ring, macro) not in words[0]
                 for (ring, macro), read in words[1].items())
-    if wrong or fresh != fresh_row:
+    apart = words[0].keys() != words[1].keys()
+    if wrong or fresh != fresh_row or apart != fresh_row:
         raise ScenarioError(f"band {plan.band} picked at T - {plan.cutoff - plan.pick}: first words {words}")
 
 
@@ -1759,12 +1760,19 @@ def rows_in_place(run, mesh):
     Returns a time 1000 cycles after the last of them is resident."""
     run.load_mesh(mesh)
     run.write("MESH_COMMIT", 1)
-    begin = run.now + 300
-    run.camera_rows(range(0, 8), begin)
-    run.overlay_rows(range(0, 4), begin)
-    line = run.timeline(lambda plan: mesh, [])
-    line.run(begin, begin + 8000, 0)
-    return max(line.luma_since[7], line.chroma_since[3], line.overlay_since[3]) + 1000
+    return send_rows(run, mesh, range(0, 8), range(0, 4), run.now + 300)
+
+
+def send_rows(run, mesh, camera, overlay, begin, resident=()):
+    """Sends camera and overlay rows from begin, with no band in process.
+    Returns a time 1000 cycles after the last of them is resident."""
+    camera_from = len(run.camera)
+    overlay_from = len(run.overlay)
+    run.camera_rows(camera, begin)
+    run.overlay_rows(overlay, begin)
+    line = run.timeline(lambda plan: mesh, [], camera_from=camera_from, overlay_from=overlay_from)
+    line.run(begin, begin + 8000, 0, resident=list(resident))
+    return max(list(line.luma_since.values()) + list(line.overlay_since.values())) + 1000
 
 
 class PickWrites:
@@ -1930,10 +1938,104 @@ def lanes(store):
     return run, wide + sweep + close + swapped
 
 
+def first_beat_mesh():
+    """dx of 0 in node column 0 and of 128 pixels in columns 1 to 16, so that
+    the first cell adds 1 pixel per output pixel, except in node rows 4 and
+    5 with 1,088 pixels (8.5 per output pixel, bands 129 to 159) and node rows
+    8 and 9 with -1,088 pixels (bands 257 to 287)."""
+    steep = {4: 17408, 5: 17408, 8: -17408, 9: -17408}
+    return [(0, steep.get(j, 2048) if k else 0) for j in range(17) for k in range(17)]
+
+
+def four_word_shapes(leads, scale):
+    """Shapes of bands whose pixels 0 and 1 lie 16 pixels apart, the scale
+    and the 8.5 pixels of the mesh together, each pixel across a word boundary
+    in luma and chroma or in chroma alone, from an even and from an odd word.
+    A shape gives k, the scale, the source column of pixel 0 and the words
+    that pixels 0 and 1 read of every luma and every chroma macro."""
+    shapes = []
+    for index, k in enumerate(leads):
+        fraction = (2 * index + 1) / 8
+        for word in (0, 1):
+            for luma in (True, False):
+                column = 8 * word + (7 + fraction if luma else 6.125 + fraction)
+                pair = {word, word + 1}
+                low = (pair if luma else {word}, pair)
+                high = tuple({w + 2 for w in words} for words in low)
+                if scale > 0:
+                    shapes.append((k, scale, column, low, high))
+                else:
+                    shapes.append((k, scale, column + 16, high, low))
+    return shapes
+
+
+def first_beat_sweep(run, mesh, band, shapes, begin, resident):
+    """pick_sweep of one band with a pick for each shape, as four_word_shapes
+    gives them, and a check of the words that pixels 0 and 1 read. The row
+    offset changes from each band to the next, so that a band which bound the
+    sample before its own would show it."""
+    warps = [(q20(scale), 0, q10(column), 0, q20(1.0), q10(0.5 if index % 2 == 0 else 0.25))
+             for index, (_, scale, column, *_) in enumerate(shapes)]
+    sweep = pick_sweep(run, mesh, band, [shape[0] for shape in shapes], begin, resident, warps=warps)
+    for shape, plan in zip(shapes, sweep):
+        check_first_words(plan, mesh, shape[3:])
+    finish(run, sweep, lambda plan: mesh, probe=True, exact=True)
+    return sweep
+
+
+def first_beat(store):
+    """Bands whose first beat needs up to four words of one luma or chroma
+    ring macro, picked 0 to 10 cycles before the cutoff, each held to its
+    exact first disp_valid. The bands are spaced for one lane, and the run is
+    made for builds with LANES = 1 and LANES = 2 (make test-first-beat). It is
+    not one of the sign-off runs."""
+    run = Run("first_beat", 0x4F5A6B7C, store)
+    mesh = first_beat_mesh()
+    run.program(CUTOFF_LEAD=12000, START_LEAD=10000)
+    begin = rows_in_place(run, mesh)
+
+    # band 0 makes the mesh active
+    first = pick_sweep(run, mesh, 0, (64,), begin, list(range(8)))
+    finish(run, first, lambda plan: mesh, probe=True, exact=True)
+
+    # Band 1 at scale 7.5 gets 1 pixel more per output pixel from the mesh.
+    # Where pixel 0 lies at column 7, pixel 1 reads two luma words that pixel
+    # 0 does not read, and at columns 0 and 7.5 it reads one.
+    begin = send_rows(run, mesh, (8, 9), (), first[-1].leave + 1000, range(8))
+    nearby = [(0, 7.5, 7.0, ({0}, {0, 1}), ({1, 2}, {1, 2})),
+              (0, 7.5, 6.75, ({0}, {0, 1}), ({1, 2}, {1, 2})),
+              (0, 0x7FFFFF / Q20, 7.0, ({0}, {0, 1}), ({1, 2}, {1, 2})),
+              (0, 7.5, 0.0, ({0}, {0}), ({1}, {1})),
+              (0, 7.5, 7.5, ({0, 1}, {0, 1}), ({2}, {2}))]
+    nearby += [(k, 7.5, 7.0, ({0}, {0, 1}), ({1, 2}, {1, 2})) for k in (1, 2, 3, 10)]
+    single = first_beat_sweep(run, mesh, 1, nearby, begin, list(range(4, 10)))
+
+    # Band 129 gets 8.5 pixels more per output pixel, so pixels 0 and 1 read
+    # four words of one macro, or one word each from column 100
+    begin = send_rows(run, mesh, range(516, 522), (258, 259), single[-1].leave + 1000, range(4, 10))
+    apart = [(k, 7.5, 7.5, ({0, 1}, {0, 1}), ({2, 3}, {2, 3})) for k in (0, 1, 2, 3, 10)]
+    apart += [(k, 7.5, 100.0, ({12}, {12}), ({14}, {14})) for k in (0, 3)]
+    apart += four_word_shapes((0, 1, 2, 3), 7.5)
+    right = first_beat_sweep(run, mesh, 129, apart, begin, list(range(516, 522)))
+
+    # band 257 with 8.5 pixels less per output pixel, so pixel 1 lies 16
+    # pixels left of pixel 0
+    begin = send_rows(run, mesh, range(1028, 1034), (514, 515), right[-1].leave + 1000, range(516, 522))
+    left = first_beat_sweep(run, mesh, 257, four_word_shapes((0, 1, 2, 10), -7.5), begin,
+                            list(range(1028, 1034)))
+
+    # no rate check, since the first cells hold jobs
+    run.wait_bands(len(run.bands))
+    run.op(OP_LATENCY)
+    run.read_counters(run.counters)
+    run.read("STATUS", 0b000, mask=0xF)
+    return run, first + single + right + left
+
+
 def main():
     store = BeatStore()
     builders = [workload, fallback, frame, overlay_gap, rows, backpressure, reset_core, reset_host, reset_both,
-                entries, late, lanes, pick_writes]
+                entries, late, lanes, pick_writes, first_beat]
     runs = []
     for builder in builders:
         run, plans = builder(store)
