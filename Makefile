@@ -321,9 +321,10 @@ FORCE:
 SIGNOFF_CONFIG = signoff/slice_compositor.toml
 SIGNOFF_OUT   ?= build/signoff
 
-.PHONY: test test-model test-signoff test-lanes test-pick-writes test-early signoff reset-x test-reset-x
+.PHONY: test test-model test-signoff test-lanes test-pick-writes test-first-beat test-first-beat-1 test-first-beat-2 \
+        test-early signoff reset-x test-reset-x
 
-test: test-model test-signoff test-lanes test-pick-writes test-reset-x ci-place test-early test-checks
+test: test-model test-signoff test-lanes test-pick-writes test-first-beat test-reset-x ci-place test-early test-checks
 
 test-model:
 	python3 -m pytest -q tests
@@ -354,14 +355,19 @@ grep -q '^BENCH PASS$$' $(1)/$(3).log
 ! grep -q -E 'BENCH FAIL|%Error|Assertion failed' $(1)/$(3).log
 endef
 
+# copy of the RTL with LANES = 2 under the folder, and its bench run: folder, test name
+define two_lane_run
+@mkdir -p $(1)/rtl
+cp $(RTL_FILES) $(1)/rtl/
+sed -i 's/^  parameter LANES = 1$$/  parameter LANES = 2/' $(1)/rtl/slice_compositor.v
+grep -q '^  parameter LANES = 2$$' $(1)/rtl/slice_compositor.v
+$(call bench_run,$(1),$(addprefix $(1)/rtl/,$(notdir $(RTL_FILES))),$(2),first disp_valid)
+endef
+
 LANES_DIR = build/lanes
 
 test-lanes:
-	@mkdir -p $(LANES_DIR)/rtl
-	cp $(RTL_FILES) $(LANES_DIR)/rtl/
-	sed -i 's/^  parameter LANES = 1$$/  parameter LANES = 2/' $(LANES_DIR)/rtl/slice_compositor.v
-	grep -q '^  parameter LANES = 2$$' $(LANES_DIR)/rtl/slice_compositor.v
-	$(call bench_run,$(LANES_DIR),$(addprefix $(LANES_DIR)/rtl/,$(notdir $(RTL_FILES))),lanes,first disp_valid)
+	$(call two_lane_run,$(LANES_DIR),lanes)
 
 # software entry writes around the pick
 # Run test=pick_writes stays out of the sign-off bench, whose run time is
@@ -371,6 +377,20 @@ PICK_DIR = build/pick_writes
 test-pick-writes:
 	@mkdir -p $(PICK_DIR)
 	$(call bench_run,$(PICK_DIR),$(RTL_FILES),pick_writes,pick at)
+
+# first beat of a band
+# Run test=first_beat holds bands whose first beat needs up to four words of
+# one ring macro to their exact first disp_valid, with one lane and with two.
+FIRST_BEAT_DIR = build/first_beat
+
+test-first-beat: test-first-beat-1 test-first-beat-2
+
+test-first-beat-1:
+	@mkdir -p $(FIRST_BEAT_DIR)/lanes_1
+	$(call bench_run,$(FIRST_BEAT_DIR)/lanes_1,$(RTL_FILES),first_beat,first disp_valid)
+
+test-first-beat-2:
+	$(call two_lane_run,$(FIRST_BEAT_DIR)/lanes_2,first_beat)
 
 test-early: $(FLOW_DIR)/4_2_scan_stitch.odb
 	signoff run $(SIGNOFF_CONFIG) --early $< --out $(SIGNOFF_OUT)/early

@@ -157,7 +157,8 @@ signoff/slice_compositor.toml` counts as signed off.
 runs the model unit tests, `signoff run --only lock,design,bench,mutants,coverage`, the
 bench built with LANES = 2 on run test=lanes (`make test-lanes`, Verilator, since
 sign-off builds the bench at LANES = 1 only), the bench at LANES = 1 on run
-test=pick_writes (`make test-pick-writes`), the
+test=pick_writes (`make test-pick-writes`), the bench at LANES = 1 and at
+LANES = 2 on run test=first_beat (`make test-first-beat`), the
 four-state reset simulation (Icarus, tests/reset_x), the flow
 through global placement and scan stitching with its constraint, macro, supply and
 floorplan checks, `signoff run --early` on the placed database, and the own checks
