@@ -804,10 +804,12 @@ statements that I25 to I34 added on the scan are no longer in the documents.
        stage, and with LANES = 2 the first job three, so both builds give 21
        cycles and 24 - k for k < 3 for every warp and mesh.
      - Run test=first_beat (make test-first-beat, on both LANES builds):
-       bands whose first beat reads three or four words of one luma or
-       chroma macro, from an even or an odd word, with pixel 1 right or left
-       of pixel 0, picked 0 to 10 cycles before T, each held to its exact
-       first disp_valid. It fails on the RTL before the fix.
+       49 bands whose first beat reads three or four words of one ring
+       macro, in luma and chroma or in chroma alone, from an even or an odd
+       word, with pixel 1 right or left of pixel 0, picked 0 to 10 cycles
+       before T, each held to its exact first disp_valid. On the RTL before
+       the fix 44 bands at LANES = 1 and 37 at LANES = 2 come out a cycle
+       late.
 
 Mesh table review
 -----------------

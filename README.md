@@ -17,12 +17,19 @@ stage's content stamp matched the checkout, and the sign-off command gave
 **SIGNOFF PASS** (29 checks) with every own script passing (run record r22,
 excerpt r22_signoff.txt, figures in runs/signoff.csv). The release commit
 adds only this README, doc/ and runs/ to cf06601, none of which the flow
-reads. r22 holds every RTL fix made since release 1.1: review items I20 and
-I23 to I25, hresetn on the AHB input budget, the mesh table of I35 and the
-first tap job of I36, so a band picked at or before its cutoff shows its first
-pixel 21 cycles after the pose (24 - k when picked k < 3 cycles before it).
-Main after the release adds review item I37 to the interface and run
-test=pick_writes to `make test`, and changes neither the RTL nor the flow.
+reads. r22 holds the RTL fixes of review items I20, I23 to I25, I35 and I36 and
+hresetn on the AHB input budget. A band picked at or before its cutoff shows
+its first pixel 21 cycles after the pose (24 - k when picked k < 3 cycles
+before it) where the luma columns of pixels 0 and 1 lie at most 8 pixels apart,
+and where the first beat reads three or four words of one ring macro up to one
+cycle later, 25 cycles for a band picked at its cutoff (review item I38).
+
+Main after the release changes the band scheduler and the tap fetch for I38,
+so that every band under the interface's conditions gives 21 cycles (24 - k
+for k < 3), and adds review item I37 to the interface and runs test=pick_writes
+and test=first_beat to `make test`. Run r23 lays out main's RTL in the same
+outline. It has not been signed off, so release 1.2 stays the hand-off of
+record until it is.
 
 r22 was built in stages, not in one make from an empty folder. Synthesis to
 placement ran from the checkout of commit 09a28d1, the tree stage with the
@@ -102,7 +109,7 @@ are estimates.
 | cells | about 52,000 placed (estimate) | 113,433 synthesized, 122,572 placed (without taps and fill), at LANES = 1 | 106,734 synthesized, 115,524 placed; hold cells 4,876 |
 | scan | 8 balanced chains | 8 chains of 1,988 or 1,989 flops, all eight shift through in simulation | 8 chains of 1,766 or 1,767 flops |
 | throughput | band_cycles less held cycles, x LANES / 8192, at most 1.01 | 8192 x 1 / 8192 = 1.00 (bench) | 1.00 |
-| pose to first pixel | at most 24 cycles | 21 cycles for a band picked 3 or more cycles before its cutoff, 24 - k for k < 3 (bench, test=late from k = 0 to 64) | 21 cycles on the bench's bands; up to 45 for a band picked shortly before its cutoff (I25), 25 where the first taps span two words of a ring macro (I36) |
+| pose to first pixel | at most 24 cycles | 21 cycles for a band picked 3 or more cycles before its cutoff, 24 - k for k < 3 (bench, test=late from k = 0 to 64), where pixels 0 and 1 lie at most 8 pixels apart; up to one cycle later where the first beat reads three or four words of one ring macro, 25 cycles at k = 0 (I38, run test=first_beat) | 21 cycles on the bench's bands; up to 45 for a band picked shortly before its cutoff (I25), 25 where the first taps span two words of a ring macro (I36) |
 | bench, gate simulation | every run passes | 16 bench runs and 24 gate-level runs pass | the same |
 | mutants | 85% and 70% caught | 96.7% and 95.0% (survivors 8 and 107) | 93.3% and 95.0% |
 | coverage | 90% lines and branches | pass (sign-off coverage check); 98.9% lines and 99.1% branches in the function group on commit c56ae5c, with the same RTL and bench | 98.9% lines, 99.1% branches |
@@ -120,7 +127,8 @@ synthesized figure (run record r01 and r02).
 | hclk mean arrival | 26.0 ps after clk_core's at SS (release 1.2; 27 ps in release 1.1) | the hclk chain is sized on the tree stage's estimate, which runs above extraction | left as it is; shift hold between the clocks passes |
 | bench run time | the 12 runs took 44 s in release 1.2's sign-off bench check beside other work, where the sign-off command advises at most 40 s | the runs of I35, M1 and I36 (test=late, test=rows, test=reset_core) | gate simulation and mutants take longer; shorten the runs |
 | BAND_ENTRY write in the cycle of the pick | a removal or rewrite executed in the cycle of the pick leaves the entry picked with its old contents, and one executed a cycle earlier leaves it out (run test=pick_writes, offsets -3 to +3) | the register file registers the write, so the table takes it one cycle after its execution (review item I37) | the interface states the cycles, and the RTL is unchanged. test=pick_writes runs in make test (`make test-pick-writes`), outside the sign-off bench, whose run time is near the advice |
-| LANES = 2 | one bench run (test=lanes, make test-lanes) | the other runs expect one lane's timing, and sign-off builds LANES = 1 only | none |
+| LANES = 2 | two bench runs (test=lanes and test=first_beat, in make test) | the other runs expect one lane's timing, and sign-off builds LANES = 1 only | none |
+| first beat of I38 in the layout | release 1.2 (r22) gives 25 cycles at k = 0 and 22 at k >= 3 where the first beat reads three or four words of one ring macro | r22 was laid out before the fix | run r23 lays out main's RTL; sign-off, the own scripts and a release follow |
 | lockup latch placement in stitching | stitching places a lockup latch beside the first flop of the next clock, 110 um from its clock leaf in r22 (81.761 ps at its clock pin at TT before the lockup stage) | the latch is clocked from the leaf of the flop before it | the lockup stage moves it after routing (11.1 ps at SS by the flow's extraction); stitching itself is unchanged, since a change there reruns every stage from placement |
 | synthesis hang in a CI rehearsal | once, Yosys's abc step stopped with Yosys waiting on the abc pipe and yosys-abc waiting on its input, both idle for an hour | not traced; that rehearsal ran with an emptied environment, and the rerun with the usual one passed | none; a hang leaves CI without a pass |
 | thin timing margins | setup +2.5 ps on hresetn to ahb_hresp at SS, hold +8.9 ps on hresetn to h_reset_sync.stage1 in shift at FF (release 1.2 sign-off) | the combinational hresetn arc takes the whole AHB budget less 0.1 ns, and its hold cells lengthen it | both meet their limits; none |
@@ -207,7 +215,8 @@ gate on ahb_hreadyout and ahb_hresp (review item C6, commit 267f045) and the
 band scheduler fix of interface review items I1 and I2 (commit 1502c95),
 since release 1.1 the fixes of review items I20 and I23 to I25 (merged in
 commit 068d613), the mesh table of review item I35 (merged in commit
-d49ef38) and the first tap job of review item I36 (merged in commit 6abddb6), with the die at 312.336 x 195.210 um and the core at
+d49ef38), the first tap job of review item I36 (merged in commit 6abddb6) and
+the first beat of review item I38 (merged in commit 33f39b6), with the die at 312.336 x 195.210 um and the core at
 308.232 x 190.890 um (see the specification's RTL freeze section).
 
 ## Notes
@@ -217,8 +226,8 @@ d49ef38) and the first tap job of review item I36 (merged in commit 6abddb6), wi
   correctly by synthesis, but after the mutants check's own front end had
   rewritten it, Verilator simulated it wrongly and the fallback run failed with
   no mutant on. The loop is equivalent and both readings now agree.
-- Two mutants survive (8 and 107 of the sign-off draw on the RTL with the
-  first tap job of I36). Each was traced through the RTL and changes no port in any
+- Two mutants survive (8 and 108 of the sign-off draw on main's RTL with the
+  first beat of I38; 8 and 107 on release 1.2's). Each was traced through the RTL and changes no port in any
   run; the review document gives the argument for each. No formal proof has
   been run for either.
 - The interface review found two faults of the RTL (review items I1 and I2):
@@ -254,8 +263,16 @@ d49ef38) and the first tap job of review item I36 (merged in commit 6abddb6), wi
   tap job was held for its second word. A job now reads its first word of a
   macro whose window is still empty from the head of the coordinate queue, a
   cycle ahead, and with LANES = 2 the first job stays two cycles in the read
-  stage, so both builds give 21 cycles (24 - k for k < 3) wherever the taps
-  fall. Runs test=late and test=lanes fail on the RTL before the change.
+  stage, where pixels 0 and 1 lie at most 8 pixels apart. Runs test=late and
+  test=lanes fail on the RTL before the change.
+- The first beat of a band can need four words of one single-port ring macro,
+  two for each of its pixels, and until review item I38 its reads had three
+  cycles, so such a band showed its first pixel a cycle late. band_bind and
+  band_start now come without a register, the first job leaves the coordinate
+  queue a cycle earlier, and the first beat's last job is held in the read
+  stage to a fixed cycle, so both builds give 21 cycles (24 - k for k < 3) for
+  every warp and mesh. Run test=first_beat (`make test-first-beat`, both
+  builds) fails on the RTL before the change.
 - The flow's own shift-mode timing sets scan_en free, because OpenSTA passes
   no clock edge through an ICG whose test enable is held at 1. Sign-off times
   those registers itself.
