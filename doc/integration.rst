@@ -33,8 +33,8 @@ block is budgeted at 320 ps of insertion delay (350 ps at most), and the port
 budgets count from the mean clock arrival at the block's registers. The clock
 pins are timed with a BUFx4_ASAP7_75t_L driver at the pin, as every input is,
 and the spine must deliver an edge no slower than that driver's into the pin.
-The arrivals below are sign-off's, from its clocks check on release 1.2's
-final database (run r22) with its own extraction and the func SDC at each corner. Every
+The arrivals below are sign-off's, from its clocks check on release 1.3's
+final database (run r23) with its own extraction and the func SDC at each corner. Every
 register and latch clock pin is taken at its active edge, which is the falling
 edge for the scan lockup latch, and the SRAM clock pins are left out. A pin's
 arrival counts from the clock edge at the block's pin, so it includes the
@@ -50,9 +50,9 @@ arrivals without derates was higher than the table's means by 9.1, 6.9 and
 derates raised the means by less than 0.5 ps, and the lockup latch's falling
 edge raised hclk's by 0.3 ps at SS. These offsets were not measured again on
 later runs. The block's own clock-tree script, which times late arrivals with
-the SDC's derates, reads the latest clk_core sink of release 1.2 at 322.4 ps
+the SDC's derates, reads the latest clk_core sink of release 1.3 at 330.2 ps
 at SS,
-within the 350 ps limit, with 49.0 ps of skew.
+within the 350 ps limit, with 56.9 ps of skew.
 
 .. list-table::
    :header-rows: 1
@@ -66,46 +66,46 @@ within the 350 ps limit, with 49.0 ps of skew.
      - Sinks
    * - clk_core
      - SS
-     - 253.7
-     - 273.1
-     - 296.9
-     - 15,808
+     - 254.8
+     - 275.5
+     - 303.4
+     - 15,799
    * - clk_core
      - TT
-     - 207.9
-     - 226.6
-     - 250.1
-     - 15,808
+     - 208.9
+     - 228.8
+     - 255.7
+     - 15,799
    * - clk_core
      - FF
-     - 184.1
-     - 203.1
-     - 227.5
-     - 15,808
+     - 185.2
+     - 205.3
+     - 232.3
+     - 15,799
    * - hclk
      - SS
-     - 295.2
-     - 299.1
-     - 334.0
+     - 297.0
+     - 298.8
+     - 334.8
      - 101
    * - hclk
      - TT
-     - 216.4
-     - 220.3
-     - 233.7
+     - 218.3
+     - 219.9
+     - 234.4
      - 101
    * - hclk
      - FF
-     - 170.7
-     - 174.7
-     - 179.2
+     - 172.8
+     - 174.3
+     - 179.7
      - 101
 
 Chip-level balancing should take the mean arrival as the block's clock
-latency, 273.1 ps for clk_core at SS. The latest hclk sink is the scan lockup
+latency, 275.5 ps for clk_core at SS. The latest hclk sink is the scan lockup
 latch. hclk is delayed inside the block by a chain of ten buffers that was
 sized on the placement estimate to clk_core's mean arrival. With the extracted
-wires hclk's mean is 26 ps later than clk_core's at SS, and that difference is
+wires hclk's mean is 23 ps later than clk_core's at SS, and that difference is
 what the paths between the clocks see in scan shift, where the tester drives both
 clocks at 100 MHz from one source. scan_en must be held at 0 in functional
 operation.
@@ -285,14 +285,14 @@ feed points adds to it and must be budgeted at chip level.
 The two arrays together are centred on the block's core, so VDD has 28 points,
 with a column at each edge, and VSS has 24. Their positions, each on an M7
 strap of its net, are listed in the sign-off configuration's feed point file.
-In func mode at the workload's activity the block takes 107.4 mW (release 1.2,
+In func mode at the workload's activity the block takes 107.5 mW (release 1.3,
 TT, sign-off's figure), 89.1 mW of it in the 22 SRAM macros, each taken at its
 Liberty power plus the specification's 1.5 mW, so about 4.05 mW a macro, a
 conservative reading of the specification's 1.5 mW. Each rail then carries
-about 153 mA at 0.7 V, on average 5.5 mA a VDD point and 6.4 mA a VSS point.
-The largest branch current in sign-off's grid analysis of release 1.2 is
-8.2 mA on VDD and 9.1 mA on VSS. The block's own static drop from the feed
-points is 2.08% (14.6 mV) on VDD and 1.98% (13.9 mV) on VSS in release 1.2. In
+about 154 mA at 0.7 V, on average 5.5 mA a VDD point and 6.4 mA a VSS point.
+The largest branch current in sign-off's grid analysis of release 1.3 is
+8.3 mA on VDD and 9.1 mA on VSS. The block's own static drop from the feed
+points is 2.15% (15.0 mV) on VDD and 1.98% (13.9 mV) on VSS in release 1.3. In
 scan shift, with every clock gate open and half the nets toggling each cycle,
 the views stage reports 21.1 mW at TT (views/slice_compositor_shift_power.rpt
 of the build; 8.8 mW of it in the macros). Power rests on the typical-only SRAM view and on activity
@@ -316,7 +316,7 @@ from the lower left corner of the 312.336 x 195.210 um die (y on the west and
 east edges, x on the north and south edges). clk_core is on the south edge
 next to the southwest corner. The table is generated from the final database
 by ``make pin-table``, and the one below is from the final database of release
-1.2 (run r22).
+1.3 (run r23).
 
 .. include:: pin_table.rst
 
@@ -325,7 +325,7 @@ Hand-off views
 
 The Makefile builds every view from a clean checkout with the installed tools
 (``make gds`` and ``make views``, into build/flow/ and build/flow/views/). The
-abstract and the three Liberty files of release 1.2 are also kept in the
+abstract and the three Liberty files of release 1.3 are also kept in the
 repository under views/ (``make copy-views``), and sign-off checks that they
 equal the views that each run builds. The other views are build products and
 are not kept. Each corner and

@@ -81,7 +81,9 @@ their estimates, and the one lane is 22% of the cells. The mesh table of review
 item I35 later took mesh_store from 3,558 to 9,002 cells and the standard cells
 of the design from 107,041 to 112,321 (make synth before and after it), and the
 first tap job of item I36 took tap_fetch from 23,320 cells (run r21) to 24,168
-and the design to 113,433 (run r22).
+and the design to 113,433 (run r22). The first beat of item I38 took the band
+scheduler from 18,684 cells to 18,770, tap_fetch to 24,125 and the design to
+113,476 (run r23).
 
 Clocks, resets and modes
 ------------------------

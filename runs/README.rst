@@ -18,7 +18,9 @@ r20, the first layout of the RTL fixes after release 1.1, in r20_flow.rst, and
 r21, their layout in the frozen outline, in r21_flow.rst and r21_signoff.txt,
 and r22, all of main with the smaller clock leaves and the lockup stage, the
 run of release 1.2, in r22_flow.rst, with its first sign-off in
-r22_signoff_first.txt and its passing sign-off in r22_signoff.txt. The table
+r22_signoff_first.txt and its passing sign-off in r22_signoff.txt, and r23,
+the layout of the first beat of I38 and the run of release 1.3, in
+r23_flow.rst and r23_signoff.txt. The table
 gives the stage reached and the figures at the slow corner (SS, 0.63 V,
 100 C) with the func SDC and 5% derates. Runs r01 to r05 have ideal clocks, r06
 on propagated clocks. Hold is the worse of SS and FF from r08 on. Figures up to
@@ -266,12 +268,22 @@ global routing rest on estimated parasitics.
      - 0
      - 0 router markers, 0 deck markers
      - 16,519
+   * - r23 main with the first beat of I38, frozen outline, from an empty
+       build folder (release 1.3)
+     - ab47a49 (flow), sign-off on 31a11a6
+     - SIGNOFF PASS (29 checks), own scripts pass
+     - +5.9 (hclk, hresetn arc; clk_core +20.0), sign-off
+     - 0.0
+     - +10.5 (FF, func and shift), sign-off
+     - 0
+     - 0 router markers, 0 deck markers
+     - 16,577
 
 r03 and r04 ran on the RTL of commit 485f110 except for one equivalent rewrite
 that landed in that commit after their synthesis: the pose table's bound-warp
 write, which became an explicit loop over the six coefficient slots (see r02).
 
 The layout picture (layout.png) and the clock tree picture (clock_tree.png)
-are of the final database of r17, drawn by make pictures
+are of the final database of r23, drawn by make pictures
 (scripts/layout_data.tcl and scripts/layout_png.py). The r10 setup and
 hold figures are sign-off's, with extracted parasitics.

@@ -11,52 +11,51 @@ fakeram_256x64 macros (luma, chroma and overlay rings and two mesh stores).
 
 ![Routed layout](runs/layout.png)
 
-Release 1.2 (commit 06f1438, run r22) is the hand-off of record. `make signoff THREADS=8` on
-commit cf06601 took every stage of r22's build folder as built, since each
-stage's content stamp matched the checkout, and the sign-off command gave
-**SIGNOFF PASS** (29 checks) with every own script passing (run record r22,
-excerpt r22_signoff.txt, figures in runs/signoff.csv). The release commit
-adds only this README, doc/ and runs/ to cf06601, none of which the flow
-reads. r22 holds the RTL fixes of review items I20, I23 to I25, I35 and I36 and
-hresetn on the AHB input budget. A band picked at or before its cutoff shows
-its first pixel 21 cycles after the pose (24 - k when picked k < 3 cycles
-before it) where the luma columns of pixels 0 and 1 lie at most 8 pixels apart,
-and where the first beat reads three or four words of one ring macro up to one
-cycle later, 25 cycles for a band picked at its cutoff (review item I38).
+Release 1.3 (run r23) is the hand-off of record. Run r23 built main's RTL from
+an empty build folder in the frozen outline, and `make signoff THREADS=14` on
+the checkout of commit 31a11a6 took every stage as built, since each stage's
+content stamp matched the checkout, and the sign-off command gave **SIGNOFF
+PASS** (29 checks) with every own script passing (run record r23, excerpt
+r23_signoff.txt, figures in runs/signoff.csv). The release commit adds only
+this README, doc/ and runs/ to 31a11a6, none of which the flow reads.
 
-Main after the release changes the band scheduler and the tap fetch for I38,
-so that every band under the interface's conditions gives 21 cycles (24 - k
-for k < 3), and adds review item I37 to the interface and runs test=pick_writes
-and test=first_beat to `make test`. Run r23 lays out main's RTL in the same
-outline. It has not been signed off, so release 1.2 stays the hand-off of
-record until it is.
+Release 1.3 holds the first beat of review item I38 on top of every earlier
+fix, so every band under the interface's conditions shows its first pixel 21
+cycles after the pose (24 - k when picked k < 3 cycles before its cutoff),
+whatever its warp and mesh. Release 1.2's layout gave up to one cycle more
+where the first beat reads three or four words of one ring macro (25 cycles
+at the cutoff). Run test=first_beat shows it on the RTL before the change.
 
-r22 was built in stages, not in one make from an empty folder. Synthesis to
-placement ran from the checkout of commit 09a28d1, the tree stage with the
-clock leaves of 24 registers of commit 3c75fa2, the rest from main, and the
-lockup stage of commit aab0538 was added after r22's first sign-off had failed
-on the lockup latch's clock pin (81.761 ps at TT). Each stage's stamp hashes the
-content of its scripts, settings and input database, and every stamp matched
-cf06601's checkout. A run of cf06601 from an empty build folder has not been
-made.
+r23 ran synthesis to the func ECO stage at 8 threads, and the hold stage, the
+lockup stage, the GDS and the views at 14 threads after make was stopped and
+started again. The content stamps do not hash the thread count, so a make
+from an empty folder at one thread count is expected to give a layout that
+differs in detail from r23's. Such a run has not been made.
+
+## Release 1.3
+
+The sign-off of r23 ran from 18:40 to about 19:37 and the own scripts to
+19:47, with nothing else running beside it but the drawing of the layout
+pictures in its first minute. Its rebuilt check held the LEF and Liberty
+under views/ at commit 31a11a6 equal to the views that `make views` wrote
+there. The figures in the targets table below are r23's.
+
+| View | File | Size in release 1.3 (bytes) | Size in release 1.2 (bytes) |
+|---|---|---|---|
+| LEF abstract, seven-metal stack | views/slice_compositor.lef | 62,730 | 62,730 |
+| Liberty at SS, TT, FF | views/slice_compositor_{SS,TT,FF}.lib | 274,091, 273,992, 273,881 | 274,079, 273,993, 273,811 |
+| GDS | build/flow/views/slice_compositor.gds (make views, not committed) | 207,850,584 | 208,313,936 |
+| routed database | build/flow/6_final.odb (not committed) | 469,550,082 | 470,385,058 |
+| netlist | build/flow/views/slice_compositor.v | 14,591,398 | 14,542,608 |
+| SPEF at SS, TT, FF | build/flow/views/slice_compositor_{SS,TT,FF}.spef | 212,024,626 each | 213,075,162 each |
+| SDC of func and shift | build/flow/views/slice_compositor_{func,shift}.sdc | 6,949,701, 174,659 | 6,956,278, 172,971 |
 
 ## Release 1.2
 
-The sign-off of r22 ran from 12:21 to 13:54 in the build folder that the
-flow stages had filled, at 8 threads beside other work, and its rebuilt
-check held the LEF and Liberty under views/ at commit cf06601 equal to the
-views that `make views` wrote there. The figures in the targets table below
-are r22's.
-
-| View | File | Size in release 1.2 (bytes) | Size in release 1.1 (bytes) |
-|---|---|---|---|
-| LEF abstract, seven-metal stack | views/slice_compositor.lef | 62,730 | 62,730 |
-| Liberty at SS, TT, FF | views/slice_compositor_{SS,TT,FF}.lib | 274,079, 273,993, 273,811 | 273,901, 273,812, 273,716 |
-| GDS | build/flow/views/slice_compositor.gds (make views, not committed) | 208,313,936 | 200,020,860 |
-| routed database | build/flow/6_final.odb (not committed) | 470,385,058 | 459,096,068 |
-| netlist | build/flow/views/slice_compositor.v | 14,542,608 | 13,539,310 |
-| SPEF at SS, TT, FF | build/flow/views/slice_compositor_{SS,TT,FF}.spef | 213,075,162 each | 196,071,238 each |
-| SDC of func and shift | build/flow/views/slice_compositor_{func,shift}.sdc | 6,956,278, 172,971 | 6,153,646, 175,215 |
+Release 1.2 is commit 06f1438. Run r22 was built in stages whose content
+stamps matched commit cf06601's checkout, and `make signoff THREADS=8` on
+cf06601 gave SIGNOFF PASS (29 checks) with every own script passing. Its
+layout carries the fault of review item I38.
 
 ## Release 1.1
 
@@ -85,36 +84,36 @@ is expected to give the same databases.
 
 ## Targets and results
 
-Figures are of release 1.2 (run r22, sign-off on commit cf06601, run record
-r22), with release 1.1 (run r19 on commit 2cd65d6, run record r19) beside
-them. Timing figures are from sign-off with extracted parasitics and 5%
-derates, and rest on the typical-only SRAM view, so paths through the macros
-are estimates.
+Figures are of release 1.3 (run r23, sign-off on the checkout of commit
+31a11a6, run record r23), with release 1.2 (run r22, sign-off on commit
+cf06601, run record r22) beside them. Timing figures are from sign-off with
+extracted parasitics and 5% derates, and rest on the typical-only SRAM view,
+so paths through the macros are estimates.
 
-| Target | Specification | Release 1.2 (r22) | Release 1.1 (r19) |
+| Target | Specification | Release 1.3 (r23) | Release 1.2 (r22) |
 |---|---|---|---|
-| clk_core setup at SS with OCV | 1.111 ns (900 MHz) | worst slack +2.5 ps at SS (hresetn to ahb_hresp, hclk; registers +25.3 ps), +32.2 ps at TT, +48.6 ps at FF (func); TNS 0 | +31.9 ps at SS, +230.7 ps at TT, +311.4 ps at FF (func); TNS 0 |
-| hclk | 3.333 ns (300 MHz), AHB 1.6 ns in and out | met in every mode and corner, hresetn included at the AHB budget (sign-off slack) | met, with hresetn timed 0.1 ns after the hclk edge |
-| hold at SS, TT and FF | 8 ps uncertainty | func: +23.6, +20.5, +12.8 ps; shift: +16.1, +18.8, +8.9 ps | func: +29.1, +21.6, +11.5 ps; shift: +17.6, +21.6, +11.5 ps |
-| clk_core insertion delay, skew | at most 350 ps, 80 ps | 322.4 ps, 49.0 ps (own script, late arrivals with derates, sign-off SS parasitics); sign-off's clocks check: mean 273.1 ps | 313.4 ps, 45.2 ps; mean 268.8 ps |
-| port registers | within 5% of the period of the mean arrival | pass (sign-off clocks check; the window was not extracted for r22) | 15.6 ps clk_core, 1.6 ps hclk |
-| clock pin slew at TT | at most 60 ps | 42.5 ps (sign-off clocks check, lanes[0].u_warp_lane.warp[72]) | 59.96 ps |
-| slew | 0.32 ns | no pin over (sign-off electrical) | no pin over |
-| SLVT share | at most 25% of cells | 2.30% (2,819 of 122,572) | 2.30% (2,661 of 115,524) |
-| outline | 1.6:1, 50% starting utilization | die 312.336 x 195.210 um, core 308.232 x 190.890 um, 52.0% at the start, 54.9% final | the same die and core, 50.1% at the start, 52.7% final |
+| clk_core setup at SS with OCV | 1.111 ns (900 MHz) | worst slack +5.9 ps at SS (hresetn to ahb_hresp, hclk; registers +20.0 ps), +33.6 ps at TT, +48.9 ps at FF (func); TNS 0 | +2.5 ps at SS (registers +25.3 ps), +32.2 ps at TT, +48.6 ps at FF; TNS 0 |
+| hclk | 3.333 ns (300 MHz), AHB 1.6 ns in and out | met in every mode and corner, hresetn included at the AHB budget (sign-off slack) | the same |
+| hold at SS, TT and FF | 8 ps uncertainty | func: +25.6, +22.5, +10.5 ps; shift: +22.4, +22.5, +10.5 ps | func: +23.6, +20.5, +12.8 ps; shift: +16.1, +18.8, +8.9 ps |
+| clk_core insertion delay, skew | at most 350 ps, 80 ps | 330.2 ps, 56.9 ps (own script, late arrivals with derates, sign-off SS parasitics); sign-off's clocks check: mean 275.5 ps | 322.4 ps, 49.0 ps; mean 273.1 ps |
+| port registers | within 5% of the period of the mean arrival | 26.3 ps clk_core (limit 55.6 ps), 1.8 ps hclk (sign-off clocks check, SS) | pass (the window was not extracted) |
+| clock pin slew at TT | at most 60 ps | 37.6 ps (sign-off clocks check, luma_ring_5.read_pending) | 42.5 ps |
+| slew | 0.32 ns | no pin over, worst 291.4 ps at SS (sign-off electrical) | no pin over |
+| SLVT share | at most 25% of cells | 2.47% (3,046 of 123,112) | 2.30% (2,819 of 122,572) |
+| outline | 1.6:1, 50% starting utilization | die 312.336 x 195.210 um, core 308.232 x 190.890 um, 52.0% at the start, 55.0% final | the same die and core, 52.0% at the start, 54.9% final |
 | M6, M7 grid track share | at most 20%, 30% | 19.2%, 29.0% on the final database | 19.2%, 29.0% |
-| static IR drop | at most 2.5% per rail | 2.08% (14.6 mV) on VDD, 1.98% (13.9 mV) on VSS at 107.4 mW | 2.12% (14.9 mV), 1.92% (13.4 mV) at 106.1 mW |
+| static IR drop | at most 2.5% per rail | 2.15% (15.0 mV) on VDD, 1.98% (13.9 mV) on VSS at 107.5 mW | 2.08% (14.6 mV), 1.98% (13.9 mV) at 107.4 mW |
 | removed layers M8, M9, V7, V8, V9 | no shape in the GDS | none (own check on 6_final.gds) | none |
 | router and deck | no marker | 0 router markers; 0 deck markers in the judged rules; LVS passes | the same |
-| cells | about 52,000 placed (estimate) | 113,433 synthesized, 122,572 placed (without taps and fill), at LANES = 1 | 106,734 synthesized, 115,524 placed; hold cells 4,876 |
-| scan | 8 balanced chains | 8 chains of 1,988 or 1,989 flops, all eight shift through in simulation | 8 chains of 1,766 or 1,767 flops |
+| cells | about 52,000 placed (estimate) | 113,476 synthesized, 123,112 placed (without taps and fill), at LANES = 1 | 113,433 synthesized, 122,572 placed |
+| scan | 8 balanced chains | 8 chains of 1,987 or 1,988 flops, all eight shift through in simulation | 8 chains of 1,988 or 1,989 flops |
 | throughput | band_cycles less held cycles, x LANES / 8192, at most 1.01 | 8192 x 1 / 8192 = 1.00 (bench) | 1.00 |
-| pose to first pixel | at most 24 cycles | 21 cycles for a band picked 3 or more cycles before its cutoff, 24 - k for k < 3 (bench, test=late from k = 0 to 64), where pixels 0 and 1 lie at most 8 pixels apart; up to one cycle later where the first beat reads three or four words of one ring macro, 25 cycles at k = 0 (I38, run test=first_beat) | 21 cycles on the bench's bands; up to 45 for a band picked shortly before its cutoff (I25), 25 where the first taps span two words of a ring macro (I36) |
+| pose to first pixel | at most 24 cycles | 21 cycles for a band picked 3 or more cycles before its cutoff, 24 - k for k < 3, for every warp and mesh (bench: test=late from k = 0 to 64, test=first_beat with up to four words of one ring macro in the first beat) | the same where pixels 0 and 1 lie at most 8 pixels apart; up to one cycle later where the first beat reads three or four words of one ring macro, 25 cycles at k = 0 (I38) |
 | bench, gate simulation | every run passes | 16 bench runs and 24 gate-level runs pass | the same |
-| mutants | 85% and 70% caught | 96.7% and 95.0% (survivors 8 and 107) | 93.3% and 95.0% |
-| coverage | 90% lines and branches | pass (sign-off coverage check); 98.9% lines and 99.1% branches in the function group on commit c56ae5c, with the same RTL and bench | 98.9% lines, 99.1% branches |
+| mutants | 85% and 70% caught | 96.7% and 95.0% (survivors 8 and 108) | 96.7% and 95.0% (survivors 8 and 107) |
+| coverage | 90% lines and branches | 98.9% lines, 99.1% branches (sign-off coverage check) | 98.9%, 99.1% |
 | equivalence, LVS | pass | pass | pass |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks) | SIGNOFF PASS (make signoff from an empty build folder) |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks) | SIGNOFF PASS (29 checks) |
 
 LANES is 1: the first synthesis gave 141,586 cells at two lanes and 106,669 at
 one, and one lane comes nearest the planned size, which is corrected to the
@@ -124,14 +123,13 @@ synthesized figure (run record r01 and r02).
 
 | Item | Figure | Cause | Next |
 |---|---|---|---|
-| hclk mean arrival | 26.0 ps after clk_core's at SS (release 1.2; 27 ps in release 1.1) | the hclk chain is sized on the tree stage's estimate, which runs above extraction | left as it is; shift hold between the clocks passes |
-| bench run time | the 12 runs took 44 s in release 1.2's sign-off bench check beside other work, where the sign-off command advises at most 40 s | the runs of I35, M1 and I36 (test=late, test=rows, test=reset_core) | gate simulation and mutants take longer; shorten the runs |
+| hclk mean arrival | 23.3 ps after clk_core's at SS (release 1.3; 26.0 ps in release 1.2) | the hclk chain is sized on the tree stage's estimate, which runs above extraction | left as it is; shift hold between the clocks passes |
+| bench run time | release 1.3's sign-off, with nothing else running, printed no note on the 12 runs' time; release 1.2's, beside other work, noted 44 s against the advised 40 s | the runs of I35, M1 and I36 (test=late, test=rows, test=reset_core) are the longest | newer runs (test=pick_writes, test=first_beat) stay outside the sign-off bench |
 | BAND_ENTRY write in the cycle of the pick | a removal or rewrite executed in the cycle of the pick leaves the entry picked with its old contents, and one executed a cycle earlier leaves it out (run test=pick_writes, offsets -3 to +3) | the register file registers the write, so the table takes it one cycle after its execution (review item I37) | the interface states the cycles, and the RTL is unchanged. test=pick_writes runs in make test (`make test-pick-writes`), outside the sign-off bench, whose run time is near the advice |
 | LANES = 2 | two bench runs (test=lanes and test=first_beat, in make test) | the other runs expect one lane's timing, and sign-off builds LANES = 1 only | none |
-| first beat of I38 in the layout | release 1.2 (r22) gives 25 cycles at k = 0 and 22 at k >= 3 where the first beat reads three or four words of one ring macro | r22 was laid out before the fix | run r23 lays out main's RTL; sign-off, the own scripts and a release follow |
-| lockup latch placement in stitching | stitching places a lockup latch beside the first flop of the next clock, 110 um from its clock leaf in r22 (81.761 ps at its clock pin at TT before the lockup stage) | the latch is clocked from the leaf of the flop before it | the lockup stage moves it after routing (11.1 ps at SS by the flow's extraction); stitching itself is unchanged, since a change there reruns every stage from placement |
+| lockup latch placement in stitching | stitching places a lockup latch beside the first flop of the next clock, 110 um from its clock leaf in r22 (81.761 ps at its clock pin at TT before the lockup stage) and 13.9 um in r23 | the latch is clocked from the leaf of the flop before it | the lockup stage moves it after routing (11.1 ps at SS by the flow's extraction); stitching itself is unchanged, since a change there reruns every stage from placement |
 | synthesis hang in a CI rehearsal | once, Yosys's abc step stopped with Yosys waiting on the abc pipe and yosys-abc waiting on its input, both idle for an hour | not traced; that rehearsal ran with an emptied environment, and the rerun with the usual one passed | none; a hang leaves CI without a pass |
-| thin timing margins | setup +2.5 ps on hresetn to ahb_hresp at SS, hold +8.9 ps on hresetn to h_reset_sync.stage1 in shift at FF (release 1.2 sign-off) | the combinational hresetn arc takes the whole AHB budget less 0.1 ns, and its hold cells lengthen it | both meet their limits; none |
+| thin timing margins | setup +5.9 ps on hresetn to ahb_hresp at SS; hold +10.5 ps at FF in both modes from u_tap_fetch.bank[9].address[7] to chroma ring macro 1 (release 1.3 sign-off; +2.5 and +8.9 ps in release 1.2) | the combinational hresetn arc takes the whole AHB budget less 0.1 ns; the SRAM inputs need 50 ps of hold | both meet their limits; none |
 
 ## Layout of the repository
 
@@ -206,9 +204,12 @@ sign-off command about 95 minutes (run record r21). The stages of release
 other work, in the pieces that its run record lists: 5 hours 17 minutes to
 the first views, then 81 minutes for the lockup stage, the fill, the GDS and
 the views again. Its sign-off command took 93 minutes and the own scripts
-about 15. `.ci/run` took 11 minutes 12 seconds on 7 of the 15 cores
-beside r22's sign-off, from a clean clone of commit 04ec3c0 (cf06601 with run
-test=pick_writes) with an empty HOME, and every step of `make test` passed.
+about 15. Release 1.3's run, r23, took 3 hours 18 minutes from an empty build
+folder to its views with nothing else running after its first 25 minutes (8
+threads to the func ECO stage, 14 after it), the sign-off command about 57
+minutes and the own scripts 10. `.ci/run` took 7 minutes 49 seconds on 7 of
+the 15 cores beside r23's global placement, from a clean clone of commit
+40f770a with an empty HOME, and every step of `make test` passed.
 
 RTL freeze: the RTL is that of commit 485f110 with two changes, the hresetn
 gate on ahb_hreadyout and ahb_hresp (review item C6, commit 267f045) and the
