@@ -11,7 +11,7 @@ fakeram_256x64 macros (luma, chroma and overlay rings and two mesh stores).
 
 ![Routed layout](runs/layout.png)
 
-Release 1.3 (run r23) is the hand-off of record. Run r23 built main's RTL from
+Release 1.3 (commit 9f5cacd, run r23) is the hand-off of record. Run r23 built main's RTL from
 an empty build folder in the frozen outline, and `make signoff THREADS=14` on
 the checkout of commit 31a11a6 took every stage as built, since each stage's
 content stamp matched the checkout, and the sign-off command gave **SIGNOFF
