@@ -258,22 +258,18 @@ the first beat of review item I38 (merged in commit 33f39b6), with the die at 31
   band 0 is picked before the first commit after reset can take effect
   (review item M1). Run test=late fails on the RTL before the change, and
   run test=reset_core on the RTL without the band 0 hold.
-- A band whose first pixel's taps spanned two words of a ring macro showed its
-  first pixel a cycle late, 25 cycles for a band picked at its cutoff (review
-  item I36), because every bank window is emptied at band start and the first
-  tap job was held for its second word. A job now reads its first word of a
-  macro whose window is still empty from the head of the coordinate queue, a
-  cycle ahead, and with LANES = 2 the first job stays two cycles in the read
-  stage, where pixels 0 and 1 lie at most 8 pixels apart. Runs test=late and
-  test=lanes fail on the RTL before the change.
-- The first beat of a band can need four words of one single-port ring macro,
-  two for each of its pixels, and until review item I38 its reads had three
-  cycles, so such a band showed its first pixel a cycle late. band_bind and
-  band_start now come without a register, the first job leaves the coordinate
-  queue a cycle earlier, and the first beat's last job is held in the read
-  stage to a fixed cycle, so both builds give 21 cycles (24 - k for k < 3) for
-  every warp and mesh. Run test=first_beat (`make test-first-beat`, both
-  builds) fails on the RTL before the change.
+- A band whose first beat reads more than one word of a ring macro for a
+  pixel showed its first pixel a cycle late, 25 cycles for a band picked at
+  its cutoff (review items I36 and I38). The first beat can need four words of
+  one single-port macro, two for each of its pixels. A job now reads its first
+  word of a macro whose window is still empty from the head of the coordinate
+  queue, band_bind and band_start come without a register so that the first
+  job leaves the queue a cycle earlier, and the first beat's last job is held
+  in the read stage to a fixed cycle (the second job with LANES = 1, the first
+  job for three cycles with LANES = 2). Both builds give 21 cycles (24 - k for
+  k < 3) for every warp and mesh. Runs test=late and test=lanes fail on the
+  RTL before I36, and run test=first_beat (`make test-first-beat`, both
+  builds) on the RTL before I38.
 - The flow's own shift-mode timing sets scan_en free, because OpenSTA passes
   no clock edge through an ICG whose test enable is held at 1. Sign-off times
   those registers itself.
