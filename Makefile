@@ -321,10 +321,10 @@ FORCE:
 SIGNOFF_CONFIG = signoff/slice_compositor.toml
 SIGNOFF_OUT   ?= build/signoff
 
-.PHONY: test test-model test-signoff test-lanes test-pick-writes test-first-beat test-first-beat-1 test-first-beat-2 \
+.PHONY: test test-model test-signoff test-lanes test-workload-2 test-pick-writes test-first-beat test-first-beat-1 test-first-beat-2 \
         test-early signoff reset-x test-reset-x
 
-test: test-model test-signoff test-lanes test-pick-writes test-first-beat test-reset-x ci-place test-early test-checks
+test: test-model test-signoff test-lanes test-workload-2 test-pick-writes test-first-beat test-reset-x ci-place test-early test-checks
 
 test-model:
 	python3 -m pytest -q tests
@@ -335,18 +335,19 @@ test-signoff:
 # two-lane build
 # Sign-off builds the bench at LANES = 1 only. Here the same bench is built
 # with Verilator on a copy of the RTL whose LANES default is 2, with the SRAM
-# and clock gate models of the reset simulation, and runs test=lanes: the
-# taps of two lanes far apart in one ring macro and picks shortly before the
-# cutoff. The run must end with BENCH PASS and no failure.
+# and clock gate models of the reset simulation, and the bench's own LANES set
+# to 2. test=lanes runs the taps of two lanes far apart in one ring macro and
+# picks shortly before the cutoff, and test=workload measures the band rate
+# against two lanes. Each run must end with BENCH PASS and no failure.
 BENCH_VERILATOR = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
   -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique \
   --build-jobs $(THREADS) --top-module slice_compositor_tb -o bench \
   tests/reset_x/ICGx1_ASAP7_75t_L.v tests/reset_x/fakeram_256x64.v
 BENCH_TIMEOUT = 300
 
-# bench build and one run: folder, RTL files, test name, log lines to show
+# bench build and one run: folder, RTL files, test name, log lines to show, bench LANES
 define bench_run
-$(BENCH_VERILATOR) --Mdir $(1)/obj $(2) tb/slice_compositor_tb.sv \
+$(BENCH_VERILATOR) -GLANES=$(if $(5),$(5),1) --Mdir $(1)/obj $(2) tb/slice_compositor_tb.sv \
   > $(1)/build.log 2>&1 || { tail -n 20 $(1)/build.log; exit 1; }
 { timeout $(BENCH_TIMEOUT) $(1)/obj/bench +test=$(3) +period_ns=1.111 || \
     echo "BENCH FAIL: the bench ended with status $$?"; } > $(1)/$(3).log 2>&1
@@ -361,13 +362,19 @@ define two_lane_run
 cp $(RTL_FILES) $(1)/rtl/
 sed -i 's/^  parameter LANES = 1$$/  parameter LANES = 2/' $(1)/rtl/slice_compositor.v
 grep -q '^  parameter LANES = 2$$' $(1)/rtl/slice_compositor.v
-$(call bench_run,$(1),$(addprefix $(1)/rtl/,$(notdir $(RTL_FILES))),$(2),first disp_valid)
+$(call bench_run,$(1),$(addprefix $(1)/rtl/,$(notdir $(RTL_FILES))),$(2),$(3),2)
 endef
 
 LANES_DIR = build/lanes
 
 test-lanes:
-	$(call two_lane_run,$(LANES_DIR),lanes)
+	$(call two_lane_run,$(LANES_DIR),lanes,first disp_valid)
+
+# sustained workload at two lanes
+WORKLOAD_2_DIR = build/workload_2
+
+test-workload-2:
+	$(call two_lane_run,$(WORKLOAD_2_DIR),workload,FIGURE)
 
 # software entry writes around the pick
 # Run test=pick_writes stays out of the sign-off bench, whose run time is
@@ -390,7 +397,7 @@ test-first-beat-1:
 	$(call bench_run,$(FIRST_BEAT_DIR)/lanes_1,$(RTL_FILES),first_beat,first disp_valid)
 
 test-first-beat-2:
-	$(call two_lane_run,$(FIRST_BEAT_DIR)/lanes_2,first_beat)
+	$(call two_lane_run,$(FIRST_BEAT_DIR)/lanes_2,first_beat,first disp_valid)
 
 test-early: $(FLOW_DIR)/4_2_scan_stitch.odb
 	signoff run $(SIGNOFF_CONFIG) --early $< --out $(SIGNOFF_OUT)/early

@@ -167,7 +167,7 @@ reviewed in the same way and added to this table.
        word in an idle read slot.
      - workload run figure band_cycles with a 0.95 scale and a fractional
        offset, against the throughput goal.
-       Run test=workload (band_cycles 8192 at one lane).
+       Run test=workload (band_cycles 8192 at one lane, 4,097 at two lanes).
    * - O4
      - Mesh nodes could not be written as planned. The SRAM has no write mask
        and the bus writes 32 bits, so writing one node destroyed its partner,
@@ -270,6 +270,15 @@ the RTL with the mesh table of I35, and as mutant 107 of the draw before that, a
 left with the scan. Mutant 93 of the mesh table's draw (the clock gate enable of
 the extent entry of mesh row 8 inverted) survived until the rows run placed a
 band in each of the 16 mesh rows.
+
+The sign-off draw mutates the LANES = 1 build, so it never changes the lane
+pairing of the tap fetch. One change there was run by hand: adjacent held at 0
+(the two terms of word_step joined with & in place of |), so that every job
+whose lanes need neighbouring words of a macro takes two passes. It changes no
+pixel and no first disp_valid, so runs test=lanes and test=first_beat pass with
+it. It shows only in the band rate, and run test=workload at LANES = 2 fails
+with it (band_cycles 4,585 against 4,097, limit 4,136). No other change to the
+LANES = 2 logic has been run.
 
 .. list-table::
    :header-rows: 1
@@ -478,9 +487,11 @@ statements that I25 to I34 added on the scan are no longer in the documents.
      - LANES = 2 is specified, with its throughput, but the bench and the
        reference model are built for one lane.
      - medium
-     - None in the document. make test-lanes builds the bench with LANES = 2
-       and runs test=lanes alone, whose bands are spaced for one lane.
-     - Run test=lanes only. The other runs expect one lane's timing.
+     - None in the document. make test-lanes, make test-workload-2 and make
+       test-first-beat build the bench with LANES = 2 and run test=lanes,
+       test=workload and test=first_beat, whose bands are spaced for one lane.
+     - Runs test=lanes, test=workload (band_cycles 4,097 at two lanes) and
+       test=first_beat. The other runs expect one lane's timing.
    * - I19
      - Timebase wrap is specified through signed differences, but no run puts
        a release, cutoff, start or deadline across the wrap.

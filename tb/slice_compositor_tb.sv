@@ -124,8 +124,8 @@ module slice_compositor_tb;
   localparam int RESP_ERROR = 1;
   localparam int RESP_ANY = 2;
 
-  // LANES of the build under test, which the bench cannot read from the design
-  localparam int LANES = 1;
+  // LANES of the build under test, set by the build, since the bench cannot read it from the design
+  parameter int LANES = 1;
 
   localparam int SCRIPT_SIZE = 8192;
   localparam int STREAM_SIZE = 1024;
