@@ -271,15 +271,6 @@ left with the scan. Mutant 93 of the mesh table's draw (the clock gate enable of
 the extent entry of mesh row 8 inverted) survived until the rows run placed a
 band in each of the 16 mesh rows.
 
-The sign-off draw mutates the LANES = 1 build, so it never changes the lane
-pairing of the tap fetch. One change there was run by hand: adjacent held at 0
-(the two terms of word_step joined with & in place of |), so that every job
-whose lanes need neighbouring words of a macro takes two passes. It changes no
-pixel and no first disp_valid, so runs test=lanes and test=first_beat pass with
-it. It shows only in the band rate, and run test=workload at LANES = 2 fails
-with it (band_cycles 4,585 against 4,097, limit 4,136). No other change to the
-LANES = 2 logic has been run.
-
 .. list-table::
    :header-rows: 1
    :widths: 8 40 52
@@ -309,6 +300,15 @@ LANES = 2 logic has been run.
        takes a coordinate, which needs band_start or fetch_open. fetch_open
        closes at the band's last coordinate, before band_reads_done ends
        ST_RUN, and the bank range is latched at band_start.
+
+The sign-off draw mutates the LANES = 1 build, so it never changes the lane
+pairing of the tap fetch. One change there was simulated apart from it:
+adjacent held at 0 (the two terms of word_step joined with & in place of |), so
+that every job whose lanes need neighbouring words of a macro takes two passes.
+It changes no pixel and no first disp_valid, so runs test=lanes and
+test=first_beat pass with it. It shows only in the band rate, and run
+test=workload at LANES = 2 fails with it (band_cycles 4,585 against 4,097,
+limit 4,136). No other change to the LANES = 2 logic has been simulated.
 
 Interface review
 ----------------

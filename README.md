@@ -126,7 +126,7 @@ synthesized figure (run record r01 and r02).
 | hclk mean arrival | 23.3 ps after clk_core's at SS (release 1.3; 26.0 ps in release 1.2) | the hclk chain is sized on the tree stage's estimate, which runs above extraction | left as it is; shift hold between the clocks passes |
 | bench run time | release 1.3's sign-off, with nothing else running, printed no note on the 12 runs' time; release 1.2's, beside other work, noted 44 s against the advised 40 s | the runs of I35, M1 and I36 (test=late, test=rows, test=reset_core) are the longest | newer runs (test=pick_writes, test=first_beat) stay outside the sign-off bench |
 | BAND_ENTRY write in the cycle of the pick | a removal or rewrite executed in the cycle of the pick leaves the entry picked with its old contents, and one executed a cycle earlier leaves it out (run test=pick_writes, offsets -3 to +3) | the register file registers the write, so the table takes it one cycle after its execution (review item I37) | the interface states the cycles, and the RTL is unchanged. test=pick_writes runs in make test (`make test-pick-writes`), outside the sign-off bench, whose run time is near the advice |
-| LANES = 2 | three bench runs in make test (test=lanes, test=first_beat, and test=workload with band_cycles 4,097 against the limit of 4,136) | the other runs expect one lane's timing, and sign-off builds LANES = 1 only, so its mutants check never changes the lane pairing of the tap fetch | one change there was run by hand and fails test=workload (review document, Surviving mutants); no other |
+| LANES = 2 | three bench runs in make test (test=lanes, test=first_beat, and test=workload with band_cycles 4,097 against the limit of 4,136) | the other runs expect one lane's timing, and sign-off builds LANES = 1 only, so its mutants check never changes the lane pairing of the tap fetch | one change there, simulated apart from the mutants check, fails test=workload (review document, Surviving mutants); no other has been simulated |
 | lockup latch placement in stitching | stitching places a lockup latch beside the first flop of the next clock, 110 um from its clock leaf in r22 (81.761 ps at its clock pin at TT before the lockup stage) and 13.9 um in r23 | the latch is clocked from the leaf of the flop before it | the lockup stage moves it after routing (11.1 ps at SS by the flow's extraction); stitching itself is unchanged, since a change there reruns every stage from placement |
 | synthesis hang in a CI rehearsal | once, Yosys's abc step stopped with Yosys waiting on the abc pipe and yosys-abc waiting on its input, both idle for an hour | not traced; that rehearsal ran with an emptied environment, and the rerun with the usual one passed | none; a hang leaves CI without a pass |
 | thin timing margins | setup +5.9 ps on hresetn to ahb_hresp at SS; hold +10.5 ps at FF in both modes from u_tap_fetch.bank[9].address[7] to chroma ring macro 1 (release 1.3 sign-off; +2.5 and +8.9 ps in release 1.2) | the combinational hresetn arc takes the whole AHB budget less 0.1 ns; the SRAM inputs need 50 ps of hold | both meet their limits; none |
